@@ -1,0 +1,34 @@
+{
+  "top": "xe_top",
+  "files": [
+    "rtl/xe_sync.sv",
+    "rtl/xe_reset_sync.sv",
+    "rtl/xe_clock_gate.sv",
+    "rtl/xe_sram_256x32.sv",
+    "rtl/xe_sram_256x64.sv",
+    "rtl/xe_tile.sv",
+    "rtl/xe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.27, "target_ns": 7.27},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xe_tb",
+    "files": ["tb/xe_model.sv", "tb/xe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/xe_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/xe_top/config.mk", "sdc": ["constraints/xe_top/func.sdc"]},
+  "goal": {"figure": "bench_sets_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,2 @@
+include = "signoff/xe_tile.limits.toml"
+design = "designs/xe_tile.json"
