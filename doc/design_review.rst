@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it step by step and reported only
+faults they could show. The plan was then fixed. A second review of the fixed plan, on the same
+terms, found the cases in rows 10 to 15. Every fix is now part of the specification.
+
+Testbench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Each ring segment ignored an update while its own request was open. The top and tile 3
+       close their handshakes up to one ``ring_clk`` edge apart, so an update in that edge reached
+       the top and tiles 0 to 2 but not tile 3, and baselines 27 to 35 kept the old pair map with
+       no flag.
+     - high
+     - Only the top accepts an update, and only while the compute side reports nothing pending. It
+       forwards accepted updates to the tiles. The pending state stays until apply has passed the
+       last tile.
+     - ``updates``, with updates back to back and at every phase of the apply window, and every
+       baseline's pair checked
+   * - 2
+     - At L = 128 antenna 5 ended a packet at beat 100. The reader found headers by counting,
+       took the next packet's data for a header and never matched indices again until reset.
+     - high
+     - The writer records the index, the real length and a done bit in the header at TLAST. A block
+       starts only from eight complete heads of one index and an allowed length, and bad packets
+       are skipped by their recorded length.
+     - ``framing``, ``odd_length``, ``length_change``
+   * - 3
+     - The active L was 256 and the source moved to 128 before the host updated. Every packet
+       failed the length check, no block started, and the apply, which waited for a block start,
+       never came, so every later update was refused.
+     - high
+     - While an update is pending, heads of the pending length are allowed and start the applying
+       block. With the reader idle and the FIFOs empty, apply goes out at once on a bubble.
+     - ``length_change``, with the source's length changed before and after the update, and an
+       update without traffic
+   * - 4
+     - L = 160 and s90 of antenna 0 changed from 0 to 32, applied at the block of spectrum 160. The
+       top loaded the indices on the edge that put the first set on the bus, so that set took the
+       old s90, and seven baselines added one product a quarter turn wrong in both sidebands.
+     - high
+     - The top's active configuration changes ahead of the Walsh stage. Row 11 refines when.
+     - ``updates``, with every block after a Walsh index change checked against the model
+   * - 5
+     - An update was accepted with the next block start 1.85 us away. A ring reset 0.4 us later
+       cleared the shadows but not the pending state, so the block start copied reset values, or a
+       mix of old and new if the reset fell in the copy window.
+     - high
+     - ``ring_rst_n`` resets neither the shadows nor the compute side's pending state.
+     - ``resets``, with ``ring_rst_n`` alone while an update is pending and in traffic
+   * - 6
+     - ``ring_rst_n`` rose just before an edge and the five synchronizers released a cycle apart.
+       With ``ring_shift`` high from the first cycle, tile 2 missed one shift and tiles 2 and 3 ended
+       one bit out of place.
+     - high
+     - The top blocks ``ring_shift`` and ``ring_update`` to every segment until the fourth
+       ``ring_clk`` edge after its own synchronizer releases. The specification names E6 as the
+       first edge that acts.
+     - ``ring_release``, with an access in the first cycle after release and the first shifting
+       edge read back on ``ring_out``
+   * - 7
+     - Metal1 and Metal5 both run horizontally in the kit. With Metal5 straps every 75.6 um over
+       3.78 um rows, about 19 of every 20 rails reached no strap.
+     - high
+     - Vertical Metal4 straps, stacked to every rail, are a fixed part of the tile grid and join
+       the Metal5 straps, which remain the supply pins. The floorplan allows for their Metal4
+       tracks.
+     - The tile's sign-off grid and ir checks, and the flow's unconnected-supply check in CI
+   * - 8
+     - With a 520 um south band, three SRAM rows took 356 um and left about 400,000 um2 of strips,
+       against about 414,000 um2 of rows for 12,000 cells at 58%, before halos and pin escape.
+     - medium
+     - The die grew to about 2,450 x 1,700 um with a 610 um band. The output stage and the
+       ``dump_*`` registers use the area east of the SRAM rows, and the strip heights follow the
+       top's first synthesis.
+     - The run record of the top's placement at the trial netlist, with its utilization and
+       congestion map
+   * - 9
+     - With the top's flops at 4.0 ns of insertion, ``dump_*`` was taken to arrive about 5.0 ns
+       after the root edge, against 3.75 ns required.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the top's registers, so the insertion
+       cancels out. What remains is the spread of the port registers, which sign-off limits to
+       300 ps (500 ps with macros). The plan says so and keeps the output registers by their pins.
+     - The top's sign-off port-skew and output-delay items for ``dump_*``
+   * - 10
+     - Several packets without TLAST on one antenna made one packet longer than the FIFO. It filled
+       the FIFO without completing, and every input stalled until reset.
+     - high
+     - At most 256 samples of a packet are stored, and beats are taken until TLAST. The packet is
+       then completed with an overflow bit, and the reader skips it and sets status bit 2.
+     - ``framing``
+   * - 11
+     - The new Walsh indices, loaded at the reader's decision, reached the last two sets of the old
+       block, which were still in the read pipeline.
+     - high
+     - L changes at the decision, and the indices load as the new block's first set enters the
+       Walsh stage.
+     - ``updates``
+   * - 12
+     - An update that changed L made the reader drop queued packets of the old length, and a block
+       of the old length could start with the new configuration.
+     - high
+     - While an update is pending, blocks of the old length still pass with the old
+       configuration. Apply goes with the first block of the pending length, or at once on a
+       bubble, but only when the reader is idle and every FIFO is empty.
+     - ``length_change``
+   * - 13
+     - After a skipped block the receiver could not tell which spectra a dump belonged to.
+     - medium
+     - ``dump_tuser`` grew from 7 to 23 bits, and bits 22:7 carry the block's first spectrum
+       index.
+     - ``framing``
+   * - 14
+     - A second ``ring_update`` was accepted before the pending level had come back to
+       ``ring_clk`` through its synchronizer.
+     - high
+     - The request is a toggle. The pending state rises on the accepting edge itself and falls only
+       when the compute side's acknowledge returns.
+     - ``updates``
+   * - 15
+     - After ``rst_n`` alone the plan had the next ``ring_update`` apply the kept shadow, but an
+       update first copies the shift registers into the shadows.
+     - medium
+     - The specification requires the host to shift in the full configuration before
+       ``ring_update`` after ``rst_n`` alone.
+     - ``resets``

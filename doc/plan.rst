@@ -1,0 +1,478 @@
+Plan
+====
+
+Nkhotakota-XE is the X-engine of an eight-antenna correlator in IHP SG13G2. It takes one sample set
+per cycle at 137.5 MHz and adds all 36 antenna products, Walsh-demodulated and split into upper and
+lower sideband, into 18-bit accumulators. Totals leave at each block end through a 64-bit stream.
+What is seen at the ports and registers is specified in the interface specification
+(doc/interface.rst).
+
+
+Levels and hierarchy
+--------------------
+
+We harden one partition, ``xe_tile``, and place four copies of it in the top, ``xe_top``, which also
+holds the ten SRAMs and its own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Instance or module
+     - Count
+     - Contents
+   * - ``xe_top``
+     - 1
+     - The top level, placed and routed with the tiles as macros
+   * - ``xe_front``
+     - 1
+     - Eight input stages and deskew FIFOs, the reader with its block start and skip rules, eight
+       Walsh generators, the top's active L and indices, and the bus driver to ``u_tile0``
+   * - top ring segment, handshake, dump collector, output stage
+     - 1 each
+     - The top's own logic besides ``xe_front``
+   * - ``u_tile0`` to ``u_tile3`` (``xe_tile``)
+     - 4
+     - Nine baseline units each, one 54-bit ring segment, bus repeat registers
+   * - ``xe_sram_256x32`` (``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+     - 8
+     - Deskew FIFO of one antenna
+   * - ``xe_sram_256x64`` (``RM_IHPSG13_1P_256x64_c2_bm_bist``)
+     - 2
+     - Dump buffer, one per sideband
+   * - ``xe_clock_gate``, ``xe_sync``, ``xe_reset_sync``
+     - many
+     - Wrappers for the clock gate cell and the synchronizers
+
+The sizing parameter is ``BASELINES_PER_TILE``, the number of baseline units in a tile. It is planned
+at 9, which gives four tiles. The architects accept 6, with six tiles. The tile count is always 36
+divided by it, so no unit is idle, and the ring keeps its 329 bits either way (113 + 4 x 54 or
+113 + 6 x 36). The value is set once, after the first synthesis, to come nearest 16,000 cells per
+tile. As an estimate, six tiles of six would each need about 225,000 um2 of cells, an outline of
+about 440 x 880 um, and a die about 3,050 um wide.
+
+
+Data flow
+---------
+
+The eight antenna streams enter at the west edge and are registered there. Each antenna's writer
+packs four samples into a word and writes it into its own 256x32 SRAM, which serves as a FIFO of
+packets. A header word is reserved ahead of each packet and written at TLAST with the index, the
+length and the done and overflow bits. Four samples to a word means one write and one read every
+four cycles, so the single port is free about half the time.
+
+The reader starts a block when all eight head packets are complete and agree, or skips the heads
+that do not, by the rules of the interface specification. It reads the eight packets in step, the
+Walsh generators add each sample's phase, and the bus driver puts one set per cycle on the 84-bit
+antenna bus at the west pins of ``u_tile0``.
+
+Each tile registers the bus at its west edge for its own units, and again at its east edge to drive
+its east pins. The east pins therefore repeat the west pins one cycle later, and tile k sees every
+set k cycles after tile 0. The baseline unit pipeline, counted from the tile's west pins, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - West-edge bus register
+     - All 84 bus bits
+   * - 2
+     - Distribution register
+     - One copy for each group of three units, so no bus bit drives more than six selectors
+   * - 3
+     - Operand select
+     - The unit's two antennas and their phases, by the active pair map
+   * - 4
+     - Product
+     - Exact conjugate product (9-bit real and imaginary) and phase difference
+   * - 5
+     - Rotation
+     - Upper and lower sideband by the phase difference, in opposite senses
+   * - 6
+     - Accumulate
+     - 18-bit add with the block-start select, and the holding load at block end
+
+A sample thus reaches the accumulators six cycles after the tile's west pins, against a limit of
+seven. The select, the add and the write of the accumulate stage complete in one cycle. Each unit has
+four 18-bit accumulators and four 18-bit holding registers, 144 bits, so a tile has 1,296.
+
+At a block end the totals move to the holding registers while the accumulators start the next block.
+The holding registers of a tile form a shift chain to its south-edge dump port. A fixed number of
+cycles after it issues a block's last set (at least seven), the top shifts tile 0 nine times, then
+tile 1 and so on, 36 cycles in all, and writes each pair of totals into the two 256x64 dump buffers.
+Tile k loads its holding registers 6 + k cycles after the last set leaves the bus driver and is
+drained from cycle 7 + 9k, so every tile is loaded before it is read. The output stage reads the two buffers in turn, so neither is read in consecutive cycles. A block
+needs 36 drain cycles and 72 read cycles:
+
+* 36 + 72 = 108 buffer cycles per block, against at least 128 cycles between block ends, so the dump
+  stream keeps up with one set per cycle while ``dump_tready`` is high.
+* Each buffer holds 7 x 36 = 252 of its 256 words, seven blocks, and the top issues a block's last
+  set only while a block slot is free. Backpressure thus stalls the bus, then the FIFOs, then
+  ``ant_tready``, and loses nothing.
+
+The configuration ring runs on ``ring_clk`` from ``ring_in`` through the top's segment and the four
+tile segments back to ``ring_out``, all at the west edge. ``ring_shift`` and ``ring_update`` pass
+through the tiles without a register, so every segment acts on the same edge. Only the top decides
+whether an update is taken. The update then travels to ``clk`` as a toggled request, is applied with
+the bus's apply bit, and returns as an acknowledge.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Registers
+   * - ``clk``
+     - 7.27 ns
+     - 40 ns
+     - Inputs, FIFOs, reader, Walsh generators, bus, baseline units, dump path, output
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - Ring shift registers, shadows, update control, refused flag
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Normal operation, ``ring_clk`` asynchronous to ``clk``
+   * - shift
+     - 1
+     - 1
+     - Scan shift, both clocks at 25 MHz
+
+The two clocks are asynchronous in func. Every signal that crosses between them does so in one of
+these ways:
+
+* The update request (one per segment) is a toggle, brought into ``clk`` by a two-flop synchronizer
+  in each segment, and the acknowledge comes back the same way.
+* The status flags are monotonic levels, each with its own two-flop synchronizer into ``ring_clk``.
+* The shadows (the top's L and indices, each tile's pair map) are copied into ``clk`` registers only
+  while the synchronized request says they are stable, which holds because no update is accepted
+  while one is pending.
+* ``rst_n`` reaches the request flags on ``ring_clk`` through a reset synchronizer of their own.
+
+
+Reset, scan and clock gating
+----------------------------
+
+Both resets assert asynchronously and release through a two-flop synchronizer in each level, so the
+top and every tile have three: ``rst_n`` on ``clk``, ``ring_rst_n`` on ``ring_clk``, and ``rst_n`` on
+``ring_clk`` for the request flags. ``test_mode`` bypasses them. The interface specification gives
+what each reset does and the first edges that act after it.
+
+Test is full scan, and every flop is a scan flop. Chains never mix ``clk`` and ``ring_clk``. Each tile
+has four ``clk`` chains and one ``ring_clk`` chain, with ports on its south edge. The top threads them
+index by index, behind its own part of each chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Index
+     - Clock
+     - Order
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[i]``, the top's chain i, then chain i of ``u_tile0`` to ``u_tile3``, ``scan_out[i]``
+   * - 4
+     - ``ring_clk``
+     - ``scan_in[4]``, the top's ring-domain flops, then chain 4 of ``u_tile0`` to ``u_tile3``,
+       ``scan_out[4]``
+
+By the estimate below a tile has about 2,390 ``clk`` flops, about 600 for each of its four chains,
+and about 110 ``ring_clk`` flops (the 54-bit segment, the 54-bit shadow and the request and reset
+flops). So a ``clk`` chain is at least 2,400 flops long before the top's share, which the scan
+insertion of the top fixes.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``xe_clock_gate``, and ``scan_en`` opens every one of
+them. They gate the pipeline registers and accumulators of the tiles on bubbles, the holding
+registers (on a load or a shift), the active configuration (on apply), and the ring's shift
+registers and shadows (on a shift or an accepted update).
+
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline is an estimate, to be replaced by the first synthesis count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Estimate
+   * - Scan flops, 2,500 at 64 um2 (``sg13g2_sdfrbpq_1`` is 63.5 um2), 1,296 of them accumulator
+       and holding bits
+     - 160,000 um2
+   * - Other cells, 13,500 at 12 um2
+     - 162,000 um2
+   * - Cell area
+     - about 320,000 um2
+   * - Core at 58% utilization, 320,000 / 0.58
+     - about 552,000 um2
+   * - Outline twice as tall as wide, w = sqrt(552,000 / 2)
+     - about 525 x 1,050 um
+
+The bus and ring pins sit in the lower fifth of the west and east edges (about 210 um for 87 pins
+each side, a pitch of 2.4 um), at the same offsets on both edges. The dump ports, the clocks, the
+resets, ``dump_shift`` and the scan ports sit on the south edge (89 pins). The units are placed
+south to north in dump order, so the holding chain runs straight down to the dump port.
+
+Tiles route signals on Metal1 to Metal4. Metal1 and Metal5 both run horizontally in this kit, so the
+grid is built from three layers. Metal1 rails feed the 3.78 um rows, vertical Metal4 straps are
+stacked down to every rail they cross, and horizontal Metal5 straps over them are the tile's supply
+pins. The Metal4 straps take a share of the 0.48 um Metal4 tracks (about 1,090 across the tile),
+which the floorplan allows for.
+
+Top
+~~~
+
+.. code-block:: text
+
+     y=1700 +----------------------------------------------------------------+
+            |   +---------+  +---------+  +---------+  +---------+           |
+            |   | u_tile0 |  | u_tile1 |  | u_tile2 |  | u_tile3 |           |
+            |   |  525 x  |  |         |  |         |  |         |           |
+            |   |  1,050  |  |         |  |         |  |         |           |
+            |  >|bus ring |->|         |->|         |->|         |           |
+      y=650 |   +---------+  +---------+  +---------+  +---------+           |
+            |  clock trunk and dump ports (40 um channel)                    |
+      y=610 |  bus driver, Walsh, dump collector            output stage     |
+            |  [ dump buffer USB  ][ dump buffer LSB  ]     and dump_* regs  |
+            |  [ deskew 4 ][ deskew 5 ][ deskew 6 ][ deskew 7 ]              |
+            |  input stages, writers, reader                    +------------+
+            |  [ deskew 0 ][ deskew 1 ][ deskew 2 ][ deskew 3 ] |  keep-out  |
+        y=0 +---------------------------------------------------+------------+
+           x=0                                              x=2200       x=2450
+
+The die follows from the tile row and the top's logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Figure
+   * - Top's own logic, 12,000 cells at 20 um2
+     - about 240,000 um2
+   * - Rows at 55% utilization, 240,000 / 0.55
+     - about 440,000 um2
+   * - Tile row, 70 + 4 x 525 + 3 x 30
+     - 2,260 um, in a die 2,450 um wide
+   * - Height, 1,050 tile + 40 channel + 610 south band
+     - 1,700 um
+   * - Die
+     - 2,450 x 1,700 um, 4.2 mm2, aspect 1.44
+   * - SRAM rows, 3 x 118.78
+     - 356 um of the 610 um band
+   * - Deskew row, 4 x 416.64; dump row, 2 x 784.48
+     - 1,667 um and 1,569 um, within the 2,200 um west of the keep-out
+   * - South band, 2,450 x 610
+     - 1,494,500 um2
+   * - Less the keep-out (62,500 um2) and the ten macros (582,000 um2)
+     - about 850,000 um2, 1.9 times the rows needed
+
+The margin over the rows pays for the macro halos, the pin escape of the SRAMs and the routes from
+the band to the tiles.
+
+* The four tiles sit along the north edge, 30 um apart, with ``u_tile0`` about 70 um from the west
+  edge. The gap west of ``u_tile0`` carries the bus and ring up from the top's logic. The 190 um east
+  of ``u_tile3`` carries the ring's return towards the west edge.
+* A 40 um channel under the tile row carries the clock trunk to the tiles' south-edge clock pins and
+  the tiles' dump ports down into the band.
+* The south band holds three SRAM rows west of the keep-out. Deskew 0 to 3 sit on the south edge,
+  flipped so their pins face north. Deskew 4 to 7 sit above them with pins facing south, and the
+  input stages, writers and reader sit in the strip between, where all eight SRAMs' pins face. The
+  two dump buffers form the third row with pins facing north, under the strip that holds the dump
+  collector, the Walsh generators and the bus driver below the tiles. The output stage and the
+  ``dump_*`` registers sit east of the SRAM rows, next to their south-edge pins. Strip heights are
+  set from the top's first synthesis.
+* The 250 x 250 um keep-out at the south-east corner holds no cell, macro, wire or strap.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Top
+     - Tile
+   * - West
+     - ``ant_*`` (216 pins, beside the deskew strip), ``ring_*``, ``clk``, ``ring_clk``, ``rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (236 pins in all)
+     - ``bus_in``, ``ring_in``, ``ring_shift_in``, ``ring_update_in``
+   * - East
+     - none
+     - ``bus_out``, ``ring_out``, ``ring_shift_out``, ``ring_update_out``
+   * - South
+     - ``dump_*`` (90 pins), between the SRAM rows and the keep-out
+     - Clocks, resets, ``dump_shift``, ``dump_usb``, ``dump_lsb``, scan ports
+   * - North
+     - none
+     - none
+
+The top routes signals up to Metal5. Its grid is TopMetal1, running vertically across the tiles'
+Metal5 straps, and TopMetal2, with Metal5 straps over the SRAMs' Metal4 supply pins. The top's own
+rows take the same Metal1, Metal4 and Metal5 stack as the tiles.
+
+
+Clocking
+--------
+
+Both clocks enter at the west edge. The ``clk`` trunk runs east along the channel under the tiles,
+with one branch up to each tile's clock pin and branches south into the band for the SRAMs and the
+top's logic. The insertion budget is split between the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Span
+     - Limit
+   * - Tile clock pin to any flop in the tile
+     - 2.7 ns
+   * - ``clk`` port to any flop
+     - 4.6 ns
+   * - ``clk`` port to the tile clock pins, 4.6 - 2.7
+     - 1.9 ns
+   * - Skew between registers that talk to each other
+     - 0.6 ns
+
+The trunk is balanced to the four tile pins. The top's tree takes each tile's clock pin as a sink
+with the tile's own insertion, from its timing model, so that it balances the top's flops at the
+tile boundary (the bus driver and the dump collector) to the tiles' flops rather than to their pins.
+Tile-to-tile paths run register to register through a 30 um channel, and their slack through each
+tile port must lie within 100 ps of flat timing.
+
+``ring_clk`` has its own small tree with the same limits. It needs no balance against ``clk``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers behind the ports. The source and
+the sink outside are timed from that same edge, so the insertion delay moves launch and capture
+alike and cancels out. What remains is the spread of the port registers about the mean, which
+sign-off holds within 300 ps (500 ps at a level with macros, as at the top). The port registers
+therefore sit next to their pins on a branch balanced to the mean. With 220 ps of uncertainty:
+
+* Inputs on ``clk``: 7.27 - 2.9 - 0.22 = 4.15 ns from the pin to the first register.
+* Outputs on ``clk``: 7.27 - 3.3 - 0.22 = 3.75 ns from the register to the pin.
+* Ring ports: 40 - 20 - 0.22 = 19.78 ns.
+
+A check that counts the insertion on the chip's side only finds ``dump_*`` about 5.0 ns after the
+root edge against 3.75 ns, which is not a fault.
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The kit's slow-corner clock-to-output is 5.13 ns for the 256x32 and 5.15 ns for the 256x64, at the
+smallest load. With 5% OCV that is 5.41 ns, which leaves 7.27 - 0.22 - 5.41 = 1.64 ns in one cycle
+for the wire, the setup and the skew to the capture register. That is too little, so the read data
+is captured two cycles after the read, which leaves 14.54 - 0.22 - 5.41 = 8.91 ns. This holds
+because no SRAM is read in two consecutive cycles and a write leaves the output unchanged (the read
+enable is low), so the output is stable for both cycles. The constraints carry a two-cycle setup
+path and a one-cycle hold path from each SRAM clock pin to its capture register, and an assertion
+in each SRAM wrapper checks the schedule in every testbench run. Write data and controls are
+registered next to the macro pins.
+
+
+Power
+-----
+
+Static IR drop may reach 3% per rail in all. Because the drops of the two levels add, it is shared
+out: 1.0% inside a tile, from its Metal5 pins to its cells, and 2.0% in the top's grid, up to the
+tile pins and the SRAM pins. At the typical corner's 1.20 V that is 12 mV in a tile and 24 mV in the
+top, 36 mV in all.
+
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - ``clk`` in func
+     - 7.27 ns (137.5 MHz)
+   * - ``ring_clk``, and both clocks in shift
+     - 40 ns (25 MHz)
+   * - Setup
+     - Slow corner, 1.08 V, 125 C, maximum RC
+   * - Hold
+     - Fast corner, 1.32 V, minimum RC
+   * - Uncertainty
+     - 220 ps setup, 50 ps hold
+   * - On-chip variation
+     - 5% derate, early and late, on cells and nets
+   * - Clock insertion and skew
+     - As in `Clocking`_
+   * - Port budgets
+     - As in the interface specification's port table
+   * - Utilization
+     - 58% in a tile, 55% for the top's rows, tile channels at most 30 um
+   * - Static IR drop
+     - As in `Power`_
+
+The longest logic paths in a tile are the stage-4 product and the stage-6 add, both short of one
+cycle.
+
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 15 25
+
+   * - Part
+     - Cells each
+     - Count
+     - Cells
+   * - ``xe_tile``
+     - 16,000
+     - 4
+     - 64,000
+   * - Top's own logic
+     - 12,000
+     - 1
+     - 12,000
+   * - All
+     -
+     -
+     - 76,000
+   * - SRAM 256x32 and 256x64
+     -
+     - 8 and 2
+     -
+
+These are estimates. The first synthesis count replaces them, and with them the tile outline, the
+strip heights and ``BASELINES_PER_TILE``.
+
+
+First synthesis
+---------------
+
+The cell counts and areas of the first synthesis of both levels are recorded here by the run that
+makes them.
