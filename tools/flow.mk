@@ -1,0 +1,113 @@
+# Tool rules: synthesis by gatesyn, layout by laypnr inside OpenROAD-flow-scripts.
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_THREADS ?= 8
+NUM_CORES ?= 8
+SHA := sha256sum
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and its settings, and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(SHA) $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.NOTINTERMEDIATE:
+
+# LEVELS
+# A level's top module and sources come from designs/LEVEL.json where it exists.
+json_list = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get(sys.argv[2], [])) if isinstance(d.get(sys.argv[2]), list) else d.get(sys.argv[2], ""))' $(1) $(2) 2>/dev/null)
+
+xe_tile_FILES ?= $(if $(wildcard designs/xe_tile.json),$(call json_list,designs/xe_tile.json,files),\
+	rtl/xe_sync.sv rtl/xe_reset_sync.sv rtl/xe_clock_gate.sv rtl/xe_tile_ring.sv rtl/xe_baseline_unit.sv rtl/xe_tile.sv)
+xe_tile_TOP ?= xe_tile
+# The balanced goal leaves the tile's stage-6 accumulate path 0.5 ns short before layout repair,
+# and the speed goal meets it for 4% more area.
+xe_tile_GOAL ?= speed
+xe_tile_BLACKBOXES ?=
+xe_tile_MACROS ?=
+
+xe_top_FILES ?= $(call json_list,designs/xe_top.json,files)
+xe_top_TOP ?= $(call json_list,designs/xe_top.json,top)
+xe_top_BLACKBOXES ?= xe_tile
+# At the top the speed goal chases a 3 ns period for 13% more cells, while the balanced goal
+# misses by 0.01 ns before layout repair (dump_tready to the output stage's word index).
+xe_top_GOAL ?= balanced
+xe_top_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# LIBRARIES
+STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+macro_slow = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+macro_fast = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+macro_lef = $(foreach m,$(1),$(SRAM_DIR)/lef/$(m).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Scan twins are put in after the floorplan, and the kit bars its own list.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+	sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# SYNTHESIS
+synth_env = SYNTH_LEVEL=$(1) SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=build/synth/$(1) \
+	SYNTH_FILES="$($(1)_FILES)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_GOAL=$($(1)_GOAL) \
+	SYNTH_LIBERTY="$(STDCELL_SLOW) $(call macro_slow,$($(1)_MACROS))" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS)
+
+build/synth/%/inputs.sha: FORCE
+	$(call stamp,$($*_FILES) $(wildcard constraints/$*/*.sdc) tools/synth.tcl,$(call synth_env,$*) $(shell gatesyn --version 2>&1 | tail -1))
+
+build/synth/%/netlist.v: build/synth/%/inputs.sha
+	@rm -rf build/synth/$*/stages
+	$(call synth_env,$*) gatesyn tools/synth.tcl > build/synth/$*/synth.log 2>&1 \
+		|| { tail -30 build/synth/$*/synth.log; exit 1; }
+	@awk '/ sg13g2_/ { all += $$1; if ($$3 ~ /^sg13g2_(buf|tie)/) spare += $$1; if ($$3 ~ /^sg13g2_inv/) inverters += $$1 } \
+		END { printf "cells %d, without buffers and ties %d, of which inverters %d\n", all, all - spare, inverters }' \
+		build/synth/$*/cells.txt | tee build/synth/$*/counts.txt
+
+# LAYOUT
+# OpenROAD-flow-scripts runs the stages with laypnr in place of openroad. The netlist and the SDC
+# are laid into the flow's results by hand and named with -o, so the flow's own synthesis never runs.
+LAYOUT_TOOL := /usr/local/bin/laypnr
+PICTURE_TOOL := openroad
+orfs_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
+layout_run = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES)
+
+build/%/floorplan.sha: FORCE build/synth/%/netlist.v
+	$(call stamp,build/synth/$*/netlist.v $(wildcard constraints/$*/*.sdc) $(wildcard flow/$*/*),\
+		$(LAYOUT_TOOL) $(NUM_CORES) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
+
+build/%/floorplan.done: build/%/floorplan.sha build/synth/%/netlist.v
+	@mkdir -p $(call orfs_results,$*)
+	cp build/synth/$*/netlist.v $(call orfs_results,$*)/1_2_yosys.v
+	cp constraints/$*/func.sdc $(call orfs_results,$*)/1_2_yosys.sdc
+	$(call orfs,$*) clean_floorplan clean_place > /dev/null
+	$(call orfs,$*) floorplan > build/$*/floorplan.log 2>&1 || { tail -40 build/$*/floorplan.log; exit 1; }
+	touch $@
+
+build/%/place.done: build/%/floorplan.done
+	$(call orfs,$*) clean_place > /dev/null
+	$(call orfs,$*) place > build/$*/place.log 2>&1 || { tail -40 build/$*/place.log; exit 1; }
+	PLACED_DB=$(call orfs_results,$*)/3_place.odb REPORT_DIR=build/$* \
+		LIBERTY="$(STDCELL_SLOW) $(call macro_slow,$($*_MACROS))" SDC=constraints/$*/func.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(layout_run) flow/$*/report_place.tcl > build/$*/report_place.log 2>&1 \
+		|| { tail -40 build/$*/report_place.log; exit 1; }
+	DEF=build/$*/place.def IMAGE=build/$*/place.png \
+		LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($*_MACROS))" QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -exit -no_init flow/$*/picture.tcl > build/$*/picture.log 2>&1 \
+		|| { tail -20 build/$*/picture.log; exit 1; }
+	@cat build/$*/place_summary.txt
+	touch $@
