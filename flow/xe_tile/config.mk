@@ -1,0 +1,43 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = xe_tile
+export DESIGN_NICKNAME = xe_tile
+
+PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export TILE_FLOW_DIR = $(PROJECT_DIR)/flow/xe_tile
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/xe_tile/netlist.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/xe_tile/func.sdc
+export TILE_SDC_FILE = $(SDC_FILE)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# FLOORPLAN
+# The first full synthesis gives 236,200 um2 of cells, 2,650 of them flops. Their scan twins add
+# 14.5 um2 each (38,500 um2), and the clock tree and timing repair about 15% more, 315,800 um2 in
+# all. At 58% that needs 544,500 um2 of core. A core twice as tall as wide is then 522.24 um
+# (1,088 sites) by 1,054.62 um (279 rows), 550,800 um2. Margins of ten tracks across and one row
+# up keep the rows and tracks on one grid, so the die is 531.84 by 1,062.18 um.
+export DIE_AREA = 0 0 531.84 1062.18
+export CORE_AREA = 4.80 3.78 527.04 1058.40
+export MAKE_TRACKS = $(TILE_FLOW_DIR)/tracks.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# ROUTING LAYERS
+# Metal5 carries only the supply straps, which are the tile's pins.
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal4
+export FASTROUTE_TCL = $(TILE_FLOW_DIR)/fastroute.tcl
+
+# PLACEMENT
+# Placement starts near 50% and ends near 58%, so the target density leaves the placer some room.
+export PLACE_DENSITY = 0.62
+
+# FILL
+# Decap cells break the kit's Metal1 rule M1.b once routed, so fill uses plain cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,6 @@
+# PLACEMENT PICTURE
+foreach lef $::env(LEF) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+save_image -resolution 0.5 $::env(IMAGE)
