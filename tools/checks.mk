@@ -1,0 +1,224 @@
+# Own checks beyond sign-off: four-state and scan shift simulation by poppy, flat timing and clock
+# insertion in laypnr sessions. Each prints one line per item and fails on a missing input.
+CHECKS_DIR := build/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 1800
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach m,$(xe_top_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+
+.PHONY: checks checks-bad check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad \
+	check-scan check-scan-tile check-scan-top check-scan-bad
+
+checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion
+
+checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-clock-insertion-bad
+
+# Each input must exist, else the check fails before it runs.
+require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
+
+# Final netlists and parasitics as sign-off exported and extracted them from each level's layout
+CHECK_TILE_SIGNOFF ?= build/signoff/xe_tile
+CHECK_TOP_SIGNOFF ?= build/signoff/xe_top
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_SIGNOFF)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+
+# A run passes only on exit 0 and its closing PASS line, so a crash or a time-out never passes.
+# $(1) log, $(2) closing line, $(3) command
+define run_check
+	@mkdir -p $(dir $(1))
+	@{ timeout $(CHECKS_TIMEOUT) $(3) 2>&1; status=$$?; echo; echo "check-exit $$status"; } | head -c 20M > $(1); \
+		grep -E '^(PASS|FAIL|ERROR)' $(1) | head -40; \
+		grep -E '^(PASS|FAIL)  ' $(1) | awk '{ count[$$1]++ } END { printf "items: %d PASS, %d FAIL\n", count["PASS"], count["FAIL"] }'; \
+		status=$$(sed -n 's/^check-exit //p' $(1)); \
+		if [ "$$status" != 0 ]; then echo "FAIL  exit status $${status:-unknown}, log $(1)"; exit 1; fi; \
+		grep -q '^$(2)' $(1) || { echo "FAIL  no line '$(2)' in $(1)"; exit 1; }
+endef
+
+# FOUR-STATE SIMULATION
+# Registers start unknown (poppy's four-state default). The netlist run takes the top's synthesized
+# netlist with the tile's, the kit's cell models without timing, and the SRAMs' functional models.
+FOUR_STATE_TB := scripts/four_state_tb.sv
+FOUR_STATE_RTL := $(xe_top_FILES)
+FOUR_STATE_NETLISTS := build/synth/xe_tile/netlist.v build/synth/xe_top/netlist.v
+four_state = poppy sim --top four_state_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	-nospecify +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(1) $(FOUR_STATE_TB)
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(call require,$(FOUR_STATE_RTL) $(FOUR_STATE_TB) $(CELL_MODELS) $(SRAM_MODELS))
+	$(call run_check,$(CHECKS_DIR)/four_state/rtl.log,four-state: PASS,$(call four_state,$(FOUR_STATE_RTL)))
+
+check-four-state-netlist:
+	$(call require,$(FOUR_STATE_NETLISTS) $(FOUR_STATE_TB) $(CELL_MODELS) $(SRAM_MODELS))
+	$(call run_check,$(CHECKS_DIR)/four_state/netlist.log,four-state: PASS,$(call four_state,$(FOUR_STATE_NETLISTS)))
+
+# The tile's ring segment loses its reset in a copy of the RTL.
+FOUR_STATE_BAD_PATCH := tests/cases/checks/four_state_ring_reset.patch
+FOUR_STATE_BAD_DIR := $(CHECKS_DIR)/four_state/bad
+
+check-four-state-bad:
+	$(call require,$(FOUR_STATE_BAD_PATCH))
+	@rm -rf $(FOUR_STATE_BAD_DIR) && mkdir -p $(FOUR_STATE_BAD_DIR)
+	@cp -r rtl $(FOUR_STATE_BAD_DIR)/rtl
+	patch -d $(FOUR_STATE_BAD_DIR) -p1 --no-backup-if-mismatch < $(FOUR_STATE_BAD_PATCH)
+	@if $(MAKE) --no-print-directory check-four-state-rtl CHECKS_DIR=$(FOUR_STATE_BAD_DIR) \
+		FOUR_STATE_RTL="$(addprefix $(FOUR_STATE_BAD_DIR)/,$(FOUR_STATE_RTL))" > $(FOUR_STATE_BAD_DIR)/make.log 2>&1; then \
+		cat $(FOUR_STATE_BAD_DIR)/make.log; echo "FAIL  four-state check passed on $(FOUR_STATE_BAD_PATCH)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(FOUR_STATE_BAD_DIR)/make.log | head -8
+	@echo "PASS  four-state check fails on $(FOUR_STATE_BAD_PATCH)"
+
+# SCAN SHIFT SIMULATION
+# The final netlists of both levels, the top's with the tile's. The bench reads the number of scan
+# flops, so that the chain lengths must add up to every flop of the netlist.
+SCAN_TB := tb/scan/scan_shift_tb.sv
+scan_flops = $$(( $$(grep -c '^ *sg13g2_sdf' $(1)) $(if $(2),+ $$(grep -c '^ *xe_tile ' $(1)) * $$(grep -c '^ *sg13g2_sdf' $(2)))))
+scan_shift = poppy sim --top scan_shift_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	-nospecify $(CELL_MODELS) $(1) $(SCAN_TB) +flops=$(2)
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(call require,$(CHECK_TILE_NETLIST) $(SCAN_TB) $(CELL_MODELS))
+	@echo "netlist: $(CHECK_TILE_NETLIST)"
+	$(call run_check,$(CHECKS_DIR)/scan/tile.log,scan shift: PASS,$(call scan_shift,$(CHECK_TILE_NETLIST),$(call scan_flops,$(CHECK_TILE_NETLIST))))
+
+check-scan-top:
+	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SCAN_TB) $(CELL_MODELS) $(SRAM_MODELS))
+	@echo "netlist: $(CHECK_TOP_NETLIST) with $(CHECK_TILE_NETLIST)"
+	$(call run_check,$(CHECKS_DIR)/scan/top.log,scan shift: PASS,$(call scan_shift,+define+SCAN_TOP +define+FUNCTIONAL \
+		$(SRAM_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(call scan_flops,$(CHECK_TOP_NETLIST),$(CHECK_TILE_NETLIST))))
+
+# The tile's netlist with the scan input of one flop tied low
+SCAN_BAD_EDIT := tests/cases/checks/scan_broken_link.awk
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan/bad
+
+check-scan-bad:
+	$(call require,$(SCAN_BAD_EDIT) $(CHECK_TILE_NETLIST))
+	@rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
+	awk -f $(SCAN_BAD_EDIT) $(CHECK_TILE_NETLIST) > $(SCAN_BAD_DIR)/netlist.v
+	@if $(MAKE) --no-print-directory check-scan-tile CHECKS_DIR=$(SCAN_BAD_DIR) \
+		CHECK_TILE_NETLIST=$(SCAN_BAD_DIR)/netlist.v > $(SCAN_BAD_DIR)/make.log 2>&1; then \
+		cat $(SCAN_BAD_DIR)/make.log; echo "FAIL  scan check passed on $(SCAN_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(SCAN_BAD_DIR)/make.log | head -8
+	@echo "PASS  scan check fails on $(SCAN_BAD_EDIT)"
+
+# FLAT TIMING
+# Each corner in a laypnr session of its own, from the netlists and parasitics that sign-off
+# extracted at each level. The flat session reads the tile's SPEF under every instance; the
+# model session times the top on the tile's Liberty view as sign-off does.
+TIMING_CORNERS := slow typ fast
+corner_cells_slow := slow_1p08V_125C
+corner_cells_typ := typ_1p20V_25C
+corner_cells_fast := fast_1p32V_m40C
+corner_sram_slow := slow_1p08V_125C
+corner_sram_typ := typ_1p20V_25C
+corner_sram_fast := fast_1p32V_m55C
+corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_cells_$(1)).lib \
+	$(foreach m,$(xe_top_MACROS),$(SRAM_DIR)/lib/$(m)_$(corner_sram_$(1)).lib)
+flat_top_spef = $(CHECK_TOP_SIGNOFF)/parasitics/$(corner_cells_$(1)).spef
+flat_tile_spef = $(CHECK_TILE_SIGNOFF)/parasitics/$(corner_cells_$(1)).spef
+CHECK_TILE_VIEWS ?= build/xe_tile/views
+tile_view = $(CHECK_TILE_VIEWS)/xe_tile_$(1).lib
+FLAT_SDC ?= constraints/xe_top/func.sdc
+# The specification's limit on the difference of port slack between the views and flat timing
+MODEL_LIMIT := 0.100
+timing_session = $(1) timeout $(CHECKS_TIMEOUT) laypnr -no_init -exit -threads $(CHECKS_THREADS) $(2) > $(3) 2>&1 \
+	|| { grep -E '^(FAIL|Error)' $(3) | head -5; echo "FAIL  timing session ended with an error, log $(3)"; exit 1; }
+
+.PHONY: check-flat-timing check-model-tile check-flat-timing-bad check-clock-insertion \
+	check-clock-insertion-tile check-clock-insertion-bad
+
+check-flat-timing:
+	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(foreach c,$(TIMING_CORNERS),\
+		$(call flat_top_spef,$(c)) $(call flat_tile_spef,$(c)) $(call tile_view,$(c))))
+	@mkdir -p $(CHECKS_DIR)/flat
+	@$(foreach c,$(TIMING_CORNERS),\
+	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c))" \
+		NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" TOP=xe_top SDC=$(FLAT_SDC) \
+		TOP_SPEF=$(call flat_top_spef,$(c)) BLOCK_SPEF=$(call flat_tile_spef,$(c)) OUT=$(CHECKS_DIR)/flat/$(c).flat.tsv,\
+		scripts/port_slack.tcl,$(CHECKS_DIR)/flat/$(c).flat.log); \
+	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c)) $(call tile_view,$(c))" \
+		NETLISTS="$(CHECK_TOP_NETLIST)" TOP=xe_top SDC=$(FLAT_SDC) \
+		TOP_SPEF=$(call flat_top_spef,$(c)) OUT=$(CHECKS_DIR)/flat/$(c).model.tsv,\
+		scripts/port_slack.tcl,$(CHECKS_DIR)/flat/$(c).model.log);)
+	tclsh scripts/compare_port_slack.tcl -design $(MODEL_LIMIT) \
+		$(foreach c,$(TIMING_CORNERS),$(c) $(CHECKS_DIR)/flat/$(c).flat.tsv $(CHECKS_DIR)/flat/$(c).model.tsv)
+
+# The tile alone against its own Liberty views, under the views' constraints with the port delays
+# taken from the clock edge, since the wrapper has no flop to refer them to.
+MODEL_DIR = $(CHECKS_DIR)/model_tile
+
+check-model-tile:
+	$(call require,$(CHECK_TILE_NETLIST) $(CHECK_TILE_VIEWS)/xe_tile.sdc $(foreach c,$(TIMING_CORNERS),$(call flat_tile_spef,$(c)) $(call tile_view,$(c))))
+	@mkdir -p $(MODEL_DIR)
+	sed 's/-reference_pin \[get_pins {[^}]*}\] //' $(CHECK_TILE_VIEWS)/xe_tile.sdc > $(MODEL_DIR)/ports.sdc
+	@$(foreach c,$(TIMING_CORNERS),\
+	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c))" NETLISTS="$(CHECK_TILE_NETLIST)" TOP=xe_tile \
+		SDC=$(MODEL_DIR)/ports.sdc BLOCK_SPEF=$(call flat_tile_spef,$(c)) OUT=$(MODEL_DIR)/$(c).flat.tsv,\
+		scripts/port_slack.tcl,$(MODEL_DIR)/$(c).flat.log); \
+	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c)) $(call tile_view,$(c))" NETLISTS= \
+		WRAP=$(CHECK_TILE_NETLIST) WORK_DIR=$(MODEL_DIR) SDC=$(MODEL_DIR)/ports.sdc OUT=$(MODEL_DIR)/$(c).model.tsv,\
+		scripts/port_slack.tcl,$(MODEL_DIR)/$(c).model.log);)
+	tclsh scripts/compare_port_slack.tcl $(MODEL_LIMIT) $(foreach c,$(TIMING_CORNERS),$(c) $(MODEL_DIR)/$(c).flat.tsv $(MODEL_DIR)/$(c).model.tsv)
+
+# A slow view of the tile that reads one output 0.3 ns early
+MODEL_BAD_EDIT := tests/cases/checks/model_fast_output.awk
+MODEL_BAD_DIR := $(CHECKS_DIR)/model_tile_bad
+
+check-flat-timing-bad:
+	$(call require,$(MODEL_BAD_EDIT) $(CHECK_TILE_VIEWS)/xe_tile.sdc $(call tile_view,slow))
+	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/views
+	cp $(CHECK_TILE_VIEWS)/xe_tile.sdc $(MODEL_BAD_DIR)/views/
+	awk -f $(MODEL_BAD_EDIT) $(call tile_view,slow) > $(MODEL_BAD_DIR)/views/xe_tile_slow.lib
+	@if $(MAKE) --no-print-directory check-model-tile TIMING_CORNERS=slow CHECK_TILE_VIEWS=$(MODEL_BAD_DIR)/views \
+		MODEL_DIR=$(MODEL_BAD_DIR) > $(MODEL_BAD_DIR)/make.log 2>&1; then \
+		cat $(MODEL_BAD_DIR)/make.log; echo "FAIL  model check passed on $(MODEL_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^ *(FAIL|over the limit|one side)' $(MODEL_BAD_DIR)/make.log | head -8
+	@echo "PASS  model check fails on $(MODEL_BAD_EDIT)"
+
+# CLOCK INSERTION AND SKEW
+# The flat session of each corner, and the tile alone under its own constraints. The limits are
+# the specification's.
+CLOCK_LIMITS := LIMIT_INSERTION=4.6 LIMIT_BLOCK_INSERTION=2.7 LIMIT_SKEW=0.6
+check-clock-insertion:
+	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(foreach c,$(TIMING_CORNERS),$(call flat_top_spef,$(c)) $(call flat_tile_spef,$(c))))
+	@mkdir -p $(CHECKS_DIR)/clock
+	@failed=0; $(foreach c,$(TIMING_CORNERS),\
+	CORNER=$(c) $(CLOCK_LIMITS) LIBERTY="$(call corner_liberty,$(c))" NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" TOP=xe_top \
+		SDC=$(FLAT_SDC) TOP_SPEF=$(call flat_top_spef,$(c)) BLOCK_SPEF=$(call flat_tile_spef,$(c)) \
+		timeout $(CHECKS_TIMEOUT) laypnr -no_init -exit -threads $(CHECKS_THREADS) scripts/clock_insertion.tcl \
+		> $(CHECKS_DIR)/clock/$(c).log 2>&1 || failed=1; grep -E '^(PASS|FAIL|Error)' $(CHECKS_DIR)/clock/$(c).log;) \
+	exit $$failed
+
+CLOCK_TILE_DIR = $(CHECKS_DIR)/clock_tile
+
+check-clock-insertion-tile:
+	$(call require,$(CHECK_TILE_NETLIST) $(foreach c,$(TIMING_CORNERS),$(call flat_tile_spef,$(c))))
+	@mkdir -p $(CLOCK_TILE_DIR)
+	@failed=0; $(foreach c,$(TIMING_CORNERS),\
+	CORNER=$(c) $(CLOCK_LIMITS) LIBERTY="$(call corner_liberty,$(c))" NETLISTS="$(CHECK_TILE_NETLIST)" TOP=xe_tile \
+		SDC=constraints/xe_tile/func.sdc BLOCK_SPEF=$(call flat_tile_spef,$(c)) \
+		timeout $(CHECKS_TIMEOUT) laypnr -no_init -exit -threads $(CHECKS_THREADS) scripts/clock_insertion.tcl \
+		> $(CLOCK_TILE_DIR)/$(c).log 2>&1 || failed=1; grep -E '^(PASS|FAIL|Error)' $(CLOCK_TILE_DIR)/$(c).log;) \
+	exit $$failed
+
+# Four delay cells ahead of the tile's clock tree
+CLOCK_BAD_EDIT := tests/cases/checks/clock_delay_chain.awk
+CLOCK_BAD_DIR := $(CHECKS_DIR)/clock_tile_bad
+
+check-clock-insertion-bad:
+	$(call require,$(CLOCK_BAD_EDIT) $(CHECK_TILE_NETLIST))
+	@rm -rf $(CLOCK_BAD_DIR) && mkdir -p $(CLOCK_BAD_DIR)
+	awk -f $(CLOCK_BAD_EDIT) $(CHECK_TILE_NETLIST) > $(CLOCK_BAD_DIR)/netlist.v
+	@if $(MAKE) --no-print-directory check-clock-insertion-tile CHECK_TILE_NETLIST=$(CLOCK_BAD_DIR)/netlist.v \
+		CLOCK_TILE_DIR=$(CLOCK_BAD_DIR) > $(CLOCK_BAD_DIR)/make.log 2>&1; then \
+		cat $(CLOCK_BAD_DIR)/make.log; echo "FAIL  clock check passed on $(CLOCK_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(CLOCK_BAD_DIR)/make.log | head -8
+	@echo "PASS  clock check fails on $(CLOCK_BAD_EDIT)"
