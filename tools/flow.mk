@@ -77,17 +77,19 @@ build/synth/%/netlist.v: build/synth/%/inputs.sha
 # OpenROAD-flow-scripts runs the stages with laypnr in place of openroad. The netlist and the SDC
 # are laid into the flow's results by hand and named with -o, so the flow's own synthesis never runs.
 LAYOUT_TOOL := /usr/local/bin/laypnr
+# The tree builder's own bound on skew, which the level's CTS_MAX_SKEW sets
+LAYOUT_FLOW_ARGS := CTS_SKEW_OPTION=-max_skew
 PICTURE_TOOL := openroad
 orfs_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
-	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_ARGS) \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
 layout_run = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES)
 
 build/%/floorplan.sha: FORCE build/synth/%/netlist.v
 	$(call stamp,build/synth/$*/netlist.v $(wildcard constraints/$*/*.sdc) $(wildcard flow/$*/*),\
-		$(LAYOUT_TOOL) $(NUM_CORES) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
+		$(LAYOUT_TOOL) $(NUM_CORES) $(LAYOUT_FLOW_ARGS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
 
 build/%/floorplan.done: build/%/floorplan.sha build/synth/%/netlist.v
 	@mkdir -p $(call orfs_results,$*)
@@ -110,4 +112,72 @@ build/%/place.done: build/%/floorplan.done
 		$(PICTURE_TOOL) -exit -no_init flow/$*/picture.tcl > build/$*/picture.log 2>&1 \
 		|| { tail -20 build/$*/picture.log; exit 1; }
 	@cat build/$*/place_summary.txt
+	touch $@
+
+# Timing and clock reports of a stage's database: level, script, database, report, more settings
+orfs_logs = build/$(1)/logs/ihp-sg13g2/$(1)/base
+define stage_report
+	DB=$(call orfs_results,$(1))/$(3).odb SDC=constraints/$(1)/func.sdc REPORT=build/$(1)/$(4).rpt \
+		LIB_SLOW=$(STDCELL_SLOW) LIB_FAST=$(STDCELL_FAST) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
+		$(layout_run) flow/$(1)/$(2).tcl > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
+endef
+
+# The stages after placement run in the flow one after the other. Each is cleaned first, so that
+# the flow never takes an older result for a newer one.
+build/%/cts.done: build/%/place.done
+	$(call orfs,$*) clean_cts > /dev/null
+	$(call orfs,$*) cts > build/$*/cts.log 2>&1 || { tail -40 build/$*/cts.log; exit 1; }
+	$(call stage_report,$*,report_stage,4_1_cts,cts_timing)
+	$(call stage_report,$*,report_clock,4_1_cts,cts_clock)
+	@cat build/$*/cts_timing.rpt build/$*/cts_clock.rpt
+	touch $@
+
+build/%/grt.done: build/%/cts.done
+	$(call orfs,$*) clean_route > /dev/null
+	$(call orfs,$*) grt > build/$*/grt.log 2>&1 || { tail -40 build/$*/grt.log; exit 1; }
+	$(call stage_report,$*,report_stage,5_1_grt,grt_timing,ROUTED=1)
+	@grep -h 'GRT-9038\|GRT-0018' $(call orfs_logs,$*)/5_1_grt.log | tail -3
+	@cat build/$*/grt_timing.rpt
+	touch $@
+
+build/%/route.done: build/%/grt.done
+	$(call orfs,$*) route > build/$*/route.log 2>&1 || { tail -40 build/$*/route.log; exit 1; }
+	touch $@
+
+build/%/final.done: build/%/route.done
+	$(call orfs,$*) clean_finish > /dev/null
+	$(call orfs,$*) finish > build/$*/final.log 2>&1 || { tail -40 build/$*/final.log; exit 1; }
+	DEF=$(call orfs_results,$*)/6_final.def IMAGE=build/$*/final.png \
+		LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($*_MACROS))" QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -exit -no_init flow/$*/picture.tcl > build/$*/final_picture.log 2>&1 \
+		|| { tail -20 build/$*/final_picture.log; exit 1; }
+	$(call stage_report,$*,report_stage,6_final,final_timing,SPEF=$(call orfs_results,$*)/6_final.spef)
+	$(call stage_report,$*,report_clock,6_final,final_clock,SPEF=$(call orfs_results,$*)/6_final.spef)
+	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($*_MACROS))" DEF=$(call orfs_results,$*)/6_final.def \
+		REPORT=build/$*/final_scan.rpt $(layout_run) flow/$*/report_scan.tcl > build/$*/final_scan.log 2>&1 \
+		|| { cat build/$*/final_scan.rpt; exit 1; }
+	@cat build/$*/final_timing.rpt build/$*/final_clock.rpt build/$*/final_scan.rpt
+	touch $@
+
+# HAND-OFF VIEWS
+# Abstract, GDS and one Liberty view for each corner, each corner in a session of its own, from the
+# routed tile's constraints without their input driving cells.
+STDCELL_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+view_liberty_slow := $(STDCELL_SLOW)
+view_liberty_typ := $(STDCELL_TYP)
+view_liberty_fast := $(STDCELL_FAST)
+define view_corner
+	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$(call orfs_results,$(1))/6_final.def \
+		VIEW_SDC=build/$(1)/views/$(1).sdc VIEW_DIR=build/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+		CORNER=$(2) LIBERTY="$(view_liberty_$(2))" $(if $(filter slow,$(2)),WRITE_LEF=1) \
+		$(layout_run) flow/$(1)/views.tcl > build/$(1)/views/$(2).log 2>&1 \
+		|| { tail -20 build/$(1)/views/$(2).log; exit 1; }
+
+endef
+
+build/%/views.done: build/%/final.done
+	@rm -rf build/$*/views && mkdir -p build/$*/views
+	grep -v '^set_driving_cell' $(call orfs_results,$*)/6_final.sdc > build/$*/views/$*.sdc
+	cp $(call orfs_results,$*)/6_final.gds build/$*/views/$*.gds
+	$(foreach corner,slow typ fast,$(call view_corner,$*,$(corner)))
 	touch $@

@@ -6,19 +6,34 @@ TOP_CONFIG  := $(TOP_ROOT)/flow/xe_top/config.mk
 TOP_THREADS ?= 8
 TOP_VARIANT ?= base
 TOP_RESULTS  = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_VARIANT)
+TOP_LOGS     = $(TOP_BUILD)/logs/ihp-sg13g2/xe_top/$(TOP_VARIANT)
 
 PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_REF         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS     = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # TILE VIEWS
-# The hardened tile's abstract and Liberty once they exist, else a stand-in of the tile floorplan's size.
+# The hardened tile's abstract, GDS and Liberty from make views-tile, or with TOP_TILE=standin a
+# stand-in of the tile floorplan's size, which has no layout and estimated timing.
+TOP_TILE       ?= hardened
+TILE_VIEWS_DIR := $(TOP_ROOT)/build/xe_tile/views
+ifeq ($(TOP_TILE),standin)
 TOP_TILE_LEF      ?= $(TOP_BUILD)/placeholder/xe_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_BUILD)/placeholder/xe_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_BUILD)/placeholder/xe_tile_fast.lib
+TOP_TILE_GDS      ?=
+else
+TOP_TILE_LEF      ?= $(TILE_VIEWS_DIR)/xe_tile.lef
+TOP_TILE_SLOW_LIB ?= $(TILE_VIEWS_DIR)/xe_tile_slow.lib
+TOP_TILE_FAST_LIB ?= $(TILE_VIEWS_DIR)/xe_tile_fast.lib
+TOP_TILE_GDS      ?= $(TILE_VIEWS_DIR)/xe_tile.gds
+endif
 
 $(TOP_BUILD)/placeholder/xe_tile.lef $(TOP_BUILD)/placeholder/xe_tile_slow.lib $(TOP_BUILD)/placeholder/xe_tile_fast.lib &: $(TOP_ROOT)/flow/xe_top/tile_placeholder.tcl
 	tclsh $< $(TOP_BUILD)/placeholder
+
+$(TILE_VIEWS_DIR)/%:
+	@echo "$@ is missing: run make views-tile first, or give TOP_TILE=standin"; exit 1
 
 .PHONY: top-placeholder
 top-placeholder: $(TOP_BUILD)/placeholder/xe_tile.lef
@@ -29,26 +44,33 @@ TOP_SDC     ?= $(TOP_ROOT)/constraints/xe_top/func.sdc
 TOP_NETLIST ?= $(TOP_ROOT)/build/synth/xe_top/netlist.v
 
 .PHONY: top-synth
-top-synth: $(TOP_NETLIST)
+top-synth: build/synth/xe_top/netlist.v
 
 # LAYOUT
 # The flow runs from the repository, since the constraints source their neighbours by relative path.
+# The netlist and the SDC are laid into the flow's results when their content changes and named
+# with -o, so the flow's own synthesis never runs and never dates the later stages.
 TOP_ORFS = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
     DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(TOP_VARIANT) \
     OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-    TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB)
+    TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+    TILE_GDS=$(TOP_TILE_GDS)
+TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
 
-.PHONY: top-floorplan top-place top-report top-image
-top-floorplan: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB)
-	mkdir -p $(TOP_BUILD)
+.PHONY: top-floorplan top-place top-report top-image top-cts top-grt top-route top-final top-final-image
+top-floorplan: build/synth/xe_top/netlist.v $(TOP_TILE_VIEWS)
+	mkdir -p $(TOP_RESULTS)
+	cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/2_floorplan.odb > $(TOP_BUILD)/floorplan-$(TOP_VARIANT).log 2>&1
 
 # Global placement, the repair of slews and loads, the legal placement and a first timing repair
 top-place: top-floorplan
 	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb > $(TOP_BUILD)/place-$(TOP_VARIANT).log 2>&1
 	$(TOP_ORFS) $(TOP_RESULTS)/3_6_place_repair_timing.odb >> $(TOP_BUILD)/place-$(TOP_VARIANT).log 2>&1
-	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-report top-image TOP_VARIANT=$(TOP_VARIANT)
+	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-report top-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
 
 # Placed timing at the slow corner, the grid, the keep-out and the routing estimate, then a DEF
 # for the picture
@@ -65,3 +87,33 @@ top-image:
 	    TOP_LEFS="$(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
 	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(name).lef) $(TOP_TILE_LEF)" \
 	    openroad -no_init -exit $(TOP_ROOT)/flow/xe_top/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# CLOCK TREE
+# The tree with the SRAM clock pins on the register tree, the timing repair behind it, and the
+# clock arrivals of the top's registers, tiles and SRAMs
+top-cts: top-place
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb > $(TOP_BUILD)/cts-$(TOP_VARIANT).log 2>&1
+	grep '^clock ' $(TOP_LOGS)/4_1_cts.log > $(TOP_BUILD)/cts-$(TOP_VARIANT)-clock.rpt
+
+# ROUTING
+# Global routing with the tile pins' antenna diodes and its repairs, then detailed routing and fill
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb > $(TOP_BUILD)/grt-$(TOP_VARIANT).log 2>&1
+
+top-route: top-grt
+	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb > $(TOP_BUILD)/route-$(TOP_VARIANT).log 2>&1
+
+# Final report, the DEF and the GDS merged with the SRAMs' and the tile's layouts
+top-final: top-route
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds > $(TOP_BUILD)/final-$(TOP_VARIANT).log 2>&1
+	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-final-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
+
+# The committed picture is a reduced copy of the routed top's.
+top-final-image:
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_PNG=$(TOP_BUILD)/final.png \
+	    TOP_LEFS="$(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(name).lef) $(TOP_TILE_LEF)" \
+	    openroad -no_init -exit $(TOP_ROOT)/flow/xe_top/image.tcl > $(TOP_BUILD)/final-image.log 2>&1
+	mkdir -p $(TOP_ROOT)/doc/images
+	convert $(TOP_BUILD)/final.png -resize x700 -colors 128 \
+	    -set comment "Generated by make top-final from build/xe_top/final.png" PNG8:$(TOP_ROOT)/doc/images/xe_top.png
