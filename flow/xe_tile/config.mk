@@ -37,6 +37,25 @@ export FASTROUTE_TCL = $(TILE_FLOW_DIR)/fastroute.tcl
 # PLACEMENT
 # Placement starts near 50% and ends near 58%, so the target density leaves the placer some room.
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too. Skew is bounded so that the registers
+# on port paths stay near the mean arrival that the port delays count from.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	$(if $(CTS_SKEW_OPTION),$(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/antennas.tcl
 
 # FILL
 # Decap cells break the kit's Metal1 rule M1.b once routed, so fill uses plain cells.
