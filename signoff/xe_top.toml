@@ -7,6 +7,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The hardened tile's views from make views-tile
+[[macro]]
+name = "xe_tile"
+lef = "build/xe_tile/views/xe_tile.lef"
+gds = "build/xe_tile/views/xe_tile.gds"
+lib = { slow = "build/xe_tile/views/xe_tile_slow.lib", typical = "build/xe_tile/views/xe_tile_typ.lib", fast = "build/xe_tile/views/xe_tile_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xe_top/func.sdc"]
@@ -17,6 +24,8 @@ sdc = ["constraints/xe_top/shift.sdc"]
 
 [files]
 synth = "build/synth/xe_top/netlist.v"
+def = "build/xe_top/results/ihp-sg13g2/xe_top/base/6_final.def"
+gds = "build/xe_top/results/ihp-sg13g2/xe_top/base/6_final.gds"
 
 # Drivers, loads and the budgets that the specification leaves to the design (constraints/xe_top/common.sdc).
 [[timing.port]]
@@ -64,3 +73,46 @@ output_ns = [0.0, 20.0]
 # The hardened tile; its views join once the tile is routed.
 [[macro]]
 name = "xe_tile"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched ahead of the tiles' chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_top.request"]
+to = ["u_config_sync.u_request_sync.stage1"]
+reason = "update request from the ring into clk, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.seen"]
+to = ["u_ring_top.u_acknowledge_sync.stage1"]
+reason = "acknowledge of an applied update from clk back into ring_clk, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_reader.flag_align", "u_front.u_reader.flag_length", "u_front.u_reader.flag_overflow"]
+to = ["g_flag_sync*.u_sync.stage1"]
+reason = "sticky status flags of the reader, monotonic levels into ring_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_top.shadow"]
+reason = "shadow block length and Walsh indices, copied into the active configuration only after the request synchronizer has seen the update, while no new update can be accepted"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronizers of each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass their synchronizers and come straight from the pins"

@@ -139,9 +139,23 @@ proc arcs {direction related scale} {
     return $text
 }
 
-proc port_body {direction scale related} {
+# Insertion from each clock pin to the tile's flops, the mean of the routed tile's clock report, so
+# that the top's tree balances its own flops to them
+set insertion {slow {clk 1.22 ring_clk 0.57} fast {clk 0.53 ring_clk 0.265}}
+
+proc tree_arcs {name} {
+    set delay [dict get $::insertion $::corner $name]
+    set text ""
+    foreach type {max_clock_tree_path min_clock_tree_path} {
+        append text "      timing () {\n        timing_type : $type;\n        timing_sense : positive_unate;\n"
+        append text "        [scalar cell_rise $delay]\n        [scalar cell_fall $delay]\n      }\n"
+    }
+    return $text
+}
+
+proc port_body {direction scale related {name ""}} {
     switch $direction {
-        clock   { return "      direction : input;\n      clock : true;\n      capacitance : 0.010;\n" }
+        clock   { return "      direction : input;\n      clock : true;\n      capacitance : 0.010;\n[tree_arcs $name]" }
         input   { return "      direction : input;\n      capacitance : 0.005;\n[arcs input $related $scale]" }
         default { return "      direction : output;\n      max_capacitance : 0.3;\n[arcs $direction $related $scale]" }
     }
@@ -185,7 +199,7 @@ foreach {corner scale temperature voltage} {slow 1.0 125 1.08 fast 0.5 -40 1.32}
     foreach port $ports {
         lassign $port name msb direction related
         if {$msb eq "-"} {
-            puts -nonewline $lib "    pin ($name) {\n[port_body $direction $scale $related]    }\n"
+            puts -nonewline $lib "    pin ($name) {\n[port_body $direction $scale $related $name]    }\n"
         } elseif {[llength $related] == 1} {
             puts -nonewline $lib "    bus ($name) {\n      bus_type : bits_[expr {$msb + 1}];\n"
             puts -nonewline $lib "[port_body $direction $scale $related]    }\n"
