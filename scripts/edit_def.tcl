@@ -1,0 +1,6 @@
+foreach lef $::env(LEF) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+source $::env(EDIT)
+write_def $::env(OUT)
