@@ -474,5 +474,47 @@ strip heights and ``BASELINES_PER_TILE``.
 First synthesis
 ---------------
 
-The cell counts and areas of the first synthesis of both levels are recorded here by the run that
-makes them.
+The first synthesis of both levels at full size (``make synth-tile``, ``make synth-top``; records
+xe_tile-place-01 and xe_top-synth-01 in runs/) gave these counts. Registers keep their names, so
+no register is joined or dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``xe_tile``
+     - ``xe_top`` own logic
+     - Plan
+   * - Standard cells
+     - 13,601
+     - 12,398
+     - 16,000 and 12,000
+   * - Without buffers and ties
+     - 12,874
+     - 11,445 (earlier RTL)
+     -
+   * - Registers
+     - 2,650
+     - 3,175 (earlier RTL)
+     - about 2,500 per tile
+   * - Clock gates
+     - 32
+     - 83 (earlier RTL)
+     -
+   * - Standard cell area
+     - 236,159 um2
+     - 240,286 um2 (earlier RTL)
+     - 320,000 and 240,000 um2
+
+The tile count comes from commit 1aa044f, whose tile RTL is unchanged since. The top's total comes
+from the committed RTL of commit 8fab665; its other figures come from a synthesis of a slightly
+earlier top RTL. In all, four tiles and the top's logic give about 66,800 cells before scan, clock
+tree and repair, against the 76,000 of the estimate.
+
+``BASELINES_PER_TILE`` stays at 9. Six baselines a tile would give about 9,500 cells a tile, further
+from the planned 16,000 than the 13,600 of nine, and would need six tiles and a die about 3,050 um
+wide. The tile outline follows from the measured area in the tile's flow settings: 236,200 um2 of
+cells, 38,500 um2 more for the scan twins and 15% for tree and repair give 315,800 um2, which at 58%
+needs 544,500 um2 of core. Twice as tall as wide, that is a core of 522.24 x 1,054.62 um and a die of
+531.84 x 1,062.18 um, close to the 525 x 1,050 um estimated above.
