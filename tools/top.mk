@@ -3,10 +3,11 @@
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD   := $(TOP_ROOT)/build/xe_top
 TOP_CONFIG  := $(TOP_ROOT)/flow/xe_top/config.mk
-TOP_THREADS ?= 8
+TOP_THREADS ?= $(or $(NUM_CORES),8)
 TOP_VARIANT ?= base
 TOP_RESULTS  = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_VARIANT)
 TOP_LOGS     = $(TOP_BUILD)/logs/ihp-sg13g2/xe_top/$(TOP_VARIANT)
+TOP_REPORTS  = $(TOP_BUILD)/reports/ihp-sg13g2/xe_top/$(TOP_VARIANT)
 
 PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_REF         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -59,15 +60,47 @@ TOP_ORFS = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
     TILE_GDS=$(TOP_TILE_GDS)
 TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
 
+# STAGE STAMPS
+# The flow dates its stages by file time. It never sees the netlist, which -o hides from it, nor
+# most hook scripts, so each stage keeps the sums of its own inputs. A change cleans that stage and
+# every later one, and a new netlist or tile view restarts the layout at the floorplan.
+TOP_STAMPS = $(TOP_BUILD)/stamps/$(TOP_VARIANT)
+top_script = $(addprefix $(TOP_ROOT)/flow/xe_top/,$(1))
+top_inputs_floorplan = $(TOP_NETLIST) $(wildcard $(TOP_ROOT)/constraints/xe_top/*.sdc) $(TOP_CONFIG) \
+    $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
+    $(call top_script,floorplan.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl routing_layers.tcl scan_swap.tcl)
+top_inputs_place = $(call top_script,scan_stitch.tcl)
+top_inputs_cts = $(call top_script,cts_prepare.tcl cts_repair.tcl report_clock.tcl)
+top_inputs_grt = $(call top_script,global_route.tcl antennas.tcl)
+top_inputs_final = $(TOP_TILE_GDS)
+top_clean_floorplan = clean_floorplan clean_place clean_cts clean_route clean_finish
+top_clean_place = clean_place clean_cts clean_route clean_finish
+top_clean_cts = clean_cts clean_route clean_finish
+top_clean_grt = clean_route clean_finish
+top_clean_final = clean_finish
+TOP_LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
+
+# $(1) stage
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@{ $(SHA) /dev/null $(top_inputs_$(1)); printf '%s\n' $(TOP_TILE) "$(TOP_LAYOUT_VERSION)"; } > $(TOP_STAMPS)/$(1).sha.new
+	@if cmp -s $(TOP_STAMPS)/$(1).sha.new $(TOP_STAMPS)/$(1).sha; then rm $(TOP_STAMPS)/$(1).sha.new; else \
+	    echo "top $(1): inputs changed, the layout restarts at $(1)"; \
+	    $(TOP_ORFS) $(top_clean_$(1)) > /dev/null && mv $(TOP_STAMPS)/$(1).sha.new $(TOP_STAMPS)/$(1).sha; fi
+endef
+
 .PHONY: top-floorplan top-place top-report top-image top-cts top-grt top-route top-final top-final-image
 top-floorplan: build/synth/xe_top/netlist.v $(TOP_TILE_VIEWS)
 	mkdir -p $(TOP_RESULTS)
+	$(call top_stamp,floorplan)
+	[ -f $(TOP_RESULTS)/2_floorplan.odb ] || rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 	cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/2_floorplan.odb > $(TOP_BUILD)/floorplan-$(TOP_VARIANT).log 2>&1
 
 # Global placement, the repair of slews and loads, the legal placement and a first timing repair
 top-place: top-floorplan
+	$(call top_stamp,place)
 	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb > $(TOP_BUILD)/place-$(TOP_VARIANT).log 2>&1
 	$(TOP_ORFS) $(TOP_RESULTS)/3_6_place_repair_timing.odb >> $(TOP_BUILD)/place-$(TOP_VARIANT).log 2>&1
 	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-report top-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
@@ -92,19 +125,25 @@ top-image:
 # The tree with the SRAM clock pins on the register tree, the timing repair behind it, and the
 # clock arrivals of the top's registers, tiles and SRAMs
 top-cts: top-place
+	$(call top_stamp,cts)
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb > $(TOP_BUILD)/cts-$(TOP_VARIANT).log 2>&1
 	grep '^clock ' $(TOP_LOGS)/4_1_cts.log > $(TOP_BUILD)/cts-$(TOP_VARIANT)-clock.rpt
 
 # ROUTING
 # Global routing with the tile pins' antenna diodes and its repairs, then detailed routing and fill
 top-grt: top-cts
+	$(call top_stamp,grt)
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb > $(TOP_BUILD)/grt-$(TOP_VARIANT).log 2>&1
+	grep -h 'GRT-9010\|GRT-9011\|GRT-0018\|GRT-0012\|ANT-000[12]' $(TOP_LOGS)/5_1_grt.log > $(TOP_BUILD)/grt-$(TOP_VARIANT).rpt
+	grep -h '^worst slack\|^tns' $(TOP_REPORTS)/5_global_route.rpt >> $(TOP_BUILD)/grt-$(TOP_VARIANT).rpt
+	cat $(TOP_BUILD)/grt-$(TOP_VARIANT).rpt
 
 top-route: top-grt
 	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb > $(TOP_BUILD)/route-$(TOP_VARIANT).log 2>&1
 
 # Final report, the DEF and the GDS merged with the SRAMs' and the tile's layouts
 top-final: top-route
+	$(call top_stamp,final)
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds > $(TOP_BUILD)/final-$(TOP_VARIANT).log 2>&1
 	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-final-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
 
