@@ -70,10 +70,6 @@ name = ["ring_out"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
-# The hardened tile; its views join once the tile is routed.
-[[macro]]
-name = "xe_tile"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
