@@ -1,30 +1,36 @@
 # CONTINUOUS INTEGRATION
 # make ci runs the checks of every landing in order and stops at the first failure, with one line
-# for each step and a count at the end. Logs go to build/ci/logs.
+# for each step and a count at the end. Logs go to build/ci/logs. It rebuilds the tile and places
+# the top with its own thread count, so it belongs in a clone of its own, as .ci/run makes it.
 CI_DIR := build/ci
 CI_THREADS ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_REQUIRE_CHAINS ?= 0
+CI_REQUIRE_CHAINS ?= 1
 CI_KEEP_GOING ?= 0
 CI_EQUIVALENCE_BUDGET ?= 900
-CI_STEPS := tools function-top function-tile place-tile placed-checks equivalence early-tile early-top targets
+CI_STEPS := tools function-tile function-top place-tile place-top placed-checks equivalence \
+	early-tile early-top targets bad-inputs
+
+# The tile is not routed in CI, so the top is placed around the stand-in of the tile's outline.
+CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-targets check-bad-inputs
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
-	@passed=0; failed=0; left=""; \
+	@passed=0; failed=0; left=""; total=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 		if [ $$failed -gt 0 ] && [ "$(CI_KEEP_GOING)" != 1 ]; then left="$$left $$step"; continue; fi; \
 		log=$(CI_DIR)/logs/$$step.log; \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; then status=PASS; passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory ci-$$step $(CI_SETTINGS) > $$log 2>&1; then status=PASS; passed=$$((passed + 1)); \
 		else status=FAIL; failed=$$((failed + 1)); fi; \
 		summary=$$(grep -v -e '^make' -e '^\s*$$' $$log | tail -1 | cut -c1-160); \
 		printf '%-5s %-14s %5ss  %s\n' $$status $$step $$(( $$(date +%s) - start )) "$$summary"; \
-		if [ $$status = FAIL ]; then grep -E '^(FAIL|ERROR)' $$log | head -12 | sed 's/^/      /'; echo "      log: $$log"; fi; \
+		if [ $$status = FAIL ]; then grep -E '^(FAIL|ERROR)|NOT CAUGHT' $$log | head -12 | sed 's/^/      /'; echo "      log: $$log"; fi; \
 	done; \
 	if [ -n "$$left" ]; then echo "not run:$$left"; fi; \
+	echo "ci: $$(( $$(date +%s) - total )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -41,11 +47,21 @@ CI_TILE_DEF := build/xe_tile/place.def
 
 # The placed checks and the target checks run in OpenROAD on the DEF, since it can't read the
 # router's database.
-placed_checks = DEF=$(1) SDC=$(2) LAYOUT=$(3) LEF="$(CI_LEF_TILE)" LIBERTY="$(CI_LIB_TILE)" \
+placed_checks = DEF=$(1) SDC=$(2) LAYOUT=$(3) LEF="$(4)" LIBERTY="$(5)" \
 	openroad -no_init -exit -threads $(CI_THREADS) scripts/check_placed.tcl
 target_checks = LEVEL=$(1) DEF=$(2) CONFIG=$(3) LEF="$(4)" LIBERTY="$(5)" CI_REQUIRE_CHAINS=$(CI_REQUIRE_CHAINS) \
 	openroad -no_init -exit -threads $(CI_THREADS) scripts/check_targets.tcl
 edit_def = DEF=$(1) EDIT=$(2) OUT=$(3) LEF="$(4)" openroad -no_init -exit scripts/edit_def.tcl
+tile_placed_checks = $(call placed_checks,$(1),$(2),$(3),$(CI_LEF_TILE),$(CI_LIB_TILE))
+top_placed_checks = $(call placed_checks,$(1),$(2),$(3),$(CI_LEF_TOP),$(CI_LIB_TOP))
+tile_target_checks = $(call target_checks,xe_tile,$(1),$(or $(2),flow/xe_tile/config.mk),$(CI_LEF_TILE),$(CI_LIB_TILE))
+top_target_checks = $(call target_checks,xe_top,$(1),flow/xe_top/config.mk,$(CI_LEF_TOP),$(CI_LIB_TOP))
+
+# A step that reads a layout fails when the layout is missing, rather than building it with other
+# settings.
+define need
+	@for file in $(1); do test -e $$file || { echo "FAIL  $$file is missing: run $(2) first"; exit 1; }; done
+endef
 
 # TOOLS
 CI_TOOLS := signoff gatesyn laypnr eqcheck openroad
@@ -57,29 +73,40 @@ ci-tools:
 	@echo "$(CI_TOOLS) found, kit in $(PDK_ROOT)"
 
 # FUNCTION
-ci-function-top:
-	signoff run signoff/xe_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top -j $(CI_THREADS)
-
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
 
-# TILE THROUGH GLOBAL PLACEMENT
+ci-function-top:
+	signoff run signoff/xe_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top -j $(CI_THREADS)
+
+# PLACEMENT
+# The tile runs through global placement, scan stitching and legal placement. The top is placed
+# around the tile's stand-in for its own floorplan targets.
 ci-place-tile:
-	$(MAKE) --no-print-directory place-tile NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory place-tile $(CI_SETTINGS)
 	@grep utilization build/xe_tile/place_summary.txt
 
+ci-place-top:
+	$(MAKE) --no-print-directory top-place $(CI_SETTINGS) \
+		|| { tail -30 build/xe_top/floorplan-base.log build/xe_top/place-base.log; exit 1; }
+	@test -s $(CI_TOP_DEF) && echo "top placed around the tile's stand-in: $(CI_TOP_DEF)"
+
 ci-placed-checks:
-	$(call placed_checks,$(CI_TILE_DEF),constraints/xe_tile/func.sdc,1)
-	$(call placed_checks,$(CI_TILE_DEF),constraints/xe_tile/shift.sdc,0)
-	@echo "constraints of both modes, placement, macros and supplies of the placed tile pass"
+	$(call need,$(CI_TILE_DEF) $(CI_TOP_DEF),make ci-place-tile ci-place-top)
+	$(call tile_placed_checks,$(CI_TILE_DEF),constraints/xe_tile/func.sdc,1)
+	$(call tile_placed_checks,$(CI_TILE_DEF),constraints/xe_tile/shift.sdc,0)
+	$(call top_placed_checks,$(CI_TOP_DEF),constraints/xe_top/func.sdc,1)
+	$(call top_placed_checks,$(CI_TOP_DEF),constraints/xe_top/shift.sdc,0)
+	@echo "constraints of both modes, placement, macros and supplies of the placed tile and top pass"
 
 # EQUIVALENCE
-# The placed netlist, after the scan swap, against the RTL. scan_en is held at 0 and the scan
-# outputs are taken off both sides, so the check holds before and after the chains are stitched.
-# With two clocks the control rule is off, so glitches and crossings are left to sign-off.
+# The placed netlist, after the scan swap and stitching, against the RTL. scan_en is held at 0 and
+# the scan outputs are taken off both sides, since the RTL ties them to zero. With two clocks the
+# control rule is off, so glitches and crossings are left to sign-off.
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below.
 define equivalence
+	$(call need,$(CI_TILE_DB) build/synth/xe_tile/stages,make ci-place-tile)
 	rm -rf $(1) && mkdir -p $(1)/in
 	PLACED_DB=$(CI_TILE_DB) EDIT=$(2) NETLIST=$(1)/in/netlist.v COMPARED=$(1)/in/compared.v \
 		laypnr -exit -no_init -threads $(CI_THREADS) tools/eqcheck/write_netlist.tcl > $(1)/netlist.log 2>&1 \
@@ -91,62 +118,67 @@ define equivalence
 	sed -e 's/^threads: .*/threads: $(CI_THREADS)/' -e 's/^budget_wall_s: .*/budget_wall_s: $(CI_EQUIVALENCE_BUDGET)/' \
 		tools/eqcheck/xe_tile.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && timeout $$(( $(CI_EQUIVALENCE_BUDGET) + 120 )) eqcheck --config job.yaml > eqcheck.out 2>&1; \
-		status=$$?; grep -h 'Verdict' eqcheck.out | tail -1 | sed 's/^.*Verdict/Verdict/'; exit $$status
+		status=$$?; grep -h 'Verdict' eqcheck.out | tail -1 | sed 's/^.*Verdict/Verdict/'; \
+		[ $$status -eq 0 ] || tail -5 eqcheck.out; exit $$status
 endef
 
-ci-equivalence: build/xe_tile/place.done
+ci-equivalence:
 	$(call equivalence,$(CI_DIR)/equivalence,)
 
 # EARLY SIGN-OFF
-# The tile on its placed DEF, the top on its synthesized netlist, since CI doesn't place the top
+# The tile on its placed DEF, the top on its synthesized netlist, since the top's placement in CI
+# holds a stand-in tile
 ci-early-tile:
+	$(call need,$(CI_TILE_DEF),make ci-place-tile)
 	signoff run signoff/xe_tile.toml --early $(CI_TILE_DEF) --out $(CI_DIR)/tile.early -j $(CI_THREADS)
 
 ci-early-top:
-	$(MAKE) --no-print-directory synth-top SYNTH_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory synth-top $(CI_SETTINGS)
 	signoff run signoff/xe_top.toml --early build/synth/xe_top/netlist.v --out $(CI_DIR)/top.early -j $(CI_THREADS)
 
 # FLOORPLAN AND SCAN TARGETS
 ci-targets:
-	$(call target_checks,xe_tile,$(CI_TILE_DEF),flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE))
-	@echo "SKIP  xe_top    the top is not placed in CI, so its keep-out, pins, SRAM orientation and channels are checked by make check-targets after make top-place"
+	$(call need,$(CI_TILE_DEF) $(CI_TOP_DEF),make ci-place-tile ci-place-top)
+	$(call tile_target_checks,$(CI_TILE_DEF))
+	$(call top_target_checks,$(CI_TOP_DEF))
 
 check-targets: build/xe_tile/place.done
-	$(call target_checks,xe_tile,$(CI_TILE_DEF),flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE))
-	@if [ -f $(CI_TOP_DEF) ]; then \
-		$(call target_checks,xe_top,$(CI_TOP_DEF),flow/xe_top/config.mk,$(CI_LEF_TOP),$(CI_LIB_TOP)); \
-	else \
-		echo "FAIL  xe_top    no placed DEF ($(CI_TOP_DEF)); run make top-place first"; exit 1; \
-	fi
+	$(call need,$(CI_TOP_DEF),make top-place)
+	$(call tile_target_checks,$(CI_TILE_DEF))
+	$(call top_target_checks,$(CI_TOP_DEF))
 
 # BAD INPUTS
 # Each damaged input must make its check fail with the expected line.
 CI_BAD := $(CI_DIR)/bad
-expect_failure = printf '%-32s ' $(1); \
+expect_failure = printf '%-20s ' $(1); \
 	if ( $(2) ) > $(CI_BAD)/$(1).log 2>&1; then echo "NOT CAUGHT: the check passed"; exit 1; \
-	elif grep -q -E $(3) $(CI_BAD)/$(1).log; then grep -E $(3) $(CI_BAD)/$(1).log | head -1 | cut -c1-120; \
+	elif grep -q -E $(3) $(CI_BAD)/$(1).log; then grep -E $(3) $(CI_BAD)/$(1).log | head -1 | cut -c1-140; \
 	else echo "NOT CAUGHT: no line matches $(3)"; tail -5 $(CI_BAD)/$(1).log; exit 1; fi
 
-check-bad-inputs: build/xe_tile/place.done
+ci-bad-inputs:
+	$(call need,$(CI_TILE_DEF) $(CI_TOP_DEF),make ci-place-tile ci-place-top)
 	@rm -rf $(CI_BAD) && mkdir -p $(CI_BAD)
-	@$(call expect_failure,unknown_port,$(call placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unknown_port.sdc,0),'^FAIL .*names matched')
-	@$(call expect_failure,unconstrained_dump,$(call placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unconstrained_dump.sdc,0),'^FAIL .*endpoints constrained')
+	@$(call expect_failure,unknown_port,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unknown_port.sdc,0),'^FAIL .*names matched')
+	@$(call expect_failure,unconstrained_dump,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unconstrained_dump.sdc,0),'^FAIL .*endpoints constrained')
 	@$(call expect_failure,overlap,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_overlap.tcl,$(CI_BAD)/overlap.def,$(CI_LEF_TILE)) \
-		&& $(call placed_checks,$(CI_BAD)/overlap.def,constraints/xe_tile/func.sdc,1),'^FAIL .*placement legal')
+		&& $(call tile_placed_checks,$(CI_BAD)/overlap.def,constraints/xe_tile/func.sdc,1),'^FAIL .*placement legal')
 	@$(call expect_failure,cut_rail,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_cut_rail.tcl,$(CI_BAD)/cut_rail.def,$(CI_LEF_TILE)) \
-		&& $(call placed_checks,$(CI_BAD)/cut_rail.def,constraints/xe_tile/func.sdc,1),'^FAIL .*supply VDD')
+		&& $(call tile_placed_checks,$(CI_BAD)/cut_rail.def,constraints/xe_tile/func.sdc,1),'^FAIL .*supply VDD')
+	@$(call expect_failure,macro_overlap,$(call edit_def,$(CI_TOP_DEF),tests/cases/xe_top_macro_overlap.tcl,$(CI_BAD)/macro_overlap.def,$(CI_LEF_TOP)) \
+		&& $(call top_placed_checks,$(CI_BAD)/macro_overlap.def,constraints/xe_top/func.sdc,1),'^FAIL .*macros legal.*overlaps')
 	@$(call expect_failure,moved_pin,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_moved_pin.tcl,$(CI_BAD)/moved_pin.def,$(CI_LEF_TILE)) \
-		&& $(call target_checks,xe_tile,$(CI_BAD)/moved_pin.def,flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE)),'^FAIL .*east twins level')
+		&& $(call tile_target_checks,$(CI_BAD)/moved_pin.def),'^FAIL .*east twins level')
 	@$(call expect_failure,mixed_chains,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_mixed_chains.tcl,$(CI_BAD)/mixed_chains.def,$(CI_LEF_TILE)) \
-		&& $(call target_checks,xe_tile,$(CI_BAD)/mixed_chains.def,flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE)),'^FAIL .*scan chains')
-	@$(call expect_failure,routing_layer,$(call target_checks,xe_tile,$(CI_TILE_DEF),tests/cases/xe_tile_config_metal5.mk,$(CI_LEF_TILE),$(CI_LIB_TILE)),'^FAIL .*routing layers')
-	@if [ -f $(CI_TOP_DEF) ]; then \
-		$(call expect_failure,keepout_cell,$(call edit_def,$(CI_TOP_DEF),tests/cases/xe_top_keepout_cell.tcl,$(CI_BAD)/keepout_cell.def,$(CI_LEF_TOP)) \
-			&& $(call target_checks,xe_top,$(CI_BAD)/keepout_cell.def,flow/xe_top/config.mk,$(CI_LEF_TOP),$(CI_LIB_TOP)),'^FAIL .*keep-out'); \
-	else \
-		echo "keepout_cell                     not run: no placed top ($(CI_TOP_DEF))"; \
-	fi
+		&& $(call tile_target_checks,$(CI_BAD)/mixed_chains.def),'^FAIL .*scan chains')
+	@$(call expect_failure,routing_layer,$(call tile_target_checks,$(CI_TILE_DEF),tests/cases/xe_tile_config_metal5.mk),'^FAIL .*routing layers')
+	@$(call expect_failure,keepout_cell,$(call edit_def,$(CI_TOP_DEF),tests/cases/xe_top_keepout_cell.tcl,$(CI_BAD)/keepout_cell.def,$(CI_LEF_TOP)) \
+		&& $(call top_target_checks,$(CI_BAD)/keepout_cell.def),'^FAIL .*keep-out')
 	@$(call expect_failure,swapped_gate,$(MAKE) --no-print-directory ci-equivalence-bad,'^Verdict: NOT-EQUIVALENT')
+	@echo "every damaged input caught"
+
+check-bad-inputs: build/xe_tile/place.done
+	$(call need,$(CI_TOP_DEF),make top-place)
+	@$(MAKE) --no-print-directory ci-bad-inputs
 
 .PHONY: ci-equivalence-bad
 ci-equivalence-bad:
