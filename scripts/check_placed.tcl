@@ -46,10 +46,16 @@ result [expr {![llength $unmatched]}] "$mode: names matched" \
     [expr {[llength $unmatched] ? [listed $unmatched 4] : "every name in [file tail $sdc] found"}]
 
 # An endpoint that a clocked signal reaches but no check bounds is unconstrained. Endpoints with
-# no clocked arrival are driven by constants (case analysis, tie cells) and are left out.
+# no clocked arrival are driven by constants (case analysis, tie cells) and are left out, as are
+# outputs of cells and macros that nothing reads (unused SRAM data bits, the last tile's bus).
 set unconstrained {}
 set endpoints 0
+set unread 0
 foreach pin [sta::endpoints] {
+    if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+        incr unread
+        continue
+    }
     incr endpoints
     if {[get_property $pin slack_max] ne "INF"} {
         continue
@@ -59,7 +65,7 @@ foreach pin [sta::endpoints] {
     }
 }
 result [expr {![llength $unconstrained]}] "$mode: endpoints constrained" \
-    "[llength $unconstrained] of $endpoints unconstrained[expr {[llength $unconstrained] ? ": [listed $unconstrained]" : ""}]"
+    "[llength $unconstrained] of $endpoints unconstrained[expr {[llength $unconstrained] ? ": [listed $unconstrained]" : ""}], $unread unread outputs left out"
 
 # An input without an input delay must have its paths bounded by an exception instead, as the
 # asynchronous resets are.
