@@ -98,16 +98,17 @@ top-floorplan: build/synth/xe_top/netlist.v $(TOP_TILE_VIEWS)
 	cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/2_floorplan.odb > $(TOP_BUILD)/floorplan-$(TOP_VARIANT).log 2>&1
 
-# Global placement, the repair of slews and loads, the legal placement and a first timing repair
+# Global placement, the repair of slews and loads and the legal placement. The flow's optional
+# timing repair after placement is not run: the clock tree stage starts from 3_place.odb and never
+# reads its result. Timing is repaired behind the tree.
 top-place: top-floorplan
 	$(call top_stamp,place)
 	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb > $(TOP_BUILD)/place-$(TOP_VARIANT).log 2>&1
-	$(TOP_ORFS) $(TOP_RESULTS)/3_6_place_repair_timing.odb >> $(TOP_BUILD)/place-$(TOP_VARIANT).log 2>&1
 	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-report top-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
 
 # Placed timing at the slow corner, the grid, the keep-out and the routing estimate, then a DEF
 # for the picture
-TOP_REPORT_STAGE ?= 3_6_place_repair_timing
+TOP_REPORT_STAGE ?= 3_place
 top-report:
 	cd $(TOP_BUILD) && TOP_ODB=$(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb TOP_SDC=$(TOP_RESULTS)/2_floorplan.sdc \
 	    TOP_DEF=$(TOP_BUILD)/place.def TOP_LIBS="$(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -146,6 +147,60 @@ top-final: top-route
 	$(call top_stamp,final)
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds > $(TOP_BUILD)/final-$(TOP_VARIANT).log 2>&1
 	$(MAKE) -f $(TOP_ROOT)/tools/top.mk top-final-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
+
+# TIMING ECO
+# Sign-off extracts the routed layout, and the ECO script repairs setup, limits, hold where it fails
+# and lost port buffers on those parasitics, routes the touched nets again and fills. The result is
+# the eco variant, whose final report and GDS the flow then writes, and which sign-off judges. It
+# is redone when the routed layout, the constraints or the script change.
+TOP_ECO_VARIANT      = eco
+TOP_ECO_RESULTS      = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS      = $(TOP_BUILD)/reports/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
+TOP_ECO_SIGNOFF      = $(TOP_ROOT)/build/signoff/xe_top.$(TOP_VARIANT)
+TOP_ECO_SETUP_MARGIN ?= 0.1
+TOP_ECO_HOLD_MARGIN  ?= 0.05
+TOP_ECO_STAMP        = $(TOP_STAMPS)/eco.sha
+STDCELL_LIB_DIR      = $(PLATFORM_DIR_IHP)/lib
+
+.PHONY: top-eco top-eco-report
+top-eco: top-final
+	@mkdir -p $(TOP_STAMPS)
+	@{ $(SHA) $(TOP_RESULTS)/6_final.odb $(wildcard $(TOP_ROOT)/constraints/xe_top/*.sdc) \
+	    $(TOP_ROOT)/flow/xe_top/eco_timing.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB); \
+	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN); } > $(TOP_ECO_STAMP).new
+	@if cmp -s $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
+	    rm $(TOP_ECO_STAMP).new; echo "top eco: up to date"; else \
+	    rm -f $(TOP_ECO_STAMP) && $(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-eco-run \
+	        TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE) TOP_THREADS=$(TOP_THREADS) \
+	    && mv $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP); fi
+
+top-eco-run:
+	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml -D variant=$(TOP_VARIANT) --only parasitics \
+	    --out $(TOP_ECO_SIGNOFF) -j $(TOP_THREADS) > $(TOP_BUILD)/eco-parasitics.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/eco-parasitics.log; exit 1; }
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_BUILD)/logs/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	cd $(TOP_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR_IHP) ECO_DB_IN=$(TOP_RESULTS)/6_final.odb \
+	    ECO_DB_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(TOP_SDC) ECO_REPORT_DIR=$(TOP_ECO_REPORTS) \
+	    ECO_SLOW_LIBS="$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	        $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lib/$(name)_slow_1p08V_125C.lib) $(TOP_TILE_SLOW_LIB)" \
+	    ECO_FAST_LIBS="$(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	        $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lib/$(name)_fast_1p32V_m55C.lib) $(TOP_TILE_FAST_LIB)" \
+	    ECO_SLOW_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    ECO_FAST_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	    laypnr -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/flow/xe_top/eco_timing.tcl \
+	    > $(TOP_BUILD)/eco-$(TOP_VARIANT).log 2>&1 || { tail -20 $(TOP_BUILD)/eco-$(TOP_VARIANT).log; exit 1; }
+	grep -h 'FLW-095\|^worst slack\|^tns\|DRT-0199\|ANT-000' $(TOP_BUILD)/eco-$(TOP_VARIANT).log | tail -14
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-eco-report TOP_VARIANT=$(TOP_ECO_VARIANT) \
+	    TOP_TILE=$(TOP_TILE) TOP_THREADS=$(TOP_THREADS)
+
+top-eco-report:
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds > $(TOP_BUILD)/final-$(TOP_VARIANT).log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/final-$(TOP_VARIANT).log; exit 1; }
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-final-image TOP_VARIANT=$(TOP_VARIANT) TOP_TILE=$(TOP_TILE)
 
 # The committed picture is a reduced copy of the routed top's.
 top-final-image:
