@@ -1,6 +1,10 @@
 include = "signoff/xe_top.limits.toml"
 design = "designs/xe_top.json"
 
+# The routed layout after its timing ECO; -D variant=base reads the layout before it.
+[vars]
+variant = "eco"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -24,8 +28,8 @@ sdc = ["constraints/xe_top/shift.sdc"]
 
 [files]
 synth = "build/synth/xe_top/netlist.v"
-def = "build/xe_top/results/ihp-sg13g2/xe_top/base/6_final.def"
-gds = "build/xe_top/results/ihp-sg13g2/xe_top/base/6_final.gds"
+def = "build/xe_top/results/ihp-sg13g2/xe_top/$variant/6_final.def"
+gds = "build/xe_top/results/ihp-sg13g2/xe_top/$variant/6_final.gds"
 
 # Drivers, loads and the budgets that the specification leaves to the design (constraints/xe_top/common.sdc).
 [[timing.port]]
