@@ -87,8 +87,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
 layout_run = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES)
 
+# The views' script is no input of the layout, and a change to it redoes only the views.
 build/%/floorplan.sha: FORCE build/synth/%/netlist.v
-	$(call stamp,build/synth/$*/netlist.v $(wildcard constraints/$*/*.sdc) $(wildcard flow/$*/*),\
+	$(call stamp,build/synth/$*/netlist.v $(wildcard constraints/$*/*.sdc) $(filter-out flow/$*/views.tcl,$(wildcard flow/$*/*)),\
 		$(LAYOUT_TOOL) $(NUM_CORES) $(LAYOUT_FLOW_ARGS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
 
 build/%/floorplan.done: build/%/floorplan.sha build/synth/%/netlist.v
@@ -160,24 +161,37 @@ build/%/final.done: build/%/route.done
 	touch $@
 
 # HAND-OFF VIEWS
-# Abstract, GDS and one Liberty view for each corner, each corner in a session of its own, from the
-# routed tile's constraints without their input driving cells.
+# Abstract, GDS, and Liberty and SPEF for each corner. The parasitics are sign-off's own extraction
+# of the routed tile, run on its own with --only, so that the views and flat timing see the same
+# wires. Each corner's Liberty is written in a session of its own from the routed tile's
+# constraints without their input driving cells. The views are built in a folder beside the old
+# ones and exchanged with them in one rename, so that a reader never meets half a set.
 STDCELL_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 view_liberty_slow := $(STDCELL_SLOW)
 view_liberty_typ := $(STDCELL_TYP)
 view_liberty_fast := $(STDCELL_FAST)
+view_parasitics_slow := slow_1p08V_125C
+view_parasitics_typ := typ_1p20V_25C
+view_parasitics_fast := fast_1p32V_m40C
+view_signoff = build/signoff/$(1)-views
 define view_corner
+	cp $(call view_signoff,$(1))/parasitics/$(view_parasitics_$(2)).spef build/$(1)/views.new/$(1)_$(2).spef
 	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$(call orfs_results,$(1))/6_final.def \
-		VIEW_SDC=build/$(1)/views/$(1).sdc VIEW_DIR=build/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
-		CORNER=$(2) LIBERTY="$(view_liberty_$(2))" $(if $(filter slow,$(2)),WRITE_LEF=1) \
-		$(layout_run) flow/$(1)/views.tcl > build/$(1)/views/$(2).log 2>&1 \
-		|| { tail -20 build/$(1)/views/$(2).log; exit 1; }
+		VIEW_SDC=build/$(1)/views.new/$(1).sdc VIEW_DIR=build/$(1)/views.new \
+		CORNER=$(2) LIBERTY="$(view_liberty_$(2))" SPEF=build/$(1)/views.new/$(1)_$(2).spef \
+		$(if $(filter slow,$(2)),WRITE_LEF=1) \
+		$(layout_run) flow/$(1)/views.tcl > build/$(1)/views.new/$(2).log 2>&1 \
+		|| { tail -20 build/$(1)/views.new/$(2).log; exit 1; }
 
 endef
 
-build/%/views.done: build/%/final.done
-	@rm -rf build/$*/views && mkdir -p build/$*/views
-	grep -v '^set_driving_cell' $(call orfs_results,$*)/6_final.sdc > build/$*/views/$*.sdc
-	cp $(call orfs_results,$*)/6_final.gds build/$*/views/$*.gds
+build/%/views.done: build/%/final.done flow/%/views.tcl
+	@rm -rf build/$*/views.new && mkdir -p build/$*/views.new
+	signoff run signoff/$*.toml --only parasitics --out $(call view_signoff,$*) -j $(NUM_CORES) \
+		> build/$*/views.new/parasitics.log 2>&1 || { tail -20 build/$*/views.new/parasitics.log; exit 1; }
+	grep -v '^set_driving_cell' $(call orfs_results,$*)/6_final.sdc > build/$*/views.new/$*.sdc
+	cp $(call orfs_results,$*)/6_final.gds build/$*/views.new/$*.gds
 	$(foreach corner,slow typ fast,$(call view_corner,$*,$(corner)))
+	if [ -d build/$*/views ]; then mv -T --exchange build/$*/views.new build/$*/views && rm -rf build/$*/views.new; \
+		else mv build/$*/views.new build/$*/views; fi
 	touch $@
