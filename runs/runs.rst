@@ -1,19 +1,27 @@
 Runs
 ====
 
-================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
-Run               Level    Stage      WNS (ns)  TNS (ns)  Hold (ns)   Overflow     DRC    Area (um2)  Commit, notes
-================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
-xe_tile-place-01  xe_tile  placement  +1.405    0.000     +0.286      0.100        n/a    283,571     4da016b with working-tree RTL; slow
-                                                          (ideal)     (placement)                     corner, scan flops, 32 clock gates
-xe_top-synth-01   xe_top   synthesis  -0.010    -0.103    n/a         n/a          n/a    240,286     4da016b with working-tree RTL; tiles
-                                                                                                      as black boxes, before repair
-xe_top-place-01   xe_top   placement  +0.910    0.000     n/a         0.099        n/a    295,011     4da016b with working-tree RTL; stand-in
-                                                                      (placement)                     tiles, no timing repair, 127% at the
-                                                                                                      offset channel
-xe_top-place-02   xe_top   placement  +1.460    0.000     n/a         0.100        n/a    297,748     as 01 with a straight 60.48 um channel
-                                                                      (placement)                     and the post-place timing repair
-xe_top-place-03   xe_top   placement  +1.020    0.000     n/a         0.099        n/a    274,207     4da016b with working-tree RTL, synth-top
-                                                                      (placement)                     netlist; stand-in tiles at the tile
-                                                                                                      floorplan size, die 1,711.50 um tall
-================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
+====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
+Run                   Level    Stage      WNS (ns)  TNS (ns)  Hold (ns)   Overflow     DRC    Area (um2)  Commit, notes
+====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
+xe_tile-place-01      xe_tile  placement  +1.405    0.000     +0.286      0.100        n/a    283,571     4da016b with working-tree RTL; slow
+                                                              (ideal)     (placement)                     corner, scan flops, 32 clock gates
+xe_tile-route-01      xe_tile  route      +1.436    0.000     +0.037      0 tracks     0      293,795     8fab665 with working-tree flow files;
+                                                                                                          routed, flow extraction
+xe_tile-signoff-01    xe_tile  sign-off   +1.483    0.000     +0.062      0 tracks     0      293,795     367d6fa, rebuilt from an empty cache;
+                                                                                                          FAIL on bench, coverage, mutants and
+                                                                                                          gatesim, all else passed
+xe_tile-views-01      xe_tile  views      +1.483    0.000     +0.062      n/a          n/a    293,795     e3732ec; views on sign-off's SPEF,
+                                                                                                          reset arcs without latency, model
+                                                                                                          check 0.001 ns at every corner
+xe_top-synth-01       xe_top   synthesis  -0.010    -0.103    n/a         n/a          n/a    240,286     4da016b with working-tree RTL; tiles
+                                                                                                          as black boxes, before repair
+xe_top-place-01       xe_top   placement  +0.910    0.000     n/a         0.099        n/a    295,011     4da016b with working-tree RTL; stand-in
+                                                                          (placement)                     tiles, no timing repair, 127% at the
+                                                                                                          offset channel
+xe_top-place-02       xe_top   placement  +1.460    0.000     n/a         0.100        n/a    297,748     as 01 with a straight 60.48 um channel
+                                                                          (placement)                     and the post-place timing repair
+xe_top-place-03       xe_top   placement  +1.020    0.000     n/a         0.099        n/a    274,207     4da016b with working-tree RTL, synth-top
+                                                                          (placement)                     netlist; stand-in tiles at the tile
+                                                                                                          floorplan size, die 1,711.50 um tall
+====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
