@@ -155,24 +155,35 @@ expect_failure = printf '%-20s ' $(1); \
 	elif grep -q -E $(3) $(CI_BAD)/$(1).log; then grep -E $(3) $(CI_BAD)/$(1).log | head -1 | cut -c1-140; \
 	else echo "NOT CAUGHT: no line matches $(3)"; tail -5 $(CI_BAD)/$(1).log; exit 1; fi
 
+# A damaged copy of a placed DEF, named after its case in tests/cases
+tile_damaged = $(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_$(1).tcl,$(CI_BAD)/$(1).def,$(CI_LEF_TILE))
+top_damaged = $(call edit_def,$(CI_TOP_DEF),tests/cases/xe_top_$(1).tcl,$(CI_BAD)/$(1).def,$(CI_LEF_TOP))
+
 ci-bad-inputs:
 	$(call need,$(CI_TILE_DEF) $(CI_TOP_DEF),make ci-place-tile ci-place-top)
 	@rm -rf $(CI_BAD) && mkdir -p $(CI_BAD)
+
 	@$(call expect_failure,unknown_port,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unknown_port.sdc,0),'^FAIL .*names matched')
 	@$(call expect_failure,unconstrained_dump,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unconstrained_dump.sdc,0),'^FAIL .*endpoints constrained')
-	@$(call expect_failure,overlap,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_overlap.tcl,$(CI_BAD)/overlap.def,$(CI_LEF_TILE)) \
+	@$(call expect_failure,overlap,$(call tile_damaged,overlap) \
 		&& $(call tile_placed_checks,$(CI_BAD)/overlap.def,constraints/xe_tile/func.sdc,1),'^FAIL .*placement legal')
-	@$(call expect_failure,cut_rail,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_cut_rail.tcl,$(CI_BAD)/cut_rail.def,$(CI_LEF_TILE)) \
+	@$(call expect_failure,cut_rail,$(call tile_damaged,cut_rail) \
 		&& $(call tile_placed_checks,$(CI_BAD)/cut_rail.def,constraints/xe_tile/func.sdc,1),'^FAIL .*supply VDD')
-	@$(call expect_failure,macro_overlap,$(call edit_def,$(CI_TOP_DEF),tests/cases/xe_top_macro_overlap.tcl,$(CI_BAD)/macro_overlap.def,$(CI_LEF_TOP)) \
+	@$(call expect_failure,macro_overlap,$(call top_damaged,macro_overlap) \
 		&& $(call top_placed_checks,$(CI_BAD)/macro_overlap.def,constraints/xe_top/func.sdc,1),'^FAIL .*macros legal.*overlaps')
-	@$(call expect_failure,moved_pin,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_moved_pin.tcl,$(CI_BAD)/moved_pin.def,$(CI_LEF_TILE)) \
-		&& $(call tile_target_checks,$(CI_BAD)/moved_pin.def),'^FAIL .*east twins level')
-	@$(call expect_failure,mixed_chains,$(call edit_def,$(CI_TILE_DEF),tests/cases/xe_tile_mixed_chains.tcl,$(CI_BAD)/mixed_chains.def,$(CI_LEF_TILE)) \
-		&& $(call tile_target_checks,$(CI_BAD)/mixed_chains.def),'^FAIL .*scan chains')
+
 	@$(call expect_failure,routing_layer,$(call tile_target_checks,$(CI_TILE_DEF),tests/cases/xe_tile_config_metal5.mk),'^FAIL .*routing layers')
-	@$(call expect_failure,keepout_cell,$(call edit_def,$(CI_TOP_DEF),tests/cases/xe_top_keepout_cell.tcl,$(CI_BAD)/keepout_cell.def,$(CI_LEF_TOP)) \
-		&& $(call top_target_checks,$(CI_BAD)/keepout_cell.def),'^FAIL .*keep-out')
+	@$(call expect_failure,plain_flop,$(call tile_damaged,plain_flop) && $(call tile_target_checks,$(CI_BAD)/plain_flop.def),'^FAIL .*every flop a scan flop')
+	@$(call expect_failure,mixed_chains,$(call tile_damaged,mixed_chains) && $(call tile_target_checks,$(CI_BAD)/mixed_chains.def),'^FAIL .*scan chains.*mixes')
+	@$(call expect_failure,sparse,$(call tile_damaged,sparse) && $(call tile_target_checks,$(CI_BAD)/sparse.def),'^FAIL .*utilization')
+	@$(call expect_failure,wide,$(call tile_damaged,wide) && $(call tile_target_checks,$(CI_BAD)/wide.def),'^FAIL .*aspect')
+	@$(call expect_failure,pin_side,$(call tile_damaged,pin_side) && $(call tile_target_checks,$(CI_BAD)/pin_side.def),'^FAIL .*pins south.*scan_en')
+	@$(call expect_failure,moved_pin,$(call tile_damaged,moved_pin) && $(call tile_target_checks,$(CI_BAD)/moved_pin.def),'^FAIL .*east twins level')
+	@$(call expect_failure,high_bus,$(call tile_damaged,high_bus) && $(call tile_target_checks,$(CI_BAD)/high_bus.def),'^FAIL .*bus in lower fifth')
+	@$(call expect_failure,keepout_cell,$(call top_damaged,keepout_cell) && $(call top_target_checks,$(CI_BAD)/keepout_cell.def),'^FAIL .*keep-out')
+	@$(call expect_failure,turned_sram,$(call top_damaged,turned_sram) && $(call top_target_checks,$(CI_BAD)/turned_sram.def),'^FAIL .*SRAM orientation')
+	@$(call expect_failure,wide_channel,$(call top_damaged,wide_channel) && $(call top_target_checks,$(CI_BAD)/wide_channel.def),'^FAIL .*tile channels')
+
 	@$(call expect_failure,swapped_gate,$(MAKE) --no-print-directory ci-equivalence-bad,'^Verdict: NOT-EQUIVALENT')
 	@echo "every damaged input caught"
 
