@@ -80,6 +80,9 @@ proc edge_of {bterm} {
     if {![llength [$bterm getBPins]]} {
         return unplaced
     }
+    if {![llength $edges]} {
+        return inside
+    }
     return [expr {[llength $edges] == 1 ? [lindex $edges 0] : [join [concat corner $edges] -]}]
 }
 
