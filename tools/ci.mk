@@ -165,6 +165,8 @@ ci-bad-inputs:
 
 	@$(call expect_failure,unknown_port,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unknown_port.sdc,0),'^FAIL .*names matched')
 	@$(call expect_failure,unconstrained_dump,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unconstrained_dump.sdc,0),'^FAIL .*endpoints constrained')
+	@$(call expect_failure,unbounded_input,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_unbounded_input.sdc,0),'^FAIL .*inputs bounded.*dump_shift')
+	@$(call expect_failure,no_ring_clock,$(call tile_placed_checks,$(CI_TILE_DEF),tests/cases/xe_tile_no_ring_clock.sdc,0),'^FAIL .*clocks and loops.*unclocked')
 	@$(call expect_failure,overlap,$(call tile_damaged,overlap) \
 		&& $(call tile_placed_checks,$(CI_BAD)/overlap.def,constraints/xe_tile/func.sdc,1),'^FAIL .*placement legal')
 	@$(call expect_failure,cut_rail,$(call tile_damaged,cut_rail) \
