@@ -36,3 +36,17 @@ synth-top: build/synth/xe_top/netlist.v
 
 early-top: build/synth/xe_top/netlist.v
 	signoff run signoff/xe_top.toml --early build/synth/xe_top/netlist.v
+
+# PIN ORDER
+# The integration notes' pin tables, read back from the routed layouts.
+.PHONY: pin-order
+pin-order: doc/pin_order_xe_tile.rst doc/pin_order_xe_top.rst
+
+doc/pin_order_xe_tile.rst: build/xe_tile/final.done scripts/pin_order.tcl
+	LEF="$(TECH_LEF) $(CELL_LEF)" DEF=$(call orfs_results,xe_tile)/6_final.def LEVEL=xe_tile OUT=$@ \
+		openroad -no_init -exit scripts/pin_order.tcl
+
+doc/pin_order_xe_top.rst: scripts/pin_order.tcl
+	test -f $(call orfs_results,xe_top)/6_final.def
+	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile/views/xe_tile.lef" \
+		DEF=$(call orfs_results,xe_top)/6_final.def LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl

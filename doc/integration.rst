@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+``xe_top`` is delivered as a hard block for the chip's top level. It holds four copies of the
+hardened tile ``xe_tile`` and ten SRAMs of the kit. What its ports do is specified in the interface
+specification, and how it was laid out in the plan. These notes list what the chip's integration
+needs to place, connect, time and test it.
+
+Deliverables
+------------
+
+Every file is built from a clean checkout with ``make signoff``, which also runs sign-off and the
+project's own checks. Nothing under ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - File under ``build/``
+   * - Top GDS, with the tiles merged in
+     - ``xe_top/results/ihp-sg13g2/xe_top/base/6_final.gds``
+   * - Top routed DEF and netlist
+     - ``xe_top/results/ihp-sg13g2/xe_top/base/6_final.def`` and ``6_final.v``
+   * - Top constraints by mode
+     - ``constraints/xe_top/func.sdc`` and ``shift.sdc`` in the repository
+   * - Top parasitics by corner
+     - ``signoff/xe_top/parasitics/``, from the sign-off extraction
+   * - Tile LEF and GDS
+     - ``xe_tile/views/xe_tile.lef`` and ``xe_tile.gds``
+   * - Tile Liberty at slow, typical and fast
+     - ``xe_tile/views/xe_tile_slow.lib``, ``xe_tile_typ.lib``, ``xe_tile_fast.lib``
+   * - Tile netlist and parasitics
+     - ``xe_tile/results/ihp-sg13g2/xe_tile/base/6_final.v`` and ``xe_tile/views/xe_tile_*.spef``
+   * - Pin order of both levels
+     - ``doc/pin_order_xe_top.rst`` and ``doc/pin_order_xe_tile.rst`` in the repository, made by
+       ``make pin-order`` from the routed layouts
+
+Placement and pins
+------------------
+
+The block is 2,450.40 x 1,711.50 um. Its signal pins are on the west edge (antenna streams, ring,
+clocks, resets and scan, on Metal3) and on the south edge (``dump_*``, on Metal4). The east and
+north edges have no pins, so the block is best placed with its west edge towards the chip's
+inputs. The 250 x 250 um at the south-east corner is kept free for the chip's process monitor and
+holds no cell, wire or strap of the block.
+
+Signals of the block use Metal1 to Metal5. The chip's routing may cross the block only on TopMetal1
+and TopMetal2 and only between the block's own straps.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its supply pins on TopMetal2: straps 3 um
+wide at a 50.4 um pitch, and a ring of TopMetal1 and TopMetal2 inside the die edge. The SRAMs'
+``VDDARRAY!`` is joined to ``VDD`` inside the block. The static IR-drop budget of the specification
+is 3% per rail, shared out as 1.0% inside a tile and 2.0% in the top's grid, so the chip's grid must
+deliver the supply at the block's TopMetal2 pins with its own drop on top of those.
+
+Clocks and resets
+-----------------
+
+``clk`` (137.5 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other. The block's insertion
+delay from each clock pin is given in the README's results table; the chip's tree should treat the
+block's clock pins as sinks with that latency. Port budgets count from the mean clock arrival at the
+registers behind the ports, as the plan's section on port budgets explains, so the chip's timing
+of the ports must use the block's propagated clocks, not the pin.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and released inside the block through
+synchronizers of their own clock. Either may be pulsed alone; what each does alone is specified in
+the interface specification, section Resets. After ``rst_n`` alone the host must shift the whole
+configuration in before it sends ``ring_update``.
+
+Test
+----
+
+Full scan, with five chains: four on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz. Chain i runs from ``scan_in[i]`` through the
+top's own flops and through chain i of each tile in turn to ``scan_out[i]``. Chain lengths are
+listed in the README. ``test_mode`` routes both resets past their synchronizers.
