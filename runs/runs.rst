@@ -24,4 +24,7 @@ xe_top-place-02       xe_top   placement  +1.460    0.000     n/a         0.100 
 xe_top-place-03       xe_top   placement  +1.020    0.000     n/a         0.099        n/a    274,207     4da016b with working-tree RTL, synth-top
                                                                           (placement)                     netlist; stand-in tiles at the tile
                                                                                                           floorplan size, die 1,711.50 um tall
+xe_top-grt-01         xe_top   global     +0.45     0.000     +0.10       2,150 over   n/a    362,746     367d6fa with working-tree RTL; stand-in
+                               route                          (margin)    adjusted,                       tiles, first global route, stage
+                                                                          0 real                          stamps; not detail-routed
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
