@@ -106,6 +106,13 @@ from = ["u_ring_top.shadow"]
 reason = "shadow block length and Walsh indices, copied into the active configuration only after the request synchronizer has seen the update, while no new update can be accepted"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*.rst_n", "u_tile*.ring_rst_n"]
+modes = ["func"]
+reason = "the tiles take both resets raw at their pins and release them through their own reset synchronizers, which the tile's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -116,3 +123,30 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the resets bypass their synchronizers and come straight from the pins"
+
+# BENCH FAULTS
+# Each patch plants one of the review's failing cases in the RTL, and the bench run that the review
+# names must fail on it.
+[[fault]]
+patch = "tests/cases/bench/overflow_kept.patch"
+fails = "bench:run/test=framing,seed=6"
+
+[[fault]]
+patch = "tests/cases/bench/apply_at_decision.patch"
+fails = "bench:run/test=updates,seed=4"
+
+[[fault]]
+patch = "tests/cases/bench/apply_old_length.patch"
+fails = "bench:run/test=length_change,seed=5"
+
+[[fault]]
+patch = "tests/cases/bench/pending_one_edge_late.patch"
+fails = "bench:run/test=updates,seed=4"
+
+[[fault]]
+patch = "tests/cases/bench/ring_cleared_by_rst_n.patch"
+fails = "bench:run/test=resets,seed=3"
+
+[[fault]]
+patch = "tests/cases/bench/six_slots.patch"
+fails = "bench:run/test=random,seed=1"
