@@ -27,4 +27,7 @@ xe_top-place-03       xe_top   placement  +1.020    0.000     n/a         0.099 
 xe_top-grt-01         xe_top   global     +0.45     0.000     +0.10       2,150 over   n/a    362,746     367d6fa with working-tree RTL; stand-in
                                route                          (margin)    adjusted,                       tiles, first global route, stage
                                                                           0 real                          stamps; not detail-routed
+ci-01                 xe_tile  CI         +1.406    0.000     +0.286      0.100        n/a    283,823     25a04ee, fresh clone, empty HOME;
+                                                              (ideal)     (placement)                     620 s; tile bench fails on a stale
+                                                                                                          pending row, all else passed
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
