@@ -457,7 +457,9 @@ The allowed lengths are the active L, and also the pending L while an update is 
    length is not allowed is skipped (status bit 1).
 2. Otherwise, each head whose index is older than the index of another head is skipped (status
    bit 0). Index i is older than index j when (j - i) mod 2^16 lies in 1 to 32,768, so of any two
-   different indices at least one is older.
+   different indices at least one is older. Only heads with the newest index are kept, where one
+   index is newer than all the others. Where none is, as with two indices 32,768 apart or three
+   spread around the circle, every head is skipped.
 3. Otherwise the eight indices are equal. If the lengths differ, each head whose length is not the
    pending L is skipped (status bit 1).
 4. Otherwise the block starts with the common index and length. It carries the apply when an update
