@@ -1,5 +1,7 @@
 include = "signoff/xe_top.limits.toml"
 design = "designs/xe_top.json"
+# The top's GDS holds four tiles and ten SRAMs, so the decks run several times as long as the tile's.
+patience = 4
 
 # The routed layout after its timing ECO; -D variant=base reads the layout before it.
 [vars]
