@@ -30,4 +30,7 @@ xe_top-grt-01         xe_top   global     +0.45     0.000     +0.10       2,150 
 ci-01                 xe_tile  CI         +1.406    0.000     +0.286      0.100        n/a    283,823     25a04ee, fresh clone, empty HOME;
                                                               (ideal)     (placement)                     620 s; tile bench fails on a stale
                                                                                                           pending row, all else passed
+xe_top-route-01       xe_top   route,     +0.581    0.000     +0.075      4,499 over   0      355,862     1070b1d with working-tree RTL; hardened
+                               ECO                                        adjusted,                       tile views; sign-off slack before the
+                                                                          0 real                          ECO -0.208 ns, after it as given
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
