@@ -14,6 +14,8 @@ xe_tile-signoff-01    xe_tile  sign-off   +1.483    0.000     +0.062      0 trac
 xe_tile-views-01      xe_tile  views      +1.483    0.000     +0.062      n/a          n/a    293,795     e3732ec; views on sign-off's SPEF,
                                                                                                           reset arcs without latency, model
                                                                                                           check 0.001 ns at every corner
+xe_tile-signoff-02    xe_tile  sign-off   +1.483    0.000     +0.062      0 tracks     0      293,795     ea1aae4, layout of signoff-01; OPEN,
+                                                                                                          only gatesim open (top's RTL)
 xe_top-synth-01       xe_top   synthesis  -0.010    -0.103    n/a         n/a          n/a    240,286     4da016b with working-tree RTL; tiles
                                                                                                           as black boxes, before repair
 xe_top-place-01       xe_top   placement  +0.910    0.000     n/a         0.099        n/a    295,011     4da016b with working-tree RTL; stand-in
