@@ -166,7 +166,7 @@ STDCELL_LIB_DIR      = $(PLATFORM_DIR_IHP)/lib
 top-eco: top-final
 	@mkdir -p $(TOP_STAMPS)
 	@{ $(SHA) $(TOP_RESULTS)/6_final.odb $(wildcard $(TOP_ROOT)/constraints/xe_top/*.sdc) \
-	    $(TOP_ROOT)/flow/xe_top/eco_timing.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB); \
+	    $(TOP_ROOT)/flow/xe_top/eco_timing.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS); \
 	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN); } > $(TOP_ECO_STAMP).new
 	@if cmp -s $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	    rm $(TOP_ECO_STAMP).new; echo "top eco: up to date"; else \
