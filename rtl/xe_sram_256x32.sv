@@ -82,7 +82,9 @@ module xe_sram_256x32 (
 
     // READ SCHEDULE
     // The two-cycle path holds only while no read follows a read.
+`ifndef SYNTHESIS
     back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n) ren_q |=> !ren_q)
         else $error("xe_sram_256x32: reads in consecutive cycles");
+`endif
 
 endmodule
