@@ -263,6 +263,35 @@ the FIFOs fill, and ``ant_tready`` falls (see `Deskew FIFOs`_). With ``dump_trea
 reset, seven blocks are completed and the last set of the eighth waits.
 
 
+Dump buffers
+~~~~~~~~~~~~
+
+The two dump buffers are ``u_dump_usb`` for the upper sideband and ``u_dump_lsb`` for the lower, each
+a 256x64 SRAM of which words 0 to 251 are used. The n-th block since ``rst_n`` (from 0) takes slot
+n mod 7, and baseline b of it is held at address 36 (n mod 7) + b in both buffers. The block index
+travels in the upper-sideband word only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - Bits
+     - ``u_dump_usb``
+     - ``u_dump_lsb``
+   * - 17:0
+     - Real part of the upper-sideband total
+     - Real part of the lower-sideband total
+   * - 35:18
+     - Imaginary part of the upper-sideband total
+     - Imaginary part of the lower-sideband total
+   * - 51:36
+     - Spectrum index I of the block's first set
+     - 0
+   * - 63:52
+     - 0
+     - 0
+
+
 Configuration ring
 ------------------
 
@@ -338,7 +367,8 @@ Status
 Status loads into R[223:216] at every edge from E6 on at which ``ring_update`` is high, accepted or
 refused. Bits 2:0 are clk-domain flags, brought to ``ring_clk`` through two-flop synchronizers, so a
 flag set within three ``ring_clk`` periods before the edge may or may not show. Bit 3 includes a
-refusal at that edge, and bit 4 is its value just before the edge.
+refusal at that edge, and bit 4 is its value just before the edge. Bit 4 therefore reads 0 at the
+accepting edge itself and 1 at every later update edge until the acknowledge has returned.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +435,23 @@ design, the top's active L changes when the reader decides to start the applying
 indices load as that block's first set enters the Walsh stage, and each tile loads its pair map as
 the set passes its first stage (see `Tile ports`_). After the apply only the new L is allowed.
 
+In the RTL the cycles are these. Cycle 0 is the cycle in which the last TLAST of a block's eight
+packets is taken, with the reader idle.
+
+* An update is ready from the sixth ``clk`` edge after its accepting edge, or the seventh where the
+  request's synchronizer resolves late.
+* The reader reads the eight headers in cycle 4 and tests them, with the update's readiness, in
+  cycle 7. It decides to start the block, or to skip heads, in cycle 8. With the reader busy, the
+  headers are read and the decision taken later, never earlier.
+* An applying block changes the active L at the edge that ends cycle 8. Its first set enters the
+  Walsh stage at the edge that ends cycle 17, which loads the new indices, and is on ``bus_in`` of
+  ``u_tile0`` with the apply bit in cycle 19.
+* An apply on a bubble is on ``bus_in`` of ``u_tile0`` two cycles after the update is ready.
+* The compute side acknowledges at the edge that ends the fifth cycle after the one in which the
+  apply set or bubble is on ``bus_in`` of ``u_tile0``, when the last tile has loaded its pair map.
+  Status bit 4 reads 0 from the third ``ring_clk`` edge after that, or the fourth where the
+  synchronizer resolves late.
+
 Seen from outside, the configuration changes once, at a block boundary in dump order. Every block
 whose first word is presented before the accepting edge uses the old configuration. At the latest,
 the new configuration is used by the first block of the pending L that starts from packets which all
@@ -436,11 +483,18 @@ and the overflow bit set, and the reader skips it (rule 1).
 
 ``ant_tready[a]`` is high in a cycle when antenna a is out of reset and its next beat would find the
 words it needs: two for a first beat, one for sample n of a packet when n is a multiple of 4 below
-256, and none otherwise. It is a register output and does not depend on ``ant_tvalid``. When the
-reader frees words is internal. With the reader stalled from reset (another antenna sends nothing),
-the rule gives exact counts: at L = 256 an antenna takes three packets and the first 240 samples of a
-fourth, and at L = 128 seven packets and the first 96 samples of an eighth. A packet longer than 256
-samples does not hold ``ant_tready`` low once it is the only packet stored.
+256, and none otherwise. It is a register output and does not depend on ``ant_tvalid``. The
+register counts every beat taken up to and including the edge that sets it, and the words that the
+reader freed before that edge. When the reader frees words is internal.
+
+``ant_tready`` also falls after the TLAST beat of a packet of six samples or fewer is taken while
+the header of the packet before it still waits for the SRAM's write port. It is then low for at
+most six cycles. Packets of an allowed length never meet this.
+
+With the reader stalled from reset (another antenna sends nothing), the rule gives exact counts: at
+L = 256 an antenna takes three packets and the first 240 samples of a fourth, and at L = 128 seven
+packets and the first 96 samples of an eighth. A packet longer than 256 samples does not hold
+``ant_tready`` low once it is the only packet stored.
 
 
 Block start
@@ -477,7 +531,7 @@ each cycle (``ant_tready`` stays high) and issues one sample set per cycle. Bloc
 without a bubble once the first has started, and the dump stream keeps up. Measured over the blocks
 after the first, the rate is 1.0 set per cycle.
 
-The latencies below are bounds. The exact figures are fixed by the RTL.
+The latencies below are bounds for any implementation. The RTL's own figures follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +547,12 @@ The latencies below are bounds. The exact figures are fixed by the RTL.
      - Update ready for the reader within 12 clk cycles
    * - Accepting edge of an update, with the inputs idle
      - Status bit 4 low within 40 clk cycles plus three ``ring_clk`` periods
+
+For the lone block of the first row, the RTL presents the first word L + 65 cycles after the cycle
+in which the last TLAST is taken, and ``dump_tlast`` is taken L + 136 cycles after it, with the 72
+words in consecutive cycles. The block's last set is on ``bus_in`` of ``u_tile0`` L + 18 cycles
+after that TLAST, and the drain and the first read follow as in `Tile ports`_. The update figures
+are given in `Apply`_.
 
 
 Resets
@@ -716,6 +776,13 @@ its last set was on ``bus_in``.
 takes the holding values of unit u+1 and unit 8 takes zero. The top samples the dump ports at each
 edge at which ``dump_shift`` is high, nine edges in a row, which gives units 0 to 8 in order. A
 holding load takes precedence over a shift at the same edge, and the top does not ask for both.
+
+The top drains a block at fixed cycles. With cycle 0 the cycle in which the block's last set is on
+``bus_in`` of ``u_tile0``, the holding registers of ``u_tile(k)`` load at the edge that ends cycle
+5 + k, and ``dump_shift`` of ``u_tile(k)`` is high in cycles 7 + 9k to 15 + 9k. At the edge that
+ends each of these cycles the sampled pair of totals is taken as a write to both dump buffers. The
+output stage reads the buffers from cycle 43, after the last drain write, and the block's first word
+is presented in cycle 47 at the earliest.
 
 At a ``ring_clk`` edge with ``ring_shift_in`` high, SEG[i] takes SEG[i+1] and SEG[53] takes
 ``ring_in``. At an edge with ``ring_update_in`` high, the shadow takes SEG and the tile's request
