@@ -216,5 +216,4 @@ top-final-image:
 # The whole run on the ECO layout; one such run at a time on a machine.
 .PHONY: signoff-top
 signoff-top: top-eco
-	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --out build/signoff/xe_top -j $(TOP_THREADS) \
-	    --record runs/signoff.csv
+	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --out build/signoff/xe_top -j $(TOP_THREADS) --record
