@@ -50,3 +50,15 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 	test -f $(call orfs_results,xe_top)/6_final.def
 	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile/views/xe_tile.lef" \
 		DEF=$(call orfs_results,xe_top)/6_final.def LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
+
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout this builds the tile and the top to GDS, runs the sign-off command on each
+# level, one whole run at a time, and then the project's own checks. Every step runs even when an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for target in signoff-tile signoff-top checks check-targets; do \
+		$(MAKE) --no-print-directory $$target || { status=1; echo "make signoff: $$target failed"; }; \
+	done; \
+	exit $$status
