@@ -83,7 +83,17 @@ module xe_sram_256x32 (
     // READ SCHEDULE
     // The two-cycle path holds only while no read follows a read.
 `ifndef SYNTHESIS
-    back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n) ren_q |=> !ren_q)
+    // From a random start rst_n can read high at the first edges, before the reset has acted, so
+    // the checks start once it has been seen low.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n | !reset_seen) ren_q |=> !ren_q)
         else $error("xe_sram_256x32: reads in consecutive cycles");
 `endif
 
