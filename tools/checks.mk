@@ -13,7 +13,7 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 
 checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion
 
-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-clock-insertion-bad
+checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-clock-insertion-bad check-rtl-breaks
 
 # Each input must exist, else the check fails before it runs.
 require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
@@ -70,6 +70,13 @@ check-four-state-bad:
 	fi
 	@grep -E '^FAIL' $(FOUR_STATE_BAD_DIR)/make.log | head -8
 	@echo "PASS  four-state check fails on $(FOUR_STATE_BAD_PATCH)"
+
+# BENCH ON A COPY OF THE RTL
+# The top's bench in four states on the RTL files $(1), with the kit's cell and SRAM models. The
+# run's plusargs follow the call.
+BENCH_TB := tb/xe_model.sv tb/xe_tb.sv
+bench_sim = poppy sim --top xe_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	-nospecify +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(1) $(BENCH_TB)
 
 # SCAN SHIFT SIMULATION
 # The final netlists of both levels, the top's with the tile's. The bench reads the number of scan
