@@ -62,3 +62,28 @@ signoff:
 		$(MAKE) --no-print-directory $$target || { status=1; echo "make signoff: $$target failed"; }; \
 	done; \
 	exit $$status
+
+# RTL ASSERTIONS ON BROKEN COPIES
+# Each patch breaks a copy of the RTL so that one assertion must fire in one run of the top's bench.
+# A run that passes, or that fails without that assertion, fails the target.
+RTL_BREAK_DIR := build/rtl_break
+RTL_BREAKS := search_quiet idle_apply_when_empty head_behind_fill
+rtl_break_run_search_quiet := +test=framing +seed=6
+rtl_break_run_idle_apply_when_empty := +test=length_change +seed=5
+rtl_break_run_head_behind_fill := +test=workload
+
+.PHONY: check-rtl-breaks $(addprefix check-rtl-break-,$(RTL_BREAKS))
+check-rtl-breaks: $(addprefix check-rtl-break-,$(RTL_BREAKS))
+
+$(addprefix check-rtl-break-,$(RTL_BREAKS)): check-rtl-break-%: tests/cases/rtl_break_%.patch
+	@rm -rf $(RTL_BREAK_DIR)/$* && mkdir -p $(RTL_BREAK_DIR)/$*
+	@cp -r rtl $(RTL_BREAK_DIR)/$*/rtl
+	@patch -s -d $(RTL_BREAK_DIR)/$* -p1 --no-backup-if-mismatch < $<
+	@{ timeout $(CHECKS_TIMEOUT) $(call bench_sim,$(addprefix $(RTL_BREAK_DIR)/$*/,$(xe_top_FILES))) \
+		$(rtl_break_run_$*) +period_ns=7.27 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(RTL_BREAK_DIR)/$*/bench.log
+	@if grep -q '^bench-exit 0$$' $(RTL_BREAK_DIR)/$*/bench.log; then \
+		echo "FAIL  the bench passed on $<"; exit 1; \
+	fi
+	@grep -qE '[.]$*([^A-Za-z0-9_]|$$)' $(RTL_BREAK_DIR)/$*/bench.log || { \
+		grep -m 5 -E 'ERROR|BENCH' $(RTL_BREAK_DIR)/$*/bench.log; echo "FAIL  $* did not fire on $<"; exit 1; }
+	@echo "PASS  $* fires on $< ($(rtl_break_run_$*))"
