@@ -18,6 +18,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "xe_tile"
 lef = "build/xe_tile/views/xe_tile.lef"
 gds = "build/xe_tile/views/xe_tile.gds"
+netlist = "build/xe_top/tile/xe_tile.cdl"   # make top-tile-netlist, from the routed tile
 lib = { slow = "build/xe_tile/views/xe_tile_slow.lib", typical = "build/xe_tile/views/xe_tile_typ.lib", fast = "build/xe_tile/views/xe_tile_fast.lib" }
 
 [[mode]]
@@ -79,9 +80,9 @@ output_ns = [0.0, 20.0]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile0/scan_in*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after the floorplan and stitched ahead of the tiles' chains after global placement"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched ahead of the tiles' chains after global placement, so the first tile's scan inputs move from the scan_in ports to the ends of the top's chains"
 
 # CROSSINGS
 [[crossing]]
