@@ -35,4 +35,7 @@ ci-01                 xe_tile  CI         +1.406    0.000     +0.286      0.100 
 xe_top-route-01       xe_top   route,     +0.581    0.000     +0.075      4,499 over   0      355,862     1070b1d with working-tree RTL; hardened
                                ECO                                        adjusted,                       tile views; sign-off slack before the
                                                                           0 real                          ECO -0.208 ns, after it as given
+xe_top-gatesim-01     xe_top   netlist    -0.442    -4.371    n/a         n/a          n/a    242,626     d818f14 with working-tree bench; ring
+                               sim        (synth)   (synth)                                               gates open in reset, assertions wait
+                                                                                                          for reset; top and tile gatesim pass
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
