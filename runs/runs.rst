@@ -38,4 +38,7 @@ xe_top-route-01       xe_top   route,     +0.581    0.000     +0.075      4,499 
 xe_top-gatesim-01     xe_top   netlist    -0.442    -4.371    n/a         n/a          n/a    242,626     d818f14 with working-tree bench; ring
                                sim        (synth)   (synth)                                               gates open in reset, assertions wait
                                                                                                           for reset; top and tile gatesim pass
+xe_top-bench-01       xe_top   bench      n/a       n/a       n/a         n/a          n/a    n/a         948f7a5; 8 of 8 runs pass, lines
+                                                                                                          99.2%, branches 99.0%, mutants 27 of
+                                                                                                          30 and 17 of 20, tile 26 and 17
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
