@@ -80,9 +80,9 @@ output_ns = [0.0, 20.0]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after the floorplan and stitched ahead of the tiles' chains after global placement, so the first tile's scan inputs move from the scan_in ports to the ends of the top's chains"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched ahead of the tiles' chains after global placement"
 
 # CROSSINGS
 [[crossing]]
