@@ -4,17 +4,18 @@
 # the top with its own thread count, so it belongs in a clone of its own, as .ci/run makes it.
 CI_DIR := build/ci
 CI_THREADS ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Coverage and mutants join the bench from RTL freeze on.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_REQUIRE_CHAINS ?= 1
 CI_KEEP_GOING ?= 0
 CI_EQUIVALENCE_BUDGET ?= 900
-CI_STEPS := tools function-tile function-top place-tile place-top placed-checks equivalence \
+CI_STEPS := tools function place-tile place-top placed-checks equivalence \
 	early-tile early-top targets bad-inputs
 
 # The tile is not routed in CI, so the top is placed around the stand-in of the tile's outline.
 CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS)) check-targets check-bad-inputs
+.PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top check-targets check-bad-inputs
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -73,6 +74,11 @@ ci-tools:
 	@echo "$(CI_TOOLS) found, kit in $(PDK_ROOT)"
 
 # FUNCTION
+# Both levels run side by side, each on its own threads, since their mutant runs are the longest
+# steps.
+ci-function:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-tile ci-function-top
+
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
 
