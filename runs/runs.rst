@@ -41,4 +41,8 @@ xe_top-gatesim-01     xe_top   netlist    -0.442    -4.371    n/a         n/a   
 xe_top-bench-01       xe_top   bench      n/a       n/a       n/a         n/a          n/a    n/a         948f7a5; 8 of 8 runs pass, lines
                                                                                                           99.2%, branches 99.0%, mutants 27 of
                                                                                                           30 and 17 of 20, tile 26 and 17
+xe_top-route-02       xe_top   route,     +0.342    0.000     +0.015      2,596 over   0      357,780     103caf3, RTL as bb990c7; clean build;
+                               ECO                                        adjusted,                       reader path -0.442 in synthesis,
+                                                                          0 real                          +1.285 at sign-off; before the ECO
+                                                                                                          +0.356 and 3 capacitance misses
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
