@@ -18,7 +18,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "xe_tile"
 lef = "build/xe_tile/views/xe_tile.lef"
 gds = "build/xe_tile/views/xe_tile.gds"
-netlist = "build/xe_top/tile/xe_tile.cdl"   # make top-tile-netlist, from the routed tile
 lib = { slow = "build/xe_tile/views/xe_tile_slow.lib", typical = "build/xe_tile/views/xe_tile_typ.lib", fast = "build/xe_tile/views/xe_tile_fast.lib" }
 
 [[mode]]
