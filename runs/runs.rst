@@ -45,4 +45,7 @@ xe_top-route-02       xe_top   route,     +0.342    0.000     +0.015      2,596 
                                ECO                                        adjusted,                       reader path -0.442 in synthesis,
                                                                           0 real                          +1.285 at sign-off; before the ECO
                                                                                                           +0.356 and 3 capacitance misses
+xe_top-signoff-01     xe_top   sign-off   +0.450    0.000     +0.046      0 real       open   356,820     3db16d5 with working-tree RTL; ECO layout;
+                                                                                                          fails equiv/rtl on 5 scan pins, levels;
+                                                                                                          LVS error, DRC unfinished
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
