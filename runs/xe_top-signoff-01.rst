@@ -32,6 +32,19 @@ levels                         fail      no run of the tile's own has judged thi
 drc                            open      8 of 10 parts of the deck clean when the run stopped
 =============================  ========  ==================================================================
 
+Slack of every mode and corner, from ``xe_top.rest`` (the same layout):
+
+========  ===========  ==========  ==========  ==========
+Mode      Corner       Setup WNS   Hold WNS    TNS
+========  ===========  ==========  ==========  ==========
+func      slow         +0.450 ns   +0.186 ns   0.000
+func      typical      +1.900 ns   +0.114 ns   0.000
+func      fast         +2.456 ns   +0.046 ns   0.000
+shift     slow         +12.282 ns  +0.186 ns   0.000
+shift     typical      +15.241 ns  +0.114 ns   0.000
+shift     fast         +16.866 ns  +0.046 ns   0.000
+========  ===========  ==========  ==========  ==========
+
 Causes
 ------
 
