@@ -514,7 +514,17 @@ tree and repair, against the 76,000 of the estimate.
 
 ``BASELINES_PER_TILE`` stays at 9. Six baselines a tile would give about 9,500 cells a tile, further
 from the planned 16,000 than the 13,600 of nine, and would need six tiles and a die about 3,050 um
-wide. The tile outline follows from the measured area in the tile's flow settings: 236,200 um2 of
-cells, 38,500 um2 more for the scan twins and 15% for tree and repair give 315,800 um2, which at 58%
-needs 544,500 um2 of core. Twice as tall as wide, that is a core of 522.24 x 1,054.62 um and a die of
-531.84 x 1,062.18 um, close to the 525 x 1,050 um estimated above.
+wide.
+
+The first tile outline came from this count. With 38,500 um2 for the scan twins and 15% for the
+clock tree and repair, 236,200 um2 of cells became 315,800 um2, which gave a die of
+531.84 x 1,062.18 um at 58%. Routed (xe_tile-route-01), that tile held 293,795 um2 of cells, only
+53.3% of that core, because the tree and repair added 3.5% and not 15%.
+
+At RTL freeze (commit d818f14) the outline was derived again from that routed area. At 58% it needs
+506,543 um2 of core. Twice as tall as wide, on whole sites (0.48 um) and rows (3.78 um), that is a
+core of 503.04 x 1,005.48 um (1,048 sites by 266 rows, 58.1%). The margins stay at 4.80 um across and
+3.78 um up, so the die is 512.64 x 1,013.04 um. The bus pins still fit in the lower fifth of the west
+edge (up to 197.5 um of 202.6 um). Routed on this outline (xe_tile-route-02), the tile holds
+293,330 um2 of cells, 58.0% of its core. The placed tile's utilization is projected with the growth
+that placement to routing showed (1.035).

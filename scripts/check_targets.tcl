@@ -352,16 +352,17 @@ if {$level eq "xe_tile"} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 
-    # Utilization is planned at 58% for the finished tile. The floorplan allows 15% of cell area
-    # for the clock tree and timing repair, which come after placement, so a placed tile is held to
-    # 58% / 1.15 and a finished one (UTILIZATION_GROWTH=1) to 58%. The band of 3 points covers the
-    # spread between netlists of one RTL (1.4 points between the synthesis goals) and the rounding
-    # of the estimate.
-    set growth [expr {[info exists ::env(UTILIZATION_GROWTH)] ? $::env(UTILIZATION_GROWTH) : 1.15}]
+    # Utilization is planned at 58% for the finished tile. A placed tile is projected by the growth
+    # from placement to the routed tile that the clock tree and timing repair gave in run
+    # xe_tile-route-01, 283,823 to 293,795 um2 of cells (1.035), and a finished one
+    # (UTILIZATION_GROWTH=1) is held to 58% as it is. The band of 3 points covers the spread between
+    # netlists of one RTL (1.4 points between the synthesis goals) and the whole rows and sites of
+    # the outline.
+    set growth [expr {[info exists ::env(UTILIZATION_GROWTH)] ? $::env(UTILIZATION_GROWTH) : 1.035}]
     set utilization [expr {100.0 * $cell_area / $core_area}]
     set projected [expr {$utilization * $growth}]
     check [expr {abs($projected - 58.0) <= 3.0}] "utilization" \
-        [format "%.1f%% placed (%.0f um2 of cells in %.0f um2 of core), %.1f%% with %.2f for the tree and repair, target 58 +- 3" \
+        [format "%.1f%% placed (%.0f um2 of cells in %.0f um2 of core), %.1f%% with %.3f for the tree and repair, target 58 +- 3" \
             $utilization $cell_area $core_area $projected $growth]
 
     # The outline is set on whole rows (3.78 um) and sites (0.48 um), which moves the ratio by far

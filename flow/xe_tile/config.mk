@@ -16,13 +16,13 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # FLOORPLAN
-# The first full synthesis gives 236,200 um2 of cells, 2,650 of them flops. Their scan twins add
-# 14.5 um2 each (38,500 um2), and the clock tree and timing repair about 15% more, 315,800 um2 in
-# all. At 58% that needs 544,500 um2 of core. A core twice as tall as wide is then 522.24 um
-# (1,088 sites) by 1,054.62 um (279 rows), 550,800 um2. Margins of ten tracks across and one row
-# up keep the rows and tracks on one grid, so the die is 531.84 by 1,062.18 um.
-export DIE_AREA = 0 0 531.84 1062.18
-export CORE_AREA = 4.80 3.78 527.04 1058.40
+# The outline comes from the routed tile of the frozen RTL (run xe_tile-signoff-01), which holds
+# 293,795 um2 of cells with its scan twins, clock tree and repair. At 58% that needs 506,543 um2
+# of core. A core twice as tall as wide is then 503.04 um (1,048 sites) by 1,005.48 um (266 rows),
+# 505,797 um2, or 58.1%. Margins of ten tracks across and one row up keep the rows and tracks on
+# one grid, so the die is 512.64 by 1,013.04 um.
+export DIE_AREA = 0 0 512.64 1013.04
+export CORE_AREA = 4.80 3.78 507.84 1009.26
 export MAKE_TRACKS = $(TILE_FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
@@ -35,7 +35,7 @@ export MAX_ROUTING_LAYER = Metal4
 export FASTROUTE_TCL = $(TILE_FLOW_DIR)/fastroute.tcl
 
 # PLACEMENT
-# Placement starts near 50% and ends near 58%, so the target density leaves the placer some room.
+# Placement starts near 56% and ends near 58%, so the target density leaves the placer some room.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 

@@ -1,8 +1,8 @@
 # BUDGET
 # The tile row runs along the north edge, and three SRAM rows fill the south band west of the
 # keep-out, with logic strips between them. Heights in um, core 22.68 to 1,689.66:
-#   tile row             1,062.18   627.48 .. 1,689.66  (top flush with the core)
-#   clock and dump channel  40.00   587.48 ..   627.48
+#   tile row             1,013.04   676.62 .. 1,689.66  (top flush with the core)
+#   clock and dump channel  89.14   587.48 ..   676.62
 #   dump collector strip    68.02   519.46 ..   587.48
 #   dump buffers (MX)      118.78   400.68 ..   519.46  (pins face north)
 #   gap, no pins on either   9.74   390.94 ..   400.68

@@ -5,8 +5,8 @@
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
 
-set width  531.84
-set height 1062.18
+set width  512.64
+set height 1013.04
 
 # PIN PLAN
 # As the tile's own pin script puts them: bus and ring pins from 16.8 um up the west and east edges
