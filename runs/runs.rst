@@ -48,4 +48,10 @@ xe_top-route-02       xe_top   route,     +0.342    0.000     +0.015      2,596 
 xe_top-signoff-01     xe_top   sign-off   +0.450    0.000     +0.046      0 real       open   356,820     3db16d5 with working-tree RTL; ECO layout;
                                                                                                           fails equiv/rtl on 5 scan pins, levels;
                                                                                                           LVS error, DRC unfinished
+xe_tile-route-02      xe_tile  route      +1.371    0.000     +0.055      0 tracks     0      293,330     b58b9a5 with the outline of 512.64 x
+                                                                                                          1,013.04 um; 58.0% routed; sign-off
+                                                                                                          slack, electrical and clocks only
+xe_tile-route-02      xe_top   route,     +0.318    0.000     +0.099      679 over     0      351,587     top on the route-02 tile, after the
+                               ECO                                        adjusted,                       ECO; channels 29.76 um; sign-off
+                                                                          0 real                          slack and electrical only
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================

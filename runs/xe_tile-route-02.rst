@@ -1,0 +1,127 @@
+xe_tile route 02
+================
+
+The tile outline was set again at RTL freeze, from the routed area of ``xe_tile-route-01`` in place
+of the synthesis estimate, and the tile and the top were rebuilt on it in a clean clone of commit
+b58b9a5 with the changed flow files. The RTL is that of commit d818f14, unchanged since.
+
+Cause
+-----
+
+The first outline allowed 15% of cell area for the clock tree and timing repair. The routed tile of
+``xe_tile-route-01`` grew by 3.5% from placement (283,823 um2) to the end (293,795 um2), so it filled
+only 53.3% of its 550,765 um2 core against the target of 58%. The placed-utilization check in CI
+projected with the same 15%, and it would have failed the new outline (64.4% projected).
+
+Fix
+---
+
+* The core is sized from the routed area, 293,795 / 0.58 = 506,543 um2, twice as tall as wide, on
+  whole sites and rows: 503.04 x 1,005.48 um (1,048 sites by 266 rows, 505,797 um2). The margins
+  stay at 4.80 um and 3.78 um, so the die is 512.64 x 1,013.04 um (height over width 1.976).
+* Nothing else in the tile's flow had to follow. The supply straps keep their pitches (50.4 um on
+  Metal4, 75.6 um on Metal5), and the top's TopMetal1 straps still cross ten pairs in each tile. The
+  87 side pins end at 197.5 um, inside the lower fifth of the west edge (202.6 um). The 89 south
+  pins still fit, from 35.52 um to 462.72 um.
+* The placed-utilization check projects with the measured growth of 1.035 in place of 1.15.
+* The top's tile stand-in takes the new size, so that CI places the top around the same outline.
+
+The tile was built with ``make views-tile NUM_CORES=4 SYNTH_THREADS=4`` and the top with
+``make top-eco NUM_CORES=4``. A second tile build gave the same DEF, netlist, LEF and Liberty byte
+for byte. Its GDS and SPEF differ in their date lines only (KLayout finds the GDS equal).
+
+Tile
+----
+
+Placement started at 56.0%, and the tree and repair brought the tile to 58.0%, a growth of 1.035
+as measured before. Global routing took the same passes as on the larger outline (1,076 and 455
+tracks over after the first two there, 950 and 458 here) and ended with no overflow::
+
+    [INFO GRT-9038] Overflow of the first routes: 950 tracks on 799 gcell edges, 1 edges short of tracks.
+    [INFO GRT-9038] Overflow: 458 tracks on 421 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9011] Tightest area (345.6, 201.6) (374.4, 230.4) um: 97% of what detailed routing can fill; 0.0% of the die is above 100%.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The tree is shorter on the smaller die::
+
+    [INFO CTS-0901]  Latency 1150.2 - 1203.3 ps, skew 53.0 ps, largest slew at a register 79.1 ps, wire 57109 um
+
+The worst setup path is still the ring's pass-through from ``ring_update_in`` to ``ring_update_out``.
+The five scan chains trace from pin to pin on the routed layout (635, 634, 634, 634 and 113 flops).
+
+===============================  ====================  ====================
+Figure                           route-01              route-02
+===============================  ====================  ====================
+Die                              531.84 x 1,062.18 um  512.64 x 1,013.04 um
+Core                             550,765 um2           505,797 um2
+Placed cells, utilization        283,823 um2, 51.5%    283,417 um2, 56.0%
+Routed cells, utilization        293,795 um2, 53.3%    293,330 um2, 58.0%
+Cells (without fill)             15,944                15,916
+Setup WNS, slow (flow)           +1.436 ns             +1.336 ns
+Hold WNS, fast (flow)            +0.037 ns             +0.060 ns
+Setup WNS, slow (sign-off)       +1.483 ns             +1.371 ns
+Hold WNS, fast (sign-off)        +0.062 ns             +0.055 ns
+Global route overflow, end       0 tracks              0 tracks
+Router violations                0                     0
+Wire length                      654,703 um            643,739 um
+Clock arrival, clk, slow         1.186 to 1.266 ns     1.010 to 1.121 ns
+Clock arrival, ring_clk, slow    0.561 to 0.574 ns     0.513 to 0.574 ns
+Scan chains                      2,650 of 2,650 flops  2,650 of 2,650 flops
+===============================  ====================  ====================
+
+Sign-off's slack, electrical and clock checks passed on the new tile::
+
+    PASS  electrical   19 of 19 items passed, 76 s
+    PASS  slack        39 of 39 items passed, 77 s
+    PASS  clocks       16 of 16 items passed, 116 s
+    figures: period_ns=7.27 setup_slack_ns=1.3711 hold_slack_ns=0.055397
+
+Its clock latency is 1.110 ns against 1.278 ns before, with 117 ps of skew (82 ps before), 29 ps
+at the port registers and a 50 ps slew. The project's insertion check gives 1.228 ns from the clk
+pin at the slow corner, against 1.387 ns before and a limit of 2.7 ns.
+
+Top
+---
+
+The top's floorplan places the tiles by their abstract's size, so the row is 76.8 um shorter and
+hangs 49.14 um less far down, which widens the clock and dump channel under it from 40.00 um to
+89.14 um. The channels between tiles stay at 29.76 um. Sign-off's slack and electrical checks
+passed after the ECO::
+
+    PASS  electrical   19 of 19 items passed, 99 s
+    PASS  slack        45 of 45 items passed, 99 s
+    figures: period_ns=7.27 setup_slack_ns=0.31833 hold_slack_ns=0.099074
+
+On sign-off's parasitics the ECO found two hold ends failing (-0.02 ns), and it put in 194 hold
+buffers with a margin of 50 ps. It also restored the buffers on ``ant_tuser[55]`` and ``ant_tvalid[7]``, and
+routed 538 nets again with no violation.
+
+==============================  ======================  ======================
+Figure                          route-02 of the top     This run
+==============================  ======================  ======================
+Setup, slow (sign-off)          +0.342 ns               +0.318 ns
+Hold, fast (sign-off)           +0.015 ns               +0.099 ns
+Hold, slow (sign-off)           +0.164 ns               +0.250 ns
+Capacitance misses              0                       0
+Global route overflow           2,596 over adjusted,    679 over adjusted,
+                                0 real                  0 real
+Tightest global route area      127%, 2.7% above 100%   129%, 0.9% above 100%
+Router violations               0                       0
+Standard cells, area            19,830, 357,780 um2     19,335, 351,587 um2
+Tile channels                   29.76 um                29.76 um
+Tile clock pins, slow (tree)    1.269 to 1.326 ns       1.015 to 1.043 ns
+==============================  ======================  ======================
+
+The worst setup path runs from ``u_front.u_reader.data_read`` to the read pointer of input FIFO 0,
+and the worst hold end is the data input of the SRAM in input FIFO 4 at the fast corner.
+
+Not checked
+-----------
+
+* No whole sign-off ran on either level. The tile's slack, electrical and clock checks and the top's
+  slack and electrical checks did, on the layouts in the clone.
+* The placed top reported -1.43 ns before the tree (the reader's ``active_length`` behind a
+  ``nor4_1`` with 0.15 pF of load). The top's flow repairs timing only behind the tree, where the
+  worst setup was +0.87 ns, so this was not traced further.
+* The ECO's stamp was missing after ``make top-eco``, so the next ``make top-eco`` will redo the
+  ECO.
