@@ -528,3 +528,32 @@ core of 503.04 x 1,005.48 um (1,048 sites by 266 rows, 58.1%). The margins stay 
 edge (up to 197.5 um of 202.6 um). Routed on this outline (xe_tile-route-02), the tile holds
 293,330 um2 of cells, 58.0% of its core. The placed tile's utilization is projected with the growth
 that placement to routing showed (1.035).
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d818f14. Later RTL changes need a reason from a report, a review or a
+failing test. The outlines at freeze follow from the tile's 58% utilization and the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 28 24
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area
+   * - ``xe_tile``
+     - 512.64 x 1,013.04
+     - 503.04 x 1,005.48
+     - 519,325 um2
+   * - ``xe_top``
+     - 2,450.40 x 1,711.50
+     - 2,410.08 x 1,666.98
+     - 4,193,860 um2 (4.19 mm2)
+
+The top keeps the die of its first placement. The four tiles sit 29.76 um apart from 70.08 um east
+of the west die edge and hang from the top of the core, so the narrower and shorter tile leaves an
+89 um channel under the tile row for the clock trunk and the dump ports, where the estimate above
+had 40 um.
