@@ -54,4 +54,7 @@ xe_tile-route-02      xe_tile  route      +1.371    0.000     +0.055      0 trac
 xe_tile-route-02      xe_top   route,     +0.318    0.000     +0.099      679 over     0      351,587     top on the route-02 tile, after the
                                ECO                                        adjusted,                       ECO; channels 29.76 um; sign-off
                                                                           0 real                          slack and electrical only
+xe_tile-signoff-03    xe_tile  sign-off   +1.371    0.000     +0.055      0 tracks     0      293,330     91b2dbb, RTL of the freeze; frozen
+                                                                                                          outline, 58.0%; SIGNOFF PASS, 27
+                                                                                                          checks
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
