@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it step by step an
 faults they could show. The plan was then fixed. A second review of the fixed plan, on the same
 terms, found the cases in rows 10 to 15. Every fix is now part of the specification.
 
-Testbench runs are named by their plusarg (``+test=NAME``).
+Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
+of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
+check.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +102,16 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - high
      - At most 256 samples of a packet are stored, and beats are taken until TLAST. The packet is
        then completed with an overflow bit, and the reader skips it and sets status bit 2.
-     - ``framing``
+     - ``framing``, with a 1,280-sample packet at L = 256 that must be skipped and flagged while
+       ``ant_tready`` of the other inputs stays high; fault ``overflow_kept``
    * - 11
      - The new Walsh indices, loaded at the reader's decision, reached the last two sets of the old
        block, which were still in the read pipeline.
      - high
      - L changes at the decision, and the indices load as the new block's first set enters the
        Walsh stage.
-     - ``updates``
+     - ``updates``, with twelve updates of Walsh indices alone under gapless traffic and every
+       block checked against the model; fault ``apply_at_decision``
    * - 12
      - An update that changed L made the reader drop queued packets of the old length, and a block
        of the old length could start with the new configuration.
@@ -115,24 +119,28 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - While an update is pending, blocks of the old length still pass with the old
        configuration. Apply goes with the first block of the pending length, or at once on a
        bubble, but only when the reader is idle and every FIFO is empty.
-     - ``length_change``
+     - ``length_change``, with blocks of the old length queued when an update of L is accepted;
+       fault ``apply_old_length``
    * - 13
      - After a skipped block the receiver could not tell which spectra a dump belonged to.
      - medium
      - ``dump_tuser`` grew from 7 to 23 bits, and bits 22:7 carry the block's first spectrum
        index.
-     - ``framing``
+     - ``framing``, with the index of every dumped block compared after each kind of skip
    * - 14
      - A second ``ring_update`` was accepted before the pending level had come back to
        ``ring_clk`` through its synchronizer.
      - high
      - The request is a toggle. The pending state rises on the accepting edge itself and falls only
        when the compute side's acknowledge returns.
-     - ``updates``
+     - ``updates``, with a second update at the first and at the second ring edge after an accepted
+       one; fault ``pending_one_edge_late``
    * - 15
      - After ``rst_n`` alone the plan had the next ``ring_update`` apply the kept shadow, but an
        update first copies the shift registers into the shadows.
      - medium
      - The specification requires the host to shift in the full configuration before
        ``ring_update`` after ``rst_n`` alone.
-     - ``resets``
+     - ``resets``, with a configuration shifted in and no update before ``rst_n``, and an update
+       held from F1 that must be refused up to F3 and apply the ring's contents at F4; fault
+       ``ring_cleared_by_rst_n``
