@@ -59,6 +59,12 @@ Causes
   ports. ``[[inserted]]`` takes top ports only (``u_tile0/scan_in*`` was refused), so the five pins
   stay as a listed miss, with the scan shift simulation standing in.
 
+A stricter copy of the kit's antenna deck, in which a diode protects only the net it sits on, found
+no violation in this layout's GDS, tiles included.
+
+A second group run on the frozen RTL of commit d818f14 (``build/signoff/xe_top.final2``) gave the
+same equivalence result, now matched by its pending row.
+
 Own checks
 ----------
 
@@ -80,4 +86,5 @@ Not checked
 - The run stopped before its verdict, so ``runs/signoff.csv`` holds no row of the top, and no
   single run judged every check. The cause of the stop was not found.
 - The DRC run of ``xe_top.drc`` had not ended when this record was written.
-- The stricter antenna deck was run on the first ECO layout only.
+- The tile's outline was frozen afterwards at 512.64 x 1,013.04 um, so this layout, on the tile of
+  531.84 x 1,062.18 um, is superseded, and no whole run has judged the top on the frozen tile.
