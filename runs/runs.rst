@@ -57,4 +57,7 @@ xe_tile-route-02      xe_top   route,     +0.318    0.000     +0.099      679 ov
 xe_tile-signoff-03    xe_tile  sign-off   +1.371    0.000     +0.055      0 tracks     0      293,330     91b2dbb, RTL of the freeze; frozen
                                                                                                           outline, 58.0%; SIGNOFF PASS, 27
                                                                                                           checks
+ci-02                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         2b245b3, fresh clone, empty HOME;
+                                                                                                          1,261 s at 3 threads, 10 of 10 steps,
+                                                                                                          with coverage and mutants
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
