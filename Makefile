@@ -46,10 +46,12 @@ doc/pin_order_xe_tile.rst: build/xe_tile/final.done scripts/pin_order.tcl
 	LEF="$(TECH_LEF) $(CELL_LEF)" DEF=$(call orfs_results,xe_tile)/6_final.def LEVEL=xe_tile OUT=$@ \
 		openroad -no_init -exit scripts/pin_order.tcl
 
+# The top's routed layout is the one after its timing ECO.
+TOP_FINAL_DEF := build/xe_top/results/ihp-sg13g2/xe_top/eco/6_final.def
 doc/pin_order_xe_top.rst: scripts/pin_order.tcl
-	test -f $(call orfs_results,xe_top)/6_final.def
+	test -f $(TOP_FINAL_DEF)
 	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile/views/xe_tile.lef" \
-		DEF=$(call orfs_results,xe_top)/6_final.def LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
+		DEF=$(TOP_FINAL_DEF) LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout this builds the tile and the top to GDS, runs the sign-off command on each
