@@ -19,9 +19,9 @@ project's own checks. Nothing under ``build/`` is committed.
    * - Item
      - File under ``build/``
    * - Top GDS, with the tiles merged in
-     - ``xe_top/results/ihp-sg13g2/xe_top/base/6_final.gds``
+     - ``xe_top/results/ihp-sg13g2/xe_top/eco/6_final.gds``, the layout after its timing ECO
    * - Top routed DEF and netlist
-     - ``xe_top/results/ihp-sg13g2/xe_top/base/6_final.def`` and ``6_final.v``
+     - ``xe_top/results/ihp-sg13g2/xe_top/eco/6_final.def`` and ``6_final.v``
    * - Top constraints by mode
      - ``constraints/xe_top/func.sdc`` and ``shift.sdc`` in the repository
    * - Top parasitics by corner
@@ -45,8 +45,8 @@ north edges have no pins, so the block is best placed with its west edge towards
 inputs. The 250 x 250 um at the south-east corner is kept free for the chip's process monitor and
 holds no cell, wire or strap of the block.
 
-Signals of the block use Metal1 to Metal5. The chip's routing may cross the block only on TopMetal1
-and TopMetal2 and only between the block's own straps.
+Signals of the block use Metal1 to Metal5, and its supply grid covers the whole block on TopMetal1
+and TopMetal2.
 
 Power
 -----
@@ -76,5 +76,6 @@ Test
 
 Full scan, with five chains: four on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Chain i runs from ``scan_in[i]`` through the
-top's own flops and through chain i of each tile in turn to ``scan_out[i]``. Chain lengths are
-listed in the README. ``test_mode`` routes both resets past their synchronizers.
+top's own flops and through chain i of each tile in turn to ``scan_out[i]``. The chains hold 3,274,
+3,269, 3,270, 3,269 and 687 flops on the final layout (``make check-scan-top``). ``test_mode`` routes
+both resets past their synchronizers.
