@@ -60,4 +60,7 @@ xe_tile-signoff-03    xe_tile  sign-off   +1.371    0.000     +0.055      0 trac
 ci-02                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         2b245b3, fresh clone, empty HOME;
                                                                                                           1,261 s at 3 threads, 10 of 10 steps,
                                                                                                           with coverage and mutants
+xe_top-signoff-02     xe_top   sign-off   +0.318    0.000     +0.099      0 real       0      351,587     91b2dbb, RTL of the freeze; frozen tile;
+                                                                                                          SIGNOFF OPEN, 29 checks, equiv and rtl
+                                                                                                          open on five rewired scan pins
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================

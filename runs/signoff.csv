@@ -1,16 +1,32 @@
 name,figure,value
 xe_tile,bench_cycles,8064
 xe_tile,bench_sets_per_cycle,1
-xe_tile,cell_area_um2,293795
-xe_tile,core_area_um2,550765
-xe_tile,die_area_um2,564910
+xe_tile,cell_area_um2,293330
+xe_tile,core_area_um2,505797
+xe_tile,die_area_um2,519325
 xe_tile,excepted_endpoints,3262
 xe_tile,exceptions,8
-xe_tile,hold_slack_ns,0.061654
+xe_tile,hold_slack_ns,0.055397
 xe_tile,max_delays_ns,70.905
 xe_tile,period_ns,7.27
-xe_tile,power_mw,11.6492
-xe_tile,setup_slack_ns,1.48306
+xe_tile,power_mw,11.5965
+xe_tile,setup_slack_ns,1.37108
 xe_tile,synth_cells,13601
 xe_tile,timed_endpoints,14013
-xe_tile,wire_length_um,654704
+xe_tile,wire_length_um,643739
+xe_top,bench_cycles,8064
+xe_top,bench_sets_per_cycle,1
+xe_top,cell_area_um2,351587
+xe_top,core_area_um2,4.01756e+06
+xe_top,die_area_um2,4.19386e+06
+xe_top,excepted_endpoints,3722
+xe_top,exceptions,13
+xe_top,hold_slack_ns,0.099074
+xe_top,max_delays_ns,70.905
+xe_top,multicycles,3
+xe_top,period_ns,7.27
+xe_top,power_mw,70.2749
+xe_top,setup_slack_ns,0.318332
+xe_top,synth_cells,12402
+xe_top,timed_endpoints,16540
+xe_top,wire_length_um,2.07058e+06
