@@ -63,4 +63,6 @@ ci-02                 both     CI         n/a       n/a       n/a         n/a   
 xe_top-signoff-02     xe_top   sign-off   +0.318    0.000     +0.099      0 real       0      351,587     91b2dbb, RTL of the freeze; frozen tile;
                                                                                                           SIGNOFF OPEN, 29 checks, equiv and rtl
                                                                                                           open on five rewired scan pins
+ci-03                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         314014e, fresh clone, empty HOME;
+                                                                                                          1,143 s at 4 threads, 10 of 10 steps
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
