@@ -180,7 +180,8 @@ what each reset does and the first edges that act after it.
 
 Test is full scan, and every flop is a scan flop. Chains never mix ``clk`` and ``ring_clk``. Each tile
 has four ``clk`` chains and one ``ring_clk`` chain, with ports on its south edge. The top threads them
-index by index, behind its own part of each chain:
+index by index, ahead of its own part of each chain, so that every tile scan pin keeps the net that
+the RTL gives it and only the top's ``scan_out`` ports are driven otherwise after scan insertion:
 
 .. list-table::
    :header-rows: 1
@@ -191,10 +192,10 @@ index by index, behind its own part of each chain:
      - Order
    * - 0 to 3
      - ``clk``
-     - ``scan_in[i]``, the top's chain i, then chain i of ``u_tile0`` to ``u_tile3``, ``scan_out[i]``
+     - ``scan_in[i]``, chain i of ``u_tile0`` to ``u_tile3``, then the top's chain i, ``scan_out[i]``
    * - 4
      - ``ring_clk``
-     - ``scan_in[4]``, the top's ring-domain flops, then chain 4 of ``u_tile0`` to ``u_tile3``,
+     - ``scan_in[4]``, chain 4 of ``u_tile0`` to ``u_tile3``, then the top's ring-domain flops,
        ``scan_out[4]``
 
 By the estimate below a tile has about 2,390 ``clk`` flops, about 600 for each of its four chains,
@@ -365,6 +366,24 @@ Tile-to-tile paths run register to register through a 30 um channel, and their s
 tile port must lie within 100 ps of flat timing.
 
 ``ring_clk`` has its own small tree with the same limits. It needs no balance against ``clk``.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is judged at the fast corner with 50 ps of uncertainty. The layout flows repair hold to a
+margin above that, so that a rebuild keeps it rather than leaving it to the placement of the day:
+
+* In a tile, the flow repairs hold to 0.05 ns on its own wire estimates. Flat timing reads hold
+  inside a block a few picoseconds worse than the block alone, and the tile's view may differ from
+  flat timing by up to the 100 ps that the model check allows; the tile's own margin keeps its
+  internal paths clear of the first.
+* At the top, the flow repairs hold to 0.1 ns on its estimates, because the SRAMs' input pins see
+  most of the difference between those estimates and the extracted wires (an earlier build kept only
+  +0.015 ns at a deskew SRAM input). The timing ECO then repairs hold on sign-off's own extraction
+  of the routed top at every end below 0.05 ns, not only where it fails. That margin covers the
+  difference between the tile's fast view and flat timing at the tile ports (0.023 ns on the final
+  layout of the RTL freeze, ``make check-flat-timing``) and leaves about 0.027 ns for the wires
+  that the ECO routes again, which sign-off extracts anew.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -79,9 +79,9 @@ output_ns = [0.0, 20.0]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after the floorplan and stitched ahead of the tiles' chains after global placement"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched after global placement between the last tile's scan outputs and the scan_out ports, which they then drive"
 
 # CROSSINGS
 [[crossing]]

@@ -45,10 +45,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-# Hold is repaired only where it fails, so that ends which meet it keep their cells.
-if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
+# Hold is repaired at every end below the plan's margin (Clocking, Hold margins), not only where
+# it fails, so that every rebuild keeps that margin at the fast corner.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # PORT BUFFERS
 # Logic repair can fold a port's buffer into a gate, which leaves the port driving logic on a long

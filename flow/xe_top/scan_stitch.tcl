@@ -1,11 +1,13 @@
 # SCAN STITCHING
-# Chain i runs from scan_in[i] through a share of the top's own flops to u_tile0/scan_in[i], and
-# the tiles carry it on to scan_out[i]. Chains 0 to 3 share the clk flops, cut into four bands of
-# equal flop count from south to north, and chain 4 takes the ring_clk flops. Each chain runs east
-# through the lower half of its band and back west through the upper half, so that it starts near
-# the west-edge scan ports and ends near u_tile0. A flop whose output feeds nothing but the next
-# flop's data pin (a synchronizer's first stage) stays directly ahead of that flop, so that no
-# chain taps or ends on it.
+# Chain i runs from scan_in[i] through chain i of u_tile0 to u_tile3, as in the RTL, and on from
+# u_tile3/scan_out[i] through a share of the top's own flops to scan_out[i]. So every tile pin
+# keeps the net that the RTL gives it, and only the scan_out ports are driven otherwise. Chains 0
+# to 3 share the clk flops, cut into four bands of equal flop count from south to north, and chain
+# 4 takes the ring_clk flops. Each chain sweeps its band in columns from east to west, so that it
+# starts near the east end of the tile row, where u_tile3's scan outputs lie, and ends near the
+# west-edge scan ports. A flop whose output feeds nothing but the next flop's data pin (a
+# synchronizer's first stage) stays directly ahead of that flop, so that no chain taps or ends on
+# it.
 set block [ord::get_db_block]
 set clk_chains 4
 set column_width 40.0
@@ -43,27 +45,25 @@ proc ::stitch_center {inst} {
                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Orders units east through the lower half of their band and west through the upper half, in
-# columns that alternate direction.
+# Orders units in columns from east to west; the first column runs north to south, and each next
+# one turns.
 proc ::stitch_order {units positions column_width} {
-    set ys [lsort -real [lmap unit $units {lindex [dict get $positions $unit] 1}]]
-    set middle [lindex $ys [expr {[llength $ys] / 2}]]
-    set outward {}
-    set back {}
+    set entries {}
     foreach unit $units {
         lassign [dict get $positions $unit] x y
         set column [expr {int(floor($x / $column_width))}]
-        if {$y < $middle} {
-            lappend outward [list $column [expr {$column % 2 ? -$y : $y}] $unit]
-        } else {
-            lappend back [list [expr {-$column}] [expr {$column % 2 ? $y : -$y}] $unit]
-        }
+        lappend entries [list $column $y $unit]
     }
+    set columns [lsort -integer -decreasing -unique [lmap entry $entries {lindex $entry 0}]]
     set ordered {}
-    foreach half [list $outward $back] {
-        foreach entry [lsort -integer -index 0 [lsort -real -index 1 $half]] {
+    set south_first 0
+    foreach column $columns {
+        set here [lsearch -all -inline -integer -index 0 $entries $column]
+        set here [lsort -real -index 1 {*}[expr {$south_first ? {} : {-decreasing}}] $here]
+        foreach entry $here {
             lappend ordered [lindex $entry 2]
         }
+        set south_first [expr {!$south_first}]
     }
     return $ordered
 }
@@ -160,22 +160,40 @@ for {set index 0} {$index < $clk_chains} {incr index} {
 lappend chains [::stitch_order [dict get $units ring_clk] $positions $column_width]
 
 # STITCH
-set tile [$block findInst u_tile0]
+set tile [$block findInst u_tile3]
+if {$tile eq "NULL"} {
+    utl::error FLW 927 "scan stitch: no u_tile3"
+}
 set index 0
 foreach chain $chains {
     set ordered [concat {*}[lmap unit $chain {dict get $members $unit}]]
 
-    # The RTL feeds the tile's scan input from the port; the top's flops go in between.
-    set tile_input [$tile findITerm "scan_in\[$index\]"]
-    set previous [$tile_input getNet]
-    $tile_input disconnect
+    # The RTL joins u_tile3's scan output to the port, here through the port's buffer. The tile's
+    # output gets a net of its own into the first of the top's flops, and the last of them drives
+    # what the tile's output drove.
+    set tile_output [$tile findITerm "scan_out\[$index\]"]
+    set port_net [$tile_output getNet]
+    if {[llength [$port_net getBTerms]] != 0} {
+        utl::error FLW 928 "scan stitch: u_tile3/scan_out\[$index\] drives the port without its buffer"
+    }
+    set loads [lsearch -all -inline -not -exact [$port_net getITerms] $tile_output]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] eq "NULL"
+            || ![string match sg13g2_buf* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        utl::error FLW 929 "scan stitch: u_tile3/scan_out\[$index\] does not drive one port buffer"
+    }
+    $tile_output disconnect
+    set previous [odb::dbNet_create $block "scan_chain_${index}_tiles"]
+    $tile_output connect $previous
     foreach flop $ordered {
         set scan_data [$flop findITerm SCD]
         $scan_data disconnect
         $scan_data connect $previous
         set previous [[$flop findITerm Q] getNet]
     }
-    $tile_input connect $previous
+    set port_buffer [lindex $loads 0]
+    $port_buffer disconnect
+    $port_buffer connect $previous
+    odb::dbNet_destroy $port_net
 
     set length 0.0
     set last [::stitch_center [lindex $ordered 0]]
