@@ -177,9 +177,9 @@ foreach chain $chains {
         utl::error FLW 928 "scan stitch: u_tile3/scan_out\[$index\] drives the port without its buffer"
     }
     set loads [lsearch -all -inline -not -exact [$port_net getITerms] $tile_output]
-    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] eq "NULL"
-            || ![string match sg13g2_buf* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        utl::error FLW 929 "scan stitch: u_tile3/scan_out\[$index\] does not drive one port buffer"
+    set load_masters [lmap load $loads {[[$load getInst] getMaster] getName}]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [lindex $load_masters 0]]} {
+        utl::error FLW 929 "scan stitch: u_tile3/scan_out\[$index\] drives $load_masters, not one port buffer"
     }
     $tile_output disconnect
     set previous [odb::dbNet_create $block "scan_chain_${index}_tiles"]
