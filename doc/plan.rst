@@ -489,6 +489,11 @@ Cells
 These are estimates. The first synthesis count replaces them, and with them the tile outline, the
 strip heights and ``BASELINES_PER_TILE``.
 
+The limits of each level carry a planned-size ceiling on cells (``cells``) at twice its estimate:
+32,000 for a tile and 24,000 for the top's own logic. Synthesis settings alone move a count by
+about half (a different mapping script, buffers kept or removed), so the ceiling bounds the design's
+size without binding it to one set of settings, and the estimates above stay the planned sizes.
+
 
 First synthesis
 ---------------

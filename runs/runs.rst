@@ -51,8 +51,8 @@ xe_top-signoff-01     xe_top   sign-off   +0.450    0.000     +0.046      0 real
 xe_tile-route-02      xe_tile  route      +1.371    0.000     +0.055      0 tracks     0      293,330     b58b9a5 with the outline of 512.64 x
                                                                                                           1,013.04 um; 58.0% routed; sign-off
                                                                                                           slack, electrical and clocks only
-xe_tile-route-02      xe_top   route,     +0.318    0.000     +0.099      679 over     0      351,587     top on the route-02 tile, after the
-                               ECO                                        adjusted,                       ECO; channels 29.76 um; sign-off
+xe_top-route-03       xe_top   route,     +0.318    0.000     +0.099      679 over     0      351,587     b58b9a5, top on the xe_tile-route-02 tile,
+                               ECO                                        adjusted,                       after the ECO; channels 29.76 um; sign-off
                                                                           0 real                          slack and electrical only
 xe_tile-signoff-03    xe_tile  sign-off   +1.371    0.000     +0.055      0 tracks     0      293,330     91b2dbb, RTL of the freeze; frozen
                                                                                                           outline, 58.0%; SIGNOFF PASS, 27

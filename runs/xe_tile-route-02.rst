@@ -26,9 +26,9 @@ Fix
 * The placed-utilization check projects with the measured growth of 1.035 in place of 1.15.
 * The top's tile stand-in takes the new size, so that CI places the top around the same outline.
 
-The tile was built with ``make views-tile NUM_CORES=4 SYNTH_THREADS=4`` and the top with
-``make top-eco NUM_CORES=4``. A second tile build gave the same DEF, netlist, LEF and Liberty byte
-for byte. Its GDS and SPEF differ in their date lines only (KLayout finds the GDS equal).
+The tile was built with ``make views-tile NUM_CORES=4 SYNTH_THREADS=4``. A second tile build
+gave the same DEF, netlist, LEF and Liberty byte for byte. Its GDS and SPEF differ in their date
+lines only (KLayout finds the GDS equal).
 
 Tile
 ----
@@ -83,45 +83,11 @@ pin at the slow corner, against 1.387 ns before and a limit of 2.7 ns.
 Top
 ---
 
-The top's floorplan places the tiles by their abstract's size, so the row is 76.8 um shorter and
-hangs 49.14 um less far down, which widens the clock and dump channel under it from 40.00 um to
-89.14 um. The channels between tiles stay at 29.76 um. Sign-off's slack and electrical checks
-passed after the ECO::
-
-    PASS  electrical   19 of 19 items passed, 99 s
-    PASS  slack        45 of 45 items passed, 99 s
-    figures: period_ns=7.27 setup_slack_ns=0.31833 hold_slack_ns=0.099074
-
-On sign-off's parasitics the ECO found two hold ends failing (-0.02 ns), and it put in 194 hold
-buffers with a margin of 50 ps. It also restored the buffers on ``ant_tuser[55]`` and ``ant_tvalid[7]``, and
-routed 538 nets again with no violation.
-
-==============================  ======================  ======================
-Figure                          route-02 of the top     This run
-==============================  ======================  ======================
-Setup, slow (sign-off)          +0.342 ns               +0.318 ns
-Hold, fast (sign-off)           +0.015 ns               +0.099 ns
-Hold, slow (sign-off)           +0.164 ns               +0.250 ns
-Capacitance misses              0                       0
-Global route overflow           2,596 over adjusted,    679 over adjusted,
-                                0 real                  0 real
-Tightest global route area      127%, 2.7% above 100%   129%, 0.9% above 100%
-Router violations               0                       0
-Standard cells, area            19,830, 357,780 um2     19,335, 351,587 um2
-Tile channels                   29.76 um                29.76 um
-Tile clock pins, slow (tree)    1.269 to 1.326 ns       1.015 to 1.043 ns
-==============================  ======================  ======================
-
-The worst setup path runs from ``u_front.u_reader.data_read`` to the read pointer of input FIFO 0,
-and the worst hold end is the data input of the SRAM in input FIFO 4 at the fast corner.
+The top was rebuilt on this tile in the same clone. Its run has a record of its own,
+``xe_top-route-03``.
 
 Not checked
 -----------
 
-* No whole sign-off ran on either level. The tile's slack, electrical and clock checks and the top's
-  slack and electrical checks did, on the layouts in the clone.
-* The placed top reported -1.43 ns before the tree (the reader's ``active_length`` behind a
-  ``nor4_1`` with 0.15 pF of load). The top's flow repairs timing only behind the tree, where the
-  worst setup was +0.87 ns, so this was not traced further.
-* The ECO's stamp was missing after ``make top-eco``, so the next ``make top-eco`` will redo the
-  ECO.
+* No whole sign-off ran on the tile. Its slack, electrical and clock checks did, on the layout in
+  the clone.

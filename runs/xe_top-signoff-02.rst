@@ -1,7 +1,7 @@
 xe_top sign-off 02
 ==================
 
-The top on the frozen tile (``xe_tile-route-02``, the second table there) was judged by one whole
+The top on the frozen tile (``xe_tile-route-02``) as built in ``xe_top-route-03`` was judged by one whole
 sign-off run in the same clean clone of commit 91b2dbb as ``xe_tile-signoff-03``, with the RTL of
 the freeze: ``signoff run signoff/xe_top.toml --out build/signoff/xe_top -j 10 --record``. It took
 46 minutes, 37 of them in the kit's DRC deck. The project's own checks ran on sign-off's exports of the same
