@@ -13,7 +13,8 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 
 checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion
 
-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-clock-insertion-bad check-rtl-breaks
+checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-model-tile-bad check-clock-insertion-bad \
+	check-rtl-breaks
 
 # Each input must exist, else the check fails before it runs.
 require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
@@ -137,24 +138,50 @@ MODEL_LIMIT := 0.100
 timing_session = $(1) timeout $(CHECKS_TIMEOUT) laypnr -no_init -exit -threads $(CHECKS_THREADS) $(2) > $(3) 2>&1 \
 	|| { grep -E '^(FAIL|Error)' $(3) | head -5; echo "FAIL  timing session ended with an error, log $(3)"; exit 1; }
 
-.PHONY: check-flat-timing check-model-tile check-flat-timing-bad check-clock-insertion \
+.PHONY: check-flat-timing check-model-tile check-flat-timing-bad check-model-tile-bad check-clock-insertion \
 	check-clock-insertion-tile check-clock-insertion-bad
+
+# The model session runs first and writes the register that each clock's port budgets count from.
+# The flat session takes the same registers, since its own choice could fall on a tile flop.
+FLAT_DIR = $(CHECKS_DIR)/flat
+flat_reference = $(FLAT_DIR)/$(1).reference.tsv
 
 check-flat-timing:
 	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(foreach c,$(TIMING_CORNERS),\
 		$(call flat_top_spef,$(c)) $(call flat_tile_spef,$(c)) $(call tile_view,$(c))))
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@$(foreach c,$(TIMING_CORNERS),\
-	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c))" \
-		NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" TOP=xe_top SDC=$(FLAT_SDC) \
-		TOP_SPEF=$(call flat_top_spef,$(c)) BLOCK_SPEF=$(call flat_tile_spef,$(c)) OUT=$(CHECKS_DIR)/flat/$(c).flat.tsv,\
-		scripts/port_slack.tcl,$(CHECKS_DIR)/flat/$(c).flat.log); \
+	rm -rf $(call flat_reference,$(c)) $(FLAT_DIR)/$(c).model $(FLAT_DIR)/$(c).flat; \
 	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c)) $(call tile_view,$(c))" \
-		NETLISTS="$(CHECK_TOP_NETLIST)" TOP=xe_top SDC=$(FLAT_SDC) \
-		TOP_SPEF=$(call flat_top_spef,$(c)) OUT=$(CHECKS_DIR)/flat/$(c).model.tsv,\
-		scripts/port_slack.tcl,$(CHECKS_DIR)/flat/$(c).model.log);)
+		NETLISTS="$(CHECK_TOP_NETLIST)" TOP=xe_top SDC=$(FLAT_SDC) WORK_DIR=$(FLAT_DIR)/$(c).model \
+		REFERENCE_OUT=$(call flat_reference,$(c)) TOP_SPEF=$(call flat_top_spef,$(c)) OUT=$(FLAT_DIR)/$(c).model.tsv,\
+		scripts/port_slack.tcl,$(FLAT_DIR)/$(c).model.log); \
+	$(call timing_session,CORNER=$(c) LIBERTY="$(call corner_liberty,$(c))" \
+		NETLISTS="$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)" TOP=xe_top SDC=$(FLAT_SDC) WORK_DIR=$(FLAT_DIR)/$(c).flat \
+		REFERENCE_IN=$(call flat_reference,$(c)) TOP_SPEF=$(call flat_top_spef,$(c)) BLOCK_SPEF=$(call flat_tile_spef,$(c)) \
+		OUT=$(FLAT_DIR)/$(c).flat.tsv,scripts/port_slack.tcl,$(FLAT_DIR)/$(c).flat.log); \
+	for session in model flat; do grep '^reference:' $(FLAT_DIR)/$(c).$$session.log | sed "s/^/$(c) $$session /"; done;)
 	tclsh scripts/compare_port_slack.tcl -design $(MODEL_LIMIT) \
-		$(foreach c,$(TIMING_CORNERS),$(c) $(CHECKS_DIR)/flat/$(c).flat.tsv $(CHECKS_DIR)/flat/$(c).model.tsv)
+		$(foreach c,$(TIMING_CORNERS),$(c) $(FLAT_DIR)/$(c).flat.tsv $(FLAT_DIR)/$(c).model.tsv)
+
+# A fast view of the tile that asks 0.15 ns more hold of bus_in[17]. The check must fail on that
+# pin of a tile, not merely fail.
+FLAT_BAD_EDIT := tests/cases/checks/view_input_hold.awk
+FLAT_BAD_PORT := bus_in[17] hold
+FLAT_BAD_DIR := $(CHECKS_DIR)/flat_bad
+
+check-flat-timing-bad:
+	$(call require,$(FLAT_BAD_EDIT) $(call tile_view,fast))
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/views
+	awk -f $(FLAT_BAD_EDIT) $(call tile_view,fast) > $(FLAT_BAD_DIR)/views/xe_tile_fast.lib
+	@if $(MAKE) --no-print-directory check-flat-timing TIMING_CORNERS=fast CHECK_TILE_VIEWS=$(FLAT_BAD_DIR)/views \
+		FLAT_DIR=$(FLAT_BAD_DIR) > $(FLAT_BAD_DIR)/make.log 2>&1; then \
+		cat $(FLAT_BAD_DIR)/make.log; echo "FAIL  flat timing check passed on $(FLAT_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^ *(FAIL|over the limit|one side)' $(FLAT_BAD_DIR)/make.log | head -8
+	@grep -E '^ *over the limit: u_tile' $(FLAT_BAD_DIR)/make.log | grep -qF '/$(FLAT_BAD_PORT),' || \
+		{ echo "FAIL  flat timing check failed on $(FLAT_BAD_EDIT), but not at $(FLAT_BAD_PORT)"; exit 1; }
+	@echo "PASS  flat timing check fails at $(FLAT_BAD_PORT) on $(FLAT_BAD_EDIT)"
 
 # The tile alone against its own Liberty views, under the views' constraints with the port delays
 # taken from the clock edge, since the wrapper has no flop to refer them to.
@@ -177,7 +204,7 @@ check-model-tile:
 MODEL_BAD_EDIT := tests/cases/checks/model_fast_output.awk
 MODEL_BAD_DIR := $(CHECKS_DIR)/model_tile_bad
 
-check-flat-timing-bad:
+check-model-tile-bad:
 	$(call require,$(MODEL_BAD_EDIT) $(CHECK_TILE_VIEWS)/xe_tile.sdc $(call tile_view,slow))
 	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/views
 	cp $(CHECK_TILE_VIEWS)/xe_tile.sdc $(MODEL_BAD_DIR)/views/
