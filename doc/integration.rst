@@ -75,7 +75,7 @@ Test
 ----
 
 Full scan, with five chains: four on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 25 MHz. Chain i runs from ``scan_in[i]`` through the
-top's own flops and through chain i of each tile in turn to ``scan_out[i]``. The chains hold 3,274,
+``test_mode`` are 1 and both clocks run at 25 MHz. Chain i runs from ``scan_in[i]`` through chain
+i of each tile in turn and then through the top's own flops to ``scan_out[i]``. The chains hold 3,274,
 3,269, 3,270, 3,269 and 687 flops on the final layout (``make check-scan-top``). ``test_mode`` routes
 both resets past their synchronizers.

@@ -801,8 +801,8 @@ Test ports
 ----------
 
 In func mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1, and ``clk`` and
-``ring_clk`` run at 25 MHz. Chain i runs from ``scan_in[i]`` through the top's own part of it and
-then through chain i of ``u_tile0`` to ``u_tile3`` to ``scan_out[i]``. Chains 0 to 3 are on ``clk``
+``ring_clk`` run at 25 MHz. Chain i runs from ``scan_in[i]`` through chain i of ``u_tile0`` to
+``u_tile3`` and then through the top's own part of it to ``scan_out[i]``. Chains 0 to 3 are on ``clk``
 and chain 4 on ``ring_clk``, and no chain mixes the two. ``test_mode`` lets ``rst_n`` and
 ``ring_rst_n`` act directly, past the synchronizers, and ``scan_en`` opens every clock gate. The
 functional ports have no meaning in shift mode.
