@@ -1,0 +1,221 @@
+# HAND-OFF
+# Every view of both levels for chip integration, in build/handoff with a manifest, from the
+# databases that sign-off judged. The top's abstract and Liberty and the shift constraints of both
+# levels are written here in laypnr sessions, and nothing else is rebuilt. A missing input fails
+# the target. The folder is built beside the old one and exchanged with it in one rename.
+HANDOFF_DIR := build/handoff
+HANDOFF_NEW := build/handoff.new
+HANDOFF_THREADS ?= 4
+HANDOFF_TIMEOUT ?= 1800
+HANDOFF_CORNERS := slow typ fast
+
+# Inputs, which point elsewhere (a snapshot of a full build, say) when given on the command line
+HANDOFF_TILE_VIEWS ?= build/xe_tile/views
+HANDOFF_TILE_RESULTS ?= $(call orfs_results,xe_tile)
+HANDOFF_TILE_SIGNOFF ?= build/signoff/xe_tile
+HANDOFF_TOP_ECO ?= build/xe_top/results/ihp-sg13g2/xe_top/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top/netlist.v
+
+handoff_cells_slow := slow_1p08V_125C
+handoff_cells_typ := typ_1p20V_25C
+handoff_cells_fast := fast_1p32V_m40C
+handoff_sram_slow := slow_1p08V_125C
+handoff_sram_typ := typ_1p20V_25C
+handoff_sram_fast := fast_1p32V_m55C
+handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib \
+	$(foreach m,$(xe_top_MACROS),$(SRAM_DIR)/lib/$(m)_$(handoff_sram_$(1)).lib)
+handoff_tile_spef = $(HANDOFF_TILE_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef
+handoff_top_spef = $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef
+HANDOFF_TOP_LEF = $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) $(HANDOFF_TILE_VIEWS)/xe_tile.lef
+
+# Files copied as they are: destination, then source
+HANDOFF_COPIES = \
+	xe_tile/xe_tile.lef=$(HANDOFF_TILE_VIEWS)/xe_tile.lef \
+	xe_tile/xe_tile.gds=$(HANDOFF_TILE_VIEWS)/xe_tile.gds \
+	$(foreach c,$(HANDOFF_CORNERS),xe_tile/xe_tile_$(c).lib=$(HANDOFF_TILE_VIEWS)/xe_tile_$(c).lib) \
+	xe_tile/xe_tile.v=$(HANDOFF_TILE_SIGNOFF)/layout/final.v \
+	$(foreach c,$(HANDOFF_CORNERS),xe_tile/xe_tile_$(c).spef=$(call handoff_tile_spef,$(c))) \
+	xe_tile/xe_tile_func.sdc=$(HANDOFF_TILE_VIEWS)/xe_tile.sdc \
+	xe_top/xe_top.gds=$(HANDOFF_TOP_ECO)/6_final.gds \
+	xe_top/xe_top_synth.v=$(HANDOFF_TOP_SYNTH) \
+	xe_top/xe_top.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
+	xe_top/xe_top.pg.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
+	$(foreach c,$(HANDOFF_CORNERS),xe_top/xe_top_$(c).spef=$(call handoff_top_spef,$(c)))
+
+# Files written here: destination, then what writes it
+HANDOFF_WRITTEN = \
+	xe_tile/xe_tile_shift.sdc=scripts/mode_sdc.tcl \
+	xe_tile/pin_order_xe_tile.rst=scripts/pin_order.tcl \
+	xe_top/xe_top.lef=flow/xe_top/views.tcl \
+	$(foreach c,$(HANDOFF_CORNERS),xe_top/xe_top_$(c).lib=flow/xe_top/views.tcl) \
+	xe_top/xe_top_func.sdc=$(HANDOFF_TOP_ECO)/6_final.sdc \
+	xe_top/xe_top_shift.sdc=scripts/mode_sdc.tcl \
+	xe_top/pin_order_xe_top.rst=scripts/pin_order.tcl
+
+HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))) \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/xe_tile_$(c).spef $(call handoff_liberty,$(c))) \
+	$(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE_SIGNOFF)/layout/final.def \
+	$(HANDOFF_TOP_ECO)/6_final.odb $(HANDOFF_TOP_ECO)/6_final.sdc $(HANDOFF_TOP_SIGNOFF)/layout/final.def \
+	$(HANDOFF_TOP_LEF) $(STDCELL_SLOW) $(STDCELL_FAST) \
+	constraints/xe_tile/shift.sdc constraints/xe_top/shift.sdc doc/pin_order_xe_tile.rst doc/pin_order_xe_top.rst
+
+# The timer only warns where a constraint names an object that the layout lacks (STA-0349, -0351,
+# -0361, -0363, -0366) and then does nothing (STA-0471, -0473), and where parasitics are of another
+# design (STA-9785) or of nets that the layout lacks (STA-1650). Each fails a session here.
+HANDOFF_FATAL := STA-0349 STA-0351 STA-0361 STA-0363 STA-0366 STA-0471 STA-0473 STA-1650 STA-9785
+
+# $(1) part, $(2) log, $(3) environment and command. Prints the part's wall time.
+define handoff_session
+	@start=$$(date +%s%N); \
+	timeout $(HANDOFF_TIMEOUT) env $(3) > $(2) 2>&1; status=$$?; \
+	if [ $$status != 0 ]; then tail -20 $(2); echo "FAIL  handoff $(1): exit status $$status, log $(2)"; exit 1; fi; \
+	if grep -F $(addprefix -e ,$(HANDOFF_FATAL)) $(2) | head -5 | grep .; then echo "FAIL  handoff $(1): log $(2)"; exit 1; fi; \
+	echo "handoff $(1): $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+endef
+
+handoff_layout = $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS)
+
+# The constraints of one mode as they apply to a routed level: $(1) part, $(2) level, $(3) mode,
+# $(4) design inputs, $(5) slow and $(6) fast Liberty, $(7) SPEF of a corner by name
+define handoff_mode_sdc
+	$(call handoff_session,$(1),$(HANDOFF_NEW)/logs/$(2)_$(3).log,\
+		$(4) SLOW_LIBERTY="$(5)" FAST_LIBERTY="$(6)" SLOW_SPEF=$(call $(7),slow) FAST_SPEF=$(call $(7),fast) \
+		MODE_SDC=constraints/$(2)/$(3).sdc OUT=$(HANDOFF_NEW)/logs/$(2)_$(3).sdc $(handoff_layout) scripts/mode_sdc.tcl)
+	grep -v '^set_driving_cell' $(HANDOFF_NEW)/logs/$(2)_$(3).sdc > $(HANDOFF_NEW)/$(2)/$(2)_$(3).sdc
+endef
+
+# The top's Liberty of one corner, and with the slow one its abstract
+define handoff_top_view
+	$(call handoff_session,xe_top $(1) view,$(HANDOFF_NEW)/logs/xe_top_$(1).log,\
+		DB=$(HANDOFF_TOP_ECO)/6_final.odb LIBERTY="$(call handoff_liberty,$(1)) $(HANDOFF_TILE_VIEWS)/xe_tile_$(1).lib" \
+		VIEW_SDC=$(HANDOFF_NEW)/xe_top/xe_top_func.sdc SPEF=$(call handoff_top_spef,$(1)) CORNER=$(1) \
+		VIEW_DIR=$(HANDOFF_NEW)/xe_top $(if $(filter slow,$(1)),WRITE_LEF=1) $(handoff_layout) flow/xe_top/views.tcl)
+	mv $(HANDOFF_NEW)/xe_top/xe_top_$(1).rpt $(HANDOFF_NEW)/logs/
+	@grep '^reset pin' $(HANDOFF_NEW)/logs/xe_top_$(1).log
+
+endef
+
+# The pin order of a level, as make pin-order writes it from the same layout: $(1) level, $(2) LEF
+define handoff_pin_order
+	$(call handoff_session,$(1) pin order,$(HANDOFF_NEW)/logs/pin_order_$(1).log,\
+		LEF="$(2)" DEF=$(HANDOFF_$(if $(filter xe_top,$(1)),TOP,TILE)_SIGNOFF)/layout/final.def LEVEL=$(1) \
+		OUT=$(HANDOFF_NEW)/$(1)/pin_order_$(1).rst $(PICTURE_TOOL) -no_init -exit scripts/pin_order.tcl)
+	@cmp -s $(HANDOFF_NEW)/$(1)/pin_order_$(1).rst doc/pin_order_$(1).rst || { \
+		diff doc/pin_order_$(1).rst $(HANDOFF_NEW)/$(1)/pin_order_$(1).rst | head -10; \
+		echo "FAIL  handoff: doc/pin_order_$(1).rst is not the pin order of the layout; run make pin-order"; exit 1; }
+
+endef
+
+.PHONY: handoff
+handoff:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+		[ -f $$file ] || { echo "FAIL  handoff: missing input $$file"; missing=1; }; done; exit $$missing
+	@rm -rf $(HANDOFF_NEW) && mkdir -p $(HANDOFF_NEW)/xe_tile $(HANDOFF_NEW)/xe_top $(HANDOFF_NEW)/logs
+
+# The tile's views must come from the layout and the extraction that sign-off judged. Its
+# parasitics are extracted twice, for the views and in the whole run, and differ only in date.
+	@cmp -s $(HANDOFF_TILE_VIEWS)/xe_tile.gds $(HANDOFF_TILE_RESULTS)/6_final.gds || { \
+		echo "FAIL  handoff: $(HANDOFF_TILE_VIEWS)/xe_tile.gds is not the judged $(HANDOFF_TILE_RESULTS)/6_final.gds"; exit 1; }
+	@$(foreach c,$(HANDOFF_CORNERS),[ "$$(grep -v '^\*DATE' $(HANDOFF_TILE_VIEWS)/xe_tile_$(c).spef | sha256sum)" = \
+		"$$(grep -v '^\*DATE' $(call handoff_tile_spef,$(c)) | sha256sum)" ] || { \
+		echo "FAIL  handoff: $(HANDOFF_TILE_VIEWS)/xe_tile_$(c).spef is not sign-off's $(call handoff_tile_spef,$(c))"; exit 1; };)
+
+	@start=$$(date +%s%N); \
+	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done; \
+	echo "handoff copies: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+
+	$(call handoff_mode_sdc,xe_tile shift constraints,xe_tile,shift,\
+		LEF="$(TECH_LEF) $(CELL_LEF)" DEF=$(HANDOFF_TILE_SIGNOFF)/layout/final.def,\
+		$(STDCELL_SLOW),$(STDCELL_FAST),handoff_tile_spef)
+
+	grep -v '^set_driving_cell' $(HANDOFF_TOP_ECO)/6_final.sdc > $(HANDOFF_NEW)/xe_top/xe_top_func.sdc
+	$(foreach c,$(HANDOFF_CORNERS),$(call handoff_top_view,$(c)))
+	$(call handoff_mode_sdc,xe_top shift constraints,xe_top,shift,DB=$(HANDOFF_TOP_ECO)/6_final.odb,\
+		$(call handoff_liberty,slow) $(HANDOFF_TILE_VIEWS)/xe_tile_slow.lib,\
+		$(call handoff_liberty,fast) $(HANDOFF_TILE_VIEWS)/xe_tile_fast.lib,handoff_top_spef)
+
+	$(call handoff_pin_order,xe_tile,$(TECH_LEF) $(CELL_LEF))
+	$(call handoff_pin_order,xe_top,$(HANDOFF_TOP_LEF))
+
+# Every listed file is written and not empty, and nothing else is in the folder.
+	@for pair in $(HANDOFF_COPIES) $(HANDOFF_WRITTEN); do [ -s $(HANDOFF_NEW)/$${pair%%=*} ] || { \
+		echo "FAIL  handoff: $(HANDOFF_NEW)/$${pair%%=*} is missing or empty"; exit 1; }; done
+	@count=$$(find $(HANDOFF_NEW)/xe_tile $(HANDOFF_NEW)/xe_top -type f | wc -l); \
+	listed=$$(echo $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) | wc -w); \
+	[ $$count = $$listed ] || { echo "FAIL  handoff: $$count files in the folder, $$listed in the manifest"; exit 1; }
+
+# MANIFEST
+	@{ echo "Hand-off of xe_top and xe_tile"; \
+		echo "commit $$(git rev-parse HEAD)"; \
+		changes=$$(git status --porcelain); \
+		if [ -z "$$changes" ]; then echo "working tree clean"; else \
+			echo "working tree dirty:"; echo "$$changes" | sed 's/^/    /'; fi; \
+		echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+		echo "The constraints have no set_driving_cell, as the Liberty views were written."; \
+		echo; \
+		printf '%-30s %10s  %-64s  %s\n' File Bytes SHA-256 Source; \
+		for pair in $(HANDOFF_COPIES) $(HANDOFF_WRITTEN); do \
+			file=$${pair%%=*}; \
+			printf '%-30s %10s  %-64s  %s\n' $$file $$(stat -c %s $(HANDOFF_NEW)/$$file) \
+				$$(sha256sum < $(HANDOFF_NEW)/$$file | cut -d' ' -f1) $${pair#*=}; \
+		done | sort; } > $(HANDOFF_NEW)/manifest.txt
+
+	@if [ -d $(HANDOFF_DIR) ]; then mv -T --exchange $(HANDOFF_NEW) $(HANDOFF_DIR) && rm -rf $(HANDOFF_NEW); \
+		else mv $(HANDOFF_NEW) $(HANDOFF_DIR); fi
+	@sed -n '1,/^$$/p' $(HANDOFF_DIR)/manifest.txt
+	@echo "handoff: $$(echo $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) | wc -w) files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/manifest.txt"
+
+# TOP MODEL CHECK
+# Slack through each port of the top by its Liberty view in the hand-off, against the top's own
+# timing on the handed-off netlist, parasitics and tile views, at every corner. Both sessions read
+# the hand-off's functional constraints with the port delays taken from the clock edge, since the
+# wrapper has no register to refer them to.
+MODEL_TOP_VIEWS ?= $(HANDOFF_DIR)/xe_top
+MODEL_TOP_HANDOFF ?= $(HANDOFF_DIR)
+MODEL_TOP_DIR ?= build/checks/model_top
+MODEL_TOP_CORNERS ?= $(HANDOFF_CORNERS)
+MODEL_TOP_LIMIT := 0.100
+model_top_netlist = $(MODEL_TOP_HANDOFF)/xe_top/xe_top.v
+
+# $(1) corner, $(2) side (flat or model), $(3) environment
+model_top_session = timeout $(HANDOFF_TIMEOUT) env CORNER=$(1) $(3) OUT=$(MODEL_TOP_DIR)/$(1).$(2).tsv \
+	$(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) scripts/port_slack.tcl > $(MODEL_TOP_DIR)/$(1).$(2).log 2>&1 \
+	|| { grep -E '^(FAIL|Error)' $(MODEL_TOP_DIR)/$(1).$(2).log | head -5; \
+	echo "FAIL  timing session ended with an error, log $(MODEL_TOP_DIR)/$(1).$(2).log"; exit 1; }
+
+.PHONY: check-model-top check-model-top-bad
+check-model-top:
+	@missing=0; for file in $(model_top_netlist) $(MODEL_TOP_VIEWS)/xe_top_func.sdc $(foreach c,$(MODEL_TOP_CORNERS),\
+		$(MODEL_TOP_VIEWS)/xe_top_$(c).lib $(MODEL_TOP_HANDOFF)/xe_top/xe_top_$(c).spef \
+		$(MODEL_TOP_HANDOFF)/xe_tile/xe_tile_$(c).lib $(call handoff_liberty,$(c))); do \
+		[ -f $$file ] || { echo "FAIL  missing input $$file"; missing=1; }; done; exit $$missing
+	@mkdir -p $(MODEL_TOP_DIR)
+	sed 's/-reference_pin \[get_pins {[^}]*}\] //' $(MODEL_TOP_VIEWS)/xe_top_func.sdc > $(MODEL_TOP_DIR)/ports.sdc
+	@$(foreach c,$(MODEL_TOP_CORNERS),\
+	$(call model_top_session,$(c),flat,LIBERTY="$(call handoff_liberty,$(c)) $(MODEL_TOP_HANDOFF)/xe_tile/xe_tile_$(c).lib" \
+		NETLISTS=$(model_top_netlist) TOP=xe_top BLOCK=xe_top SDC=$(MODEL_TOP_DIR)/ports.sdc \
+		TOP_SPEF=$(MODEL_TOP_HANDOFF)/xe_top/xe_top_$(c).spef); \
+	$(call model_top_session,$(c),model,LIBERTY="$(call handoff_liberty,$(c)) $(MODEL_TOP_VIEWS)/xe_top_$(c).lib" \
+		NETLISTS= BLOCK=xe_top WRAP=$(model_top_netlist) WORK_DIR=$(MODEL_TOP_DIR) SDC=$(MODEL_TOP_DIR)/ports.sdc);)
+	tclsh scripts/compare_port_slack.tcl $(MODEL_TOP_LIMIT) \
+		$(foreach c,$(MODEL_TOP_CORNERS),$(c) $(MODEL_TOP_DIR)/$(c).flat.tsv $(MODEL_TOP_DIR)/$(c).model.tsv)
+
+# The top's slow view with one clock-to-output arc 0.3 ns late
+MODEL_TOP_BAD_EDIT := tests/cases/checks/model_top_late_output.awk
+MODEL_TOP_BAD_DIR := build/checks/model_top_bad
+
+check-model-top-bad:
+	@for file in $(MODEL_TOP_BAD_EDIT) $(MODEL_TOP_VIEWS)/xe_top_func.sdc $(MODEL_TOP_VIEWS)/xe_top_slow.lib; do \
+		[ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
+	@rm -rf $(MODEL_TOP_BAD_DIR) && mkdir -p $(MODEL_TOP_BAD_DIR)/views
+	cp $(MODEL_TOP_VIEWS)/xe_top_func.sdc $(MODEL_TOP_BAD_DIR)/views/
+	awk -f $(MODEL_TOP_BAD_EDIT) $(MODEL_TOP_VIEWS)/xe_top_slow.lib > $(MODEL_TOP_BAD_DIR)/views/xe_top_slow.lib
+	@cmp -s $(MODEL_TOP_VIEWS)/xe_top_slow.lib $(MODEL_TOP_BAD_DIR)/views/xe_top_slow.lib \
+		&& { echo "FAIL  $(MODEL_TOP_BAD_EDIT) left the view as it was"; exit 1; } || true
+	@if $(MAKE) --no-print-directory check-model-top MODEL_TOP_CORNERS=slow MODEL_TOP_VIEWS=$(MODEL_TOP_BAD_DIR)/views \
+		MODEL_TOP_DIR=$(MODEL_TOP_BAD_DIR) > $(MODEL_TOP_BAD_DIR)/make.log 2>&1; then \
+		cat $(MODEL_TOP_BAD_DIR)/make.log; echo "FAIL  top model check passed on $(MODEL_TOP_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^ *(FAIL|over the limit|one side)' $(MODEL_TOP_BAD_DIR)/make.log | head -8
+	@echo "PASS  top model check fails on $(MODEL_TOP_BAD_EDIT)"
