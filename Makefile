@@ -6,6 +6,7 @@ include tools/flow.mk
 -include tools/top.mk
 -include tools/ci.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 # TILE
 .PHONY: synth-tile floorplan-tile place-tile early-tile
