@@ -9,32 +9,45 @@ needs to place, connect, time and test it.
 Deliverables
 ------------
 
-Every file is built from a clean checkout with ``make signoff``, which also runs sign-off and the
-project's own checks. Nothing under ``build/`` is committed.
+Both levels are built and judged from a clean checkout with ``make signoff``. ``make handoff``
+then collects every file below in ``build/handoff`` from the databases that sign-off judged, with
+``manifest.txt`` giving the size, SHA-256 and source of each file and the commit it was built from.
+The constraints are those of the routed layout with every port delay resolved, and they have no
+``set_driving_cell``, as the Liberty views were written under them. ``make check-model-top``
+compares the top's Liberty views with its own timing at every corner. Nothing under ``build/`` is
+committed.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - File under ``build/``
-   * - Top GDS, with the tiles merged in
-     - ``xe_top/results/ihp-sg13g2/xe_top/eco/6_final.gds``, the layout after its timing ECO
-   * - Top routed DEF and netlist
-     - ``xe_top/results/ihp-sg13g2/xe_top/eco/6_final.def`` and ``6_final.v``
-   * - Top constraints by mode
-     - ``constraints/xe_top/func.sdc`` and ``shift.sdc`` in the repository
+     - File under ``build/handoff/``
+   * - Top GDS, with the tiles and SRAMs merged in
+     - ``xe_top/xe_top.gds``, the layout after its timing ECO
+   * - Top abstract
+     - ``xe_top/xe_top.lef``, with pins, obstructions and the supply pins on TopMetal2
+   * - Top Liberty at slow, typical and fast
+     - ``xe_top/xe_top_slow.lib``, ``xe_top_typ.lib``, ``xe_top_fast.lib``
+   * - Top netlists
+     - ``xe_top/xe_top_synth.v`` (synthesized), ``xe_top.v`` (final) and ``xe_top.pg.v`` (final
+       with supply pins, as LVS reads it)
    * - Top parasitics by corner
-     - ``signoff/xe_top/parasitics/``, from the sign-off extraction
+     - ``xe_top/xe_top_slow.spef``, ``xe_top_typ.spef``, ``xe_top_fast.spef``, from the sign-off
+       extraction
+   * - Top constraints by mode
+     - ``xe_top/xe_top_func.sdc`` and ``xe_top_shift.sdc``
    * - Tile LEF and GDS
-     - ``xe_tile/views/xe_tile.lef`` and ``xe_tile.gds``
+     - ``xe_tile/xe_tile.lef`` and ``xe_tile.gds``
    * - Tile Liberty at slow, typical and fast
-     - ``xe_tile/views/xe_tile_slow.lib``, ``xe_tile_typ.lib``, ``xe_tile_fast.lib``
+     - ``xe_tile/xe_tile_slow.lib``, ``xe_tile_typ.lib``, ``xe_tile_fast.lib``
    * - Tile netlist and parasitics
-     - ``xe_tile/results/ihp-sg13g2/xe_tile/base/6_final.v`` and ``xe_tile/views/xe_tile_*.spef``
+     - ``xe_tile/xe_tile.v`` and ``xe_tile_slow.spef``, ``xe_tile_typ.spef``, ``xe_tile_fast.spef``
+   * - Tile constraints by mode
+     - ``xe_tile/xe_tile_func.sdc`` and ``xe_tile_shift.sdc``
    * - Pin order of both levels
-     - ``doc/pin_order_xe_top.rst`` and ``doc/pin_order_xe_tile.rst`` in the repository, made by
-       ``make pin-order`` from the routed layouts
+     - ``xe_top/pin_order_xe_top.rst`` and ``xe_tile/pin_order_xe_tile.rst``, read from the routed
+       layouts and the same as the tables that ``make pin-order`` keeps in ``doc/``
 
 Placement and pins
 ------------------
