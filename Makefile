@@ -56,12 +56,13 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout this builds the tile and the top to GDS, runs the sign-off command on each
-# level, one whole run at a time, and then the project's own checks. Every step runs even when an
-# earlier one fails, and the target fails if any did.
+# level, one whole run at a time, then the project's own checks, the hand-off views and the top's
+# model check on them. Every step runs even when an earlier one fails, and the target fails if any
+# did.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-top checks check-targets; do \
+	for target in signoff-tile signoff-top checks check-targets handoff check-model-top; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "make signoff: $$target failed"; }; \
 	done; \
 	exit $$status
