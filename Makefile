@@ -91,3 +91,39 @@ $(addprefix check-rtl-break-,$(RTL_BREAKS)): check-rtl-break-%: tests/cases/rtl_
 	@grep -qE '[.]$*([^A-Za-z0-9_]|$$)' $(RTL_BREAK_DIR)/$*/bench.log || { \
 		grep -m 5 -E 'ERROR|BENCH' $(RTL_BREAK_DIR)/$*/bench.log; echo "FAIL  $* did not fire on $<"; exit 1; }
 	@echo "PASS  $* fires on $< ($(rtl_break_run_$*))"
+
+# DEFERRED INDEX SEARCH
+# A probe bound into the reader counts the index searches deferred because their headers were read
+# while a block was still being read. The header_busy run must reach both kinds (the block still
+# being read at the decision, and ended by then), and every deferred search must run later.
+BENCH_PROBE := tb/xe_reader_probe.sv
+REACH_DIR := build/reach
+REACH_RUN ?= +test=header_busy +seed=8
+
+.PHONY: check-reach
+check-reach: $(BENCH_PROBE)
+	@rm -rf $(REACH_DIR) && mkdir -p $(REACH_DIR)
+	@{ timeout $(CHECKS_TIMEOUT) $(call bench_sim,$(xe_top_FILES) $(BENCH_PROBE)) \
+		$(REACH_RUN) +period_ns=7.27 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(REACH_DIR)/bench.log
+	@grep -q '^bench-exit 0$$' $(REACH_DIR)/bench.log && grep -q '^BENCH PASS' $(REACH_DIR)/bench.log || { \
+		grep -m 5 -E 'ERROR|BENCH|bench-exit' $(REACH_DIR)/bench.log; echo "FAIL  $(REACH_RUN) did not pass"; exit 1; }
+	@counts=$$(sed -nE 's/^PROBE header_busy: ([0-9]+) [^,]*, ([0-9]+) after it ended, [0-9]+ searches, ([0-9]+) .*/\1 \2 \3/p' \
+		$(REACH_DIR)/bench.log); \
+	set -- $$counts; \
+	if [ $$# -ne 3 ]; then echo "FAIL  no probe count in $(REACH_DIR)/bench.log"; exit 1; fi; \
+	echo "deferred searches: $$1 with the block still being read, $$2 after it ended, $$3 run later"; \
+	if [ $$1 -eq 0 ] || [ $$2 -eq 0 ] || [ $$3 -ne $$(( $$1 + $$2 )) ]; then \
+		echo "FAIL  $(REACH_RUN) does not reach the deferred index search"; exit 1; fi
+	@echo "PASS  $(REACH_RUN) reaches the deferred index search"
+
+# The workload run defers no search, so the check must fail on it.
+REACH_BAD_DIR := build/reach_bad
+
+.PHONY: check-reach-bad
+check-reach-bad:
+	@if $(MAKE) --no-print-directory check-reach REACH_RUN=+test=workload REACH_DIR=$(REACH_BAD_DIR) \
+		> $(REACH_BAD_DIR).log 2>&1; then \
+		cat $(REACH_BAD_DIR).log; echo "FAIL  check-reach passed on +test=workload"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(REACH_BAD_DIR).log | head -2
+	@echo "PASS  check-reach fails on +test=workload"
