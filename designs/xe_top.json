@@ -62,7 +62,8 @@
       "+test=updates +seed=4",
       "+test=length_change +seed=5",
       "+test=framing +seed=6",
-      "+test=ring_release +seed=7"
+      "+test=ring_release +seed=7",
+      "+test=header_busy +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

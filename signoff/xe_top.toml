@@ -152,3 +152,7 @@ fails = "bench:run/test=resets,seed=3"
 [[fault]]
 patch = "tests/cases/bench/six_slots.patch"
 fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/cases/bench/header_busy_ignored.patch"
+fails = "bench:run/test=header_busy,seed=8"
