@@ -11,10 +11,10 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 .PHONY: checks checks-bad check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad \
 	check-scan check-scan-tile check-scan-top check-scan-bad
 
-checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion
+checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion check-reach
 
 checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-model-tile-bad check-clock-insertion-bad \
-	check-rtl-breaks check-model-top-bad
+	check-rtl-breaks check-model-top-bad check-reach-bad
 
 # Each input must exist, else the check fails before it runs.
 require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
