@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it step by step and reported only
 faults they could show. The plan was then fixed. A second review of the fixed plan, on the same
-terms, found the cases in rows 10 to 15. Every fix is now part of the specification.
+terms, found the cases in rows 10 to 15. The fixes of rows 1 to 15 are now part of the
+specification. Row 16 was found later by a testbench run, and its fix is in the RTL.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -144,3 +145,14 @@ check.
      - ``resets``, with a configuration shifted in and no update before ``rst_n``, and an update
        held from F1 that must be refused up to F3 and apply the ring's contents at F4; fault
        ``ring_cleared_by_rst_n``
+   * - 16
+     - Mismatched heads were read while the block before them was still being read, and that block
+       had ended by the decision. The reader ran its index search on headers that the block's last
+       data reads had overwritten, so a skip moved a FIFO head by up to 122 words instead of 33.
+     - high
+     - The reader records whether a block was being read when it read the headers. It searches
+       only on headers read with no block in progress, and otherwise reads them again once the
+       block's reads have ended.
+     - ``header_busy``, with mismatched sets stored behind a stalled dump and sets 0 to 7 cycles
+       behind a lone block, so that the search is deferred both while the block is still being
+       read and after it has ended; fault ``header_busy_ignored``
