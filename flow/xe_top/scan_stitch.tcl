@@ -168,18 +168,17 @@ set index 0
 foreach chain $chains {
     set ordered [concat {*}[lmap unit $chain {dict get $members $unit}]]
 
-    # The RTL joins u_tile3's scan output to the port, here through the port's buffer. The tile's
-    # output gets a net of its own into the first of the top's flops, and the last of them drives
-    # what the tile's output drove.
+    # The RTL joins u_tile3's scan output to the port, here through the cells that port buffering
+    # put in between. The tile's output gets a net of its own into the first of the top's flops,
+    # and the last of them drives every load that the tile's output drove.
     set tile_output [$tile findITerm "scan_out\[$index\]"]
     set port_net [$tile_output getNet]
     if {[llength [$port_net getBTerms]] != 0} {
-        utl::error FLW 928 "scan stitch: u_tile3/scan_out\[$index\] drives the port without its buffer"
+        utl::error FLW 928 "scan stitch: u_tile3/scan_out\[$index\] drives the port without a buffer"
     }
     set loads [lsearch -all -inline -not -exact [$port_net getITerms] $tile_output]
-    set load_masters [lmap load $loads {[[$load getInst] getMaster] getName}]
-    if {[llength $loads] != 1 || ![string match sg13g2_buf* [lindex $load_masters 0]]} {
-        utl::error FLW 929 "scan stitch: u_tile3/scan_out\[$index\] drives $load_masters, not one port buffer"
+    if {![llength $loads]} {
+        utl::error FLW 929 "scan stitch: u_tile3/scan_out\[$index\] drives nothing"
     }
     $tile_output disconnect
     set previous [odb::dbNet_create $block "scan_chain_${index}_tiles"]
@@ -190,9 +189,10 @@ foreach chain $chains {
         $scan_data connect $previous
         set previous [[$flop findITerm Q] getNet]
     }
-    set port_buffer [lindex $loads 0]
-    $port_buffer disconnect
-    $port_buffer connect $previous
+    foreach load $loads {
+        $load disconnect
+        $load connect $previous
+    }
     odb::dbNet_destroy $port_net
 
     set length 0.0
