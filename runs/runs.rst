@@ -65,4 +65,10 @@ xe_top-signoff-02     xe_top   sign-off   +0.318    0.000     +0.099      0 real
                                                                                                           open on five rewired scan pins
 ci-03                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         314014e, fresh clone, empty HOME;
                                                                                                           1,143 s at 4 threads, 10 of 10 steps
+xe_top-route-04       xe_top   route,     +0.175    0.000     +0.097      672 over     0      355,341     56a321e in the clone of route-03; tiles'
+                               ECO,                                       adjusted,                       chains first, hold margin 0.05 ns in the
+                               sign-off                                   0 real                          ECO; SIGNOFF PASS, 32 checks (421ac77)
+make-signoff-01       both     build and  +0.175    0.000     +0.097      0 real       0      355,341     cda9395, fresh clone, empty build/;
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at both levels, own checks
+                                                                                                          and hand-off pass, 57 min 38 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
