@@ -52,43 +52,268 @@ committed.
 Placement and pins
 ------------------
 
-The block is 2,450.40 x 1,711.50 um. Its signal pins are on the west edge (antenna streams, ring,
-clocks, resets and scan, on Metal3) and on the south edge (``dump_*``, on Metal4). The east and
-north edges have no pins, so the block is best placed with its west edge towards the chip's
-inputs. The 250 x 250 um at the south-east corner is kept free for the chip's process monitor and
-holds no cell, wire or strap of the block.
+The block is 2,450.40 x 1,711.50 um and is delivered in orientation R0. Its 326 signal pins lie on
+two edges:
 
-Signals of the block use Metal1 to Metal5, and its supply grid covers the whole block on TopMetal1
-and TopMetal2.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - Metal3
+     - Antenna streams, ``clk``, ``ring_clk``, both resets, the ring ports, ``test_mode`` and the
+       scan ports, 236 in all
+   * - South
+     - Metal4
+     - The dump stream, 90 in all
+
+The east and north edges have no pins, so the block is best placed with its west edge towards the
+chip's inputs. The exact offsets are in ``pin_order_xe_top.rst``. The 250 x 250 um at the
+south-east corner is kept free for the chip's process monitor and holds no cell, wire or strap of
+the block. Signals of the block use Metal1 to Metal5. The abstract blocks every layer over the
+whole outline, so the chip routes over the block only on its own layers above TopMetal2.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with its supply pins on TopMetal2: straps 3 um
-wide at a 50.4 um pitch, and a ring of TopMetal1 and TopMetal2 inside the die edge. The SRAMs'
-``VDDARRAY!`` is joined to ``VDD`` inside the block. The static IR-drop budget of the specification
-is 3% per rail, shared out as 1.0% inside a tile and 2.0% in the top's grid, so the chip's grid must
-deliver the supply at the block's TopMetal2 pins with its own drop on top of those.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V typical. Its supply pins are the 35
+``VDD`` and 35 ``VSS`` straps on TopMetal2, 3 um wide at a 50.4 um pitch, which the chip's grid
+must contact along their length. Inside, TopMetal2 feeds TopMetal1 straps that cross the tiles'
+Metal5 straps and, through Metal5 straps, the SRAMs' Metal4 supply pins. The SRAMs' ``VDDARRAY!``
+is joined to ``VDD`` inside the block.
 
-Clocks and resets
------------------
+The specification's static IR-drop budget is 3% per rail from the block's TopMetal2 pins down to
+every cell, shared out as 1.0% inside a tile and 2.0% in the top's grid. The chip's own drop up to
+those pins comes on top of it.
 
-``clk`` (137.5 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other. The block's insertion
-delay from each clock pin is given in the README's results table; the chip's tree should treat the
-block's clock pins as sinks with that latency. Port budgets count from the mean clock arrival at the
-registers behind the ports, as the plan's section on port budgets explains, so the chip's timing
-of the ports must use the block's propagated clocks, not the pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and released inside the block through
-synchronizers of their own clock. Either may be pulsed alone; what each does alone is specified in
-the interface specification, section Resets. After ``rst_n`` alone the host must shift the whole
-configuration in before it sends ``ring_update``.
+   * - Part
+     - Budget
+     - Worst static drop
+     - Run
+   * - Inside a tile, from its Metal5 pins
+     - 1.0%
+     - 0.048% (0.58 mV)
+     - make-signoff-01
+   * - Top's grid, from the TopMetal2 pins
+     - 2.0%
+     - 0.077% (0.92 mV)
+     - make-signoff-01
+
+Both figures are static, with the supply ideal at the pins and the currents of the workload below.
+
+Clocks
+------
+
+``clk`` (137.5 MHz in func mode) and ``ring_clk`` (25 MHz) enter on the west edge and are
+asynchronous to each other. In shift mode both run at 25 MHz. Each has one tree inside the block,
+and the tiles' clock pins are balanced to the top's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, from the clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, mean arrival at the registers
+     - 2.450 ns
+     - 1.530 ns
+     - 1.028 ns
+   * - ``clk``, latest arrival at any flop (limit 4.6 ns)
+     - 2.745 ns
+     - 1.703 ns
+     - 1.135 ns
+   * - ``clk``, skew between the top's port-facing flops and the tiles' flops (limit 0.6 ns)
+     - 0.251 ns
+     - 0.141 ns
+     - 0.078 ns
+   * - ``clk``, spread of the port registers about the mean (limit 0.5 ns)
+     - 0.117 ns
+     - 0.072 ns
+     - 0.047 ns
+   * - ``ring_clk``, mean arrival at the registers
+     - 1.769 ns
+     - 1.120 ns
+     - 0.764 ns
+   * - ``ring_clk``, spread of the port registers about the mean
+     - 0.032 ns
+     - 0.014 ns
+     - 0.027 ns
+
+The mean arrivals and spreads are sign-off's (make-signoff-01, the top's clocks check). The latest
+arrival and the skew are the project's flat clock check on the same layout
+(``make check-clock-insertion``, make-signoff-01). The clock slew at the registers is at most 79 ps
+at the typical corner.
+
+The port budgets count from the mean arrival at the registers behind the ports, and the Liberty
+views fold that arrival into every arc. The chip's tree therefore treats ``clk`` and ``ring_clk`` as
+ordinary sinks timed by the views, and balances only its own registers that talk to the block
+against the block's port arcs. Nothing between ``clk`` and ``ring_clk`` needs balancing.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted low without a clock, and each is released through
+two-flop synchronizers of its own clock inside the top and inside every tile. Either may be pulsed
+alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - What it clears
+   * - ``rst_n``
+     - Everything on ``clk``: the FIFOs, the reader, the Walsh generators, the tiles' pipelines,
+       accumulators and holding registers, the dump buffers and the output stage. Stored packets
+       and unsent blocks are lost. Status bits 2:0 clear, a pending update is dropped and the active
+       configuration takes its reset value. The ring and its shadows keep their contents.
+       ``ant_tready`` rises after the third ``clk`` edge, and an update can be accepted from the
+       fourth ``ring_clk`` edge after release.
+   * - ``ring_rst_n``
+     - All 329 ring bits and status bit 3, so ``ring_out`` reads 0. Shadows, a pending update, the
+       active configuration and all traffic on ``clk`` are unaffected. The ring shifts and accepts
+       updates from the sixth ``ring_clk`` edge after release.
+
+The edges are named and specified in the interface specification, section Resets. Both resets
+reach their synchronizers within half a ``clk`` period (3.635 ns) of the pin, and their release is
+timed there. In shift mode ``test_mode`` passes both resets straight to the registers.
+
+Port budgets
+------------
+
+Each budget is the part of the period taken outside the block, counted from the mean clock arrival
+at the port registers. The views and sign-off assume a ``sg13g2_buf_4`` driving each input and a
+10 fF load on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Clock
+     - Outside
+     - Mode and note
+   * - ``ant_tdata``, ``ant_tuser``, ``ant_tvalid``, ``ant_tlast`` (in)
+     - ``clk``
+     - 2.9 ns
+     - func; hold from 0 ns
+   * - ``ant_tready`` (out)
+     - ``clk``
+     - 3.3 ns
+     - func
+   * - ``dump_tdata``, ``dump_tuser``, ``dump_tvalid``, ``dump_tlast`` (out)
+     - ``clk``
+     - 3.3 ns
+     - func
+   * - ``dump_tready`` (in)
+     - ``clk``
+     - 2.9 ns
+     - func
+   * - ``ring_in``, ``ring_shift``, ``ring_update`` (in), ``ring_out`` (out)
+     - ``ring_clk``
+     - 20 ns
+     - func and shift
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - half the period
+     - shift (20 ns at 25 MHz)
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``ring_clk``
+     - half the period
+     - shift
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 3.635 ns to every synchronizer
+     - both modes, without clock latency
+
+``scan_en`` and ``test_mode`` are static: 0 in func mode and 1 in shift mode.
 
 Test
 ----
 
 Full scan, with five chains: four on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. Chain i runs from ``scan_in[i]`` through chain
-i of each tile in turn and then through the top's own flops to ``scan_out[i]``. The chains hold 3,274,
-3,269, 3,270, 3,269 and 687 flops on the final layout (``make check-scan-top``). ``test_mode`` routes
-both resets past their synchronizers.
+i of each tile in turn and then through the top's own flops to ``scan_out[i]``, so the last flop of
+every chain is one of the top's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 25 25
+
+   * - Chain
+     - Clock
+     - Flops
+     - Of which in the tiles
+     - Of which in the top
+   * - 0
+     - ``clk``
+     - 3,274
+     - 4 x 635
+     - 734
+   * - 1
+     - ``clk``
+     - 3,269
+     - 4 x 634
+     - 733
+   * - 2
+     - ``clk``
+     - 3,270
+     - 4 x 634
+     - 734
+   * - 3
+     - ``clk``
+     - 3,269
+     - 4 x 634
+     - 733
+   * - 4
+     - ``ring_clk``
+     - 687
+     - 4 x 113
+     - 235
+
+The lengths are those that ``make check-scan-top`` shifted through on the final layout
+(make-signoff-01). ``scan_out`` changes on the rising edge of its chain's clock.
+
+Configuration ring
+------------------
+
+The host programs the block through the ring on ``ring_clk``. In normal operation:
+
+#. Shift the whole ring: 329 rising ``ring_clk`` edges with ``ring_shift`` high, R[0] first.
+   ``ring_out`` returns the old contents in the same order.
+#. With ``ring_shift`` low, raise ``ring_update`` for one edge. The update is accepted if no update
+   is pending, the compute side is out of reset and the block length lies in 128 to 256.
+#. The update is applied with the next block, as the interface specification's section Apply
+   describes. The status loads into ring bits 223:216 at every edge at which ``ring_update`` is
+   high, and the next shift returns it. Bit 4 (pending) reads 1 at such edges until the update has
+   been applied, and an update sent meanwhile is refused. Bit 3 (refused) is sticky until
+   ``ring_rst_n``.
+
+After ``ring_rst_n`` the ring holds zeros, so an update without a full shift first is refused.
+After ``rst_n`` alone the ring keeps its contents but the active configuration is back at its reset
+value, and the host must shift the whole configuration in again before it sends ``ring_update``;
+updates are refused up to the third ``ring_clk`` edge after release and accepted from the fourth.
+
+Power on the workload
+---------------------
+
+On the sustained workload (``+test=workload``: one sample set a cycle at 137.5 MHz, ``ring_clk`` at
+25 MHz) sign-off finds 70.4 mW at the typical corner, 48.7 mW of it in the ten SRAMs and 11.6 mW in
+each tile (make-signoff-01, the top's power check). The activity comes from a simulation without
+cell delays, so glitch power is left out, and each tile counts with the power of its own run. The
+SRAMs' figure comes from the kit's Liberty of the SRAMs at the typical corner and is an estimate.
+
+Open items
+----------
+
+None at sign-off: both levels give SIGNOFF PASS from a clean checkout and every own check passes
+(make-signoff-01). The known limits of the hand-off are listed in the release notes.
