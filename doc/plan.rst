@@ -577,6 +577,10 @@ failing test. The outlines at freeze follow from the tile's 58% utilization and 
      - 2,410.08 x 1,666.98
      - 4,193,860 um2 (4.19 mm2)
 
+These die areas are also the goals of the limits (``die_area_um2`` at most 519,325 um2 for
+``xe_tile`` and 4,193,860 um2 for ``xe_top``), so sign-off fails a layout that outgrows the frozen
+outline.
+
 The top keeps the die of its first placement. The four tiles sit 29.76 um apart from 70.08 um east
 of the west die edge and hang from the top of the core, so the narrower and shorter tile leaves an
 89 um channel under the tile row for the clock trunk and the dump ports, where the estimate above
