@@ -71,4 +71,7 @@ xe_top-route-04       xe_top   route,     +0.175    0.000     +0.097      672 ov
 make-signoff-01       both     build and  +0.175    0.000     +0.097      0 real       0      355,341     cda9395, fresh clone, empty build/;
                                sign-off   (top)               (top)                                       SIGNOFF PASS at both levels, own checks
                                                                                                           and hand-off pass, 57 min 38 s
+ci-04                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         e29883f, fresh clone, empty HOME;
+                                                                                                          1,178 s at 4 threads, 10 of 10 steps,
+                                                                                                          beside the release runs
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
