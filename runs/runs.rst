@@ -74,4 +74,7 @@ make-signoff-01       both     build and  +0.175    0.000     +0.097      0 real
 ci-04                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         e29883f, fresh clone, empty HOME;
                                                                                                           1,178 s at 4 threads, 10 of 10 steps,
                                                                                                           beside the release runs
+release-01            both     release    +0.175    0.000     +0.097      0 real       0      355,341     e29883f, top rebuilt byte for byte;
+                               sign-off   (top)               (top)                                       --release SIGNOFF PASS at both levels,
+                                                                                                          checks-bad, hand-off, strict antennas
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
