@@ -1,0 +1,134 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Nkhotakota-XE is ``xe_top`` as a hard block for chip integration: the top with four
+hardened ``xe_tile`` and ten SRAMs of the kit, in IHP SG13G2, for 137.5 MHz. It is tagged ``v1.0``.
+Its design files are those of commit e29883f, with the RTL frozen at commit d818f14, and the commits
+up to the tag add documents and run records only. Both levels give SIGNOFF PASS from a clean
+checkout, in the whole runs of ``make signoff`` and in the release runs of the sign-off command
+(``signoff run --release``), and every check of the project's own passes on the final layouts.
+
+What it contains:
+
+* The RTL of both levels, the testbench with its reference model, the constraints of both modes and
+  the layout flow of both levels, all in the repository.
+* The hand-off views that ``make handoff`` builds in ``build/handoff`` from the databases that
+  sign-off judged, listed with their sizes and SHA-256 sums in its ``manifest.txt``: GDS, abstract,
+  Liberty at three corners, netlists, parasitics at three corners, the constraints of both modes and
+  the pin order, for the top and for the tile. The integration notes say how to use them.
+
+Figures against the targets
+---------------------------
+
+Every figure comes from ``make signoff`` in a fresh clone of commit cda9395 (``make-signoff-01`` in
+``runs/``). The one later change to a layout input, in the top's scan stitching, leaves the top's
+routed database, netlist, parasitics and GDS the same byte for byte (``release-01``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Target
+     - Release 1.0
+   * - ``clk`` setup, slow corner
+     - 7.27 ns, slack >= 0
+     - tile +1.371 ns, top +0.175 ns
+   * - Hold, fast corner
+     - slack >= 0
+     - tile +0.055 ns, top +0.097 ns
+   * - ``ring_clk`` and scan shift
+     - 40 ns
+     - met in both modes at every corner
+   * - Throughput
+     - 1.0 sample set a cycle
+     - 1.0 on the sustained workload
+   * - Clock insertion, ``clk`` to any flop, slow
+     - at most 4.6 ns
+     - 2.745 ns
+   * - Clock insertion inside a tile, slow
+     - at most 2.7 ns
+     - 1.203 ns
+   * - Skew between registers that talk to each other
+     - at most 0.6 ns
+     - 0.251 ns slow, 0.141 ns typical, 0.078 ns fast
+   * - Static IR drop
+     - 1.0% in a tile, 2.0% in the top
+     - 0.048% and 0.077%
+   * - Tile utilization, channels between tiles
+     - 58%, at most 30 um
+     - 58.0%, 29.76 um
+   * - Die
+     - tile 519,325 um2, top 4,193,860 um2
+     - 512.64 x 1,013.04 um and 2,450.40 x 1,711.50 um, exactly these
+   * - Views against the layout's own timing
+     - within 100 ps at every corner
+     - tile in the top 0.030 ns, tile alone 0.001 ns, top 0.006 ns
+   * - Coverage of the RTL
+     - 90% of lines and branches
+     - top 99.2% and 99.0%, tile 100% and 97.4%
+   * - Mutants caught
+     - 85% of 30, 70% of 20 in control logic
+     - top 27 and 17, tile 28 and 17
+   * - Power on the workload, typical corner
+     - none set
+     - 70.4 mW (SRAMs 48.7 mW, an estimate)
+   * - DRC and LVS
+     - clean
+     - clean at both levels
+
+What was run
+------------
+
+* Sign-off, whole, at both levels from a clean clone (``make signoff``), and again with the release
+  bars (``signoff run --release``).
+* The project's own checks on the final layouts: scan shift through all five chains at both levels,
+  four-state reset on the RTL and the synthesized netlists, flat timing against the tile's views at
+  three corners, the tile's and the top's model checks, clock insertion and skew across the levels,
+  the reach of the ``header_busy`` run, and the floorplan and scan targets. Each of them fails on
+  its bad input (``make checks-bad``).
+* CI from a fresh clone with an empty ``HOME`` (``.ci/run``), with coverage and mutants: 10 of 10
+  steps in 1,178 s (``ci-04``).
+* A stricter copy of the kit's antenna deck, in which a diode protects only its own net, on the
+  top's final GDS with the tiles: no marker (``release-01``).
+* ``make handoff`` again at commit e29883f with a clean tree: the same 26 files, byte for byte.
+
+What was not run
+----------------
+
+* Metal density, which the DRC deck leaves out at both levels. The release runs also leave out the
+  kit's extra DRC rules (590 of 862 rules); the whole runs of ``make signoff`` ran all 862.
+* DRC and LVS inside the SRAMs, which are the kit's own. The top's runs take them, and the tiles,
+  as black boxes; each tile passed DRC and LVS in its own run.
+* Dynamic IR drop and electromigration. The IR-drop figures are static, with ideal supplies at the
+  block's pins.
+* Timing with a chip-level clock tree or with real board loads: the port budgets assume a
+  ``sg13g2_buf_4`` driver and a 10 fF load.
+* ATPG. The scan chains are shifted in simulation only.
+
+Known limits
+------------
+
+* The top's Liberty views cover func mode only. Shift mode is given by its constraints and
+  the netlist with parasitics.
+* The reset arcs of the top's views are raised by a single offset per clock for the clock latency
+  that flat timing counts and the model writer leaves out. The offset is exact at zero input slew,
+  and the top's model check compares those two ports with the same flat timing it was taken from.
+* The abstract blocks every layer over the whole outline.
+* Power leaves out glitches, since the activity comes from a simulation without cell delays, and the
+  SRAMs' share rests on the kit's Liberty at the typical corner.
+* Two deliberate faults of the reader are caught first by RTL assertions. With assertions compiled
+  out, the bench catches them only through its watchdog.
+* The ``header_busy`` run reaches a deferred search after a block has ended only for sets 0 to 3
+  cycles behind it. ``make check-reach`` fails if the run stops reaching it, but it runs in
+  ``make checks``, not in CI.
+* The tile's RTL keeps clock-gated registers with an asynchronous reset. Gate-level simulation
+  passes from random starts.
+
+Open items
+----------
+
+None. ``signoff/pending`` is empty.
