@@ -42,17 +42,17 @@ Result
     PASS  drc          3 of 3 items passed, 1986 s
     SIGNOFF PASS xe_top: 32 passed; not applicable: frozen, rebuilt
 
-==============================  ======================  ======================
-Figure                          xe_top-route-03         This run
-==============================  ======================  ======================
-Equivalence, RTL comparison     5 of 6 each (scan pins) 6 of 6 each
-Setup, slow (sign-off)          +0.318 ns               +0.175 ns
-Hold, fast (sign-off)           +0.099 ns               +0.097 ns
-Hold before the ECO, fast       -0.02 ns                +0.06 ns
-Hold buffers of the ECO         194                     313
-Standard cells, area            19,335, 351,587 um2     19,809, 355,341 um2
-Scan chains                     13,769 flops            13,769 flops
-==============================  ======================  ======================
+==============================  ========================  ======================
+Figure                          xe_top-route-03           This run
+==============================  ========================  ======================
+Equivalence, RTL comparison     5 of 6 each (scan pins)   6 of 6 each
+Setup, slow (sign-off)          +0.318 ns                 +0.175 ns
+Hold, fast (sign-off)           +0.099 ns                 +0.097 ns
+Hold before the ECO, fast       -0.02 ns                  +0.06 ns
+Hold buffers of the ECO         194                       313
+Standard cells, area            19,335, 351,587 um2       19,809, 355,341 um2
+Scan chains                     13,769 flops              13,769 flops
+==============================  ========================  ======================
 
 The new links cost no margin in shift mode: its worst hold end is the same SRAM data input as in
 func mode (+0.097 ns fast). The ECO's setup margin of 0.1 ns left the slow corner alone, since it
