@@ -74,7 +74,7 @@ The east and north edges have no pins, so the block is best placed with its west
 chip's inputs. The exact offsets are in ``pin_order_xe_top.rst``. The 250 x 250 um at the
 south-east corner is kept free for the chip's process monitor and holds no cell, wire or strap of
 the block. Signals of the block use Metal1 to Metal5. The abstract blocks every layer over the
-whole outline, so the chip routes over the block only on its own layers above TopMetal2.
+whole outline, TopMetal2 included, so the chip routes no signal across the block.
 
 Power
 -----
