@@ -206,7 +206,18 @@ insertion of the top fixes.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``xe_clock_gate``, and ``scan_en`` opens every one of
 them. They gate the pipeline registers and accumulators of the tiles on bubbles, the holding
 registers (on a load or a shift), the active configuration (on apply), and the ring's shift
-registers and shadows (on a shift or an accepted update).
+registers and shadows (on a shift or an accepted update). From release 1.1 the top also gates the
+registers of its SRAM wrappers, the deskew FIFOs' pointers and the output data register, each on
+the enable that loaded it before (section Power, Clock gating of the top).
+
+Each gate takes exactly the condition that the register's load used, in the same cycle, so a gated
+register holds and loads at the same edges as the enabled register it replaces. The latch in
+``sg13g2_slgcp_1`` samples the enable while the clock is low, so the enable is timed to the gate's
+clock pin, which the tree reaches earlier than the registers behind the gate. A gate in front of
+registers with an asynchronous reset also opens while the reset is asserted, as the FIFO head's
+gate did in release 1.0, so that a simulation that starts with the reset already low still resets
+them at a clock edge. In shift mode ``scan_en`` is 1 and holds every gate open, so each gated flop
+shifts at every edge like any other.
 
 
 Floorplan
@@ -367,6 +378,25 @@ tile port must lie within 100 ps of flat timing.
 
 ``ring_clk`` has its own small tree with the same limits. It needs no balance against ``clk``.
 
+Gated branches
+~~~~~~~~~~~~~~
+
+Release 1.1 adds 55 gates to the top's ``clk`` tree, one for each group of registers in section
+Power, Clock gating of the top, so the top has 138. Each gate is placed by the placer next to its
+registers and drives them through its own small subtree. We ask the tree for three things:
+
+* Balance each gated branch, the gate's delay included, against the free branches within the same
+  0.2 ns skew bound, so that the gated registers meet their neighbours as before. The gates' clock
+  pins then see the clock 0.3 to 0.7 ns before their registers, and the enables are timed to that
+  earlier edge.
+* Keep the ten SRAM clock pins on free leaves of the register tree, as in release 1.0. A gate in
+  front of a macro would save nothing, because the kit's Liberty gives the SRAM clock pin no
+  internal power in a cycle without ``A_MEN``, and it would put a gate delay into the two-cycle
+  read path and the hold of the request registers at the macro pins.
+* Leave the leaf fanout at 8 and the bound on buffer distance unchanged. The gated registers take
+  their clock from fewer and quieter leaves, so the saving comes from the leaves that no longer
+  toggle every cycle, not from a different tree.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -417,6 +447,123 @@ registered next to the macro pins.
 
 Power
 -----
+
+Workload power
+~~~~~~~~~~~~~~
+
+Power is signed off on the sustained workload at the typical corner, with the activity of the
+netlist simulated on that run. Each tile counts at the power of its own whole run. In release 1.0
+(``make-signoff-01``, the same figures in the top's run at e29883f) the top drew 70.4 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Release 1.0
+     - Release 1.1, placed
+   * - Four tiles, 11.60 mW each
+     - 46.39 mW
+     - 46.39 mW
+   * - Ten SRAMs
+     - 2.29 mW
+     - 2.27 mW
+   * - Top: clock tree and clock gates
+     - 6.14 mW
+     - 5.40 mW
+   * - Top: registers
+     - 12.10 mW
+     - 6.77 mW
+   * - Top: rest of the logic
+     - 3.48 mW
+     - 2.69 mW
+   * - Total
+     - 70.39 mW
+     - 63.51 mW
+
+The placed column is the estimate of ``make top-power-placed`` on the first placed and clock-built
+layout of the 1.1 RTL; the same estimate gives 70.04 mW for release 1.0's placed layout. Routed
+figures are in the run records. A tile is 66% of the total. Its registers accumulate at every
+cycle of a block and already sit behind the bubble gates, so the job is in the top's own 21.7 mW.
+
+Clock gating of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a top register with a load enable was a multiplexer that fed the register's own
+output back, in front of a flop clocked at every edge. Such a flop took 5 to 6 uW on the workload
+whether it loaded or not, as much as a register that changes every cycle, while one behind a gate
+took about 1 uW. The registers below load on one cycle in five to ten, or once a block, and held
+6.6 mW, so each group gets a gate on the condition that loaded it (duty is the share of the
+workload's cycles in which it loads, from the activity of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 30 12 12
+
+   * - Registers
+     - Flops
+     - Gate enable
+     - Duty
+     - Power in 1.0
+   * - Deskew SRAM address (8 wrappers)
+     - 64
+     - read or write request
+     - 20%
+     - 0.41 mW
+   * - Deskew SRAM write data
+     - 256
+     - write request
+     - 10%
+     - 1.43 mW
+   * - Deskew SRAM read data
+     - 256
+     - ``read_wait``
+     - 10%
+     - 1.48 mW
+   * - FIFO ``fill`` and ``previous_address``
+     - 136
+     - a word opens (``new_word``), or reset
+     - 9%
+     - 0.69 mW
+   * - FIFO ``saved_lane0``
+     - 64
+     - lane 0's gate (``new_word``)
+     - 9%
+     - 0.34 mW
+   * - FIFO ``rd_pointer``
+     - 72
+     - launch, data read, skip outside a block, or reset
+     - 9%
+     - 0.37 mW
+   * - FIFO ``complete_packets``
+     - 64
+     - header write, launch or skip, or reset
+     - 1%
+     - 0.38 mW
+   * - Dump SRAM address, write data, read data (2 wrappers)
+     - 232
+     - request, drain write, ``read_wait``
+     - 11 to 21%
+     - 1.31 mW
+   * - Output stage ``out_data``
+     - 36
+     - ``load``
+     - 21%
+     - 0.21 mW
+
+``saved_lane0`` was clocked at every edge and copied lane 0 of the word register, which changes
+only at lane 0's gated edge. It is read only while ``previous_pending``, in the cycle right after
+such an edge, so on lane 0's clock it holds the same value in every cycle in which it is read. The
+reset also loads ``previous_address``, which nothing reads before the first word.
+
+From these duties we expected the registers to fall by about 5 mW and the clock tree by about
+1 mW, since the leaves behind the gates toggle as seldom as their registers, while the 55 new gate
+cells add about 0.15 mW. Synthesis drops the feedback multiplexers (10,469 cells, from 12,402),
+which saves some of the rest of the logic. The top's other registers either change at most cycles
+on the workload (the input registers, the bus and the counters) or are already gated.
+
+IR drop
+~~~~~~~
 
 Static IR drop may reach 3% per rail in all. Because the drops of the two levels add, it is shared
 out: 1.0% inside a tile, from its Metal5 pins to its cells, and 2.0% in the top's grid, up to the
