@@ -156,3 +156,19 @@ fails = "bench:run/test=random,seed=1"
 [[fault]]
 patch = "tests/cases/bench/header_busy_ignored.patch"
 fails = "bench:run/test=header_busy,seed=8"
+
+[[fault]]
+patch = "tests/cases/bench/read_gate_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/bench/read_gate_late.patch"
+fails = "bench:run/test=workload"
+
+# POWER
+# Release 1.1 recovers power in the top's own logic. On the sustained workload the top with its four
+# tiles and ten SRAMs draws at most 66.0 mW, 4.4 mW below release 1.0's 70.4 mW, at the same clock,
+# outlines, port budgets and limits (plan, section Power).
+[[goal]]
+figure = "power_mw"
+max = 66.0
