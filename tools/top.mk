@@ -217,3 +217,34 @@ top-final-image:
 .PHONY: signoff-top
 signoff-top: top-eco
 	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --out build/signoff/xe_top -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+
+# POWER OF THE PLACED LAYOUT
+# An estimate after the clock tree, before routing, for judging a change: the power check of the
+# sign-off command is run on a DEF of 4_cts.odb only for the activity that it simulates on that
+# netlist, and stops at extraction, which finds no routed wire. scripts/power_placed.tcl then
+# prices the placed wires with the platform's layer RC, and the tiles count at the power of the
+# tile's own whole run.
+TOP_POWER_VARIANT = cts
+TOP_POWER_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_POWER_VARIANT)
+TOP_POWER_SIGNOFF = $(TOP_ROOT)/build/signoff/xe_top.$(TOP_POWER_VARIANT)
+TOP_POWER_TILE    ?= $(TOP_ROOT)/build/signoff/xe_tile
+
+.PHONY: top-power-placed
+top-power-placed: top-cts
+	mkdir -p $(TOP_POWER_RESULTS)
+	cd $(TOP_BUILD) && DB=$(TOP_RESULTS)/4_cts.odb DEF=$(TOP_POWER_RESULTS)/6_final.def \
+	    laypnr -exit -no_init $(TOP_ROOT)/flow/xe_top/write_def.tcl > $(TOP_BUILD)/power-placed-def.log 2>&1
+	-cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --only power -D variant=$(TOP_POWER_VARIANT) \
+	    --out $(TOP_POWER_SIGNOFF) -j $(TOP_THREADS) > $(TOP_BUILD)/power-placed-activity.log 2>&1
+	grep -q '^BENCH PASS' $(TOP_POWER_SIGNOFF)/activity/run.log
+	test -s $(TOP_POWER_SIGNOFF)/activity/activity.tcl
+	cd $(TOP_ROOT) && LEFS="$(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(name).lef) $(TOP_TILE_LEF)" \
+	    DEF=$(TOP_POWER_RESULTS)/6_final.def SDC=$(TOP_SDC) RC=$(PLATFORM_DIR_IHP)/setRC.tcl \
+	    LIBS="$(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lib/$(name)_typ_1p20V_25C.lib) $(TILE_VIEWS_DIR)/xe_tile_typ.lib" \
+	    ACTIVITY=$(TOP_POWER_SIGNOFF)/activity/activity.tcl OUT=$(TOP_BUILD)/power-placed.tsv \
+	    openroad -exit -no_init -threads $(TOP_THREADS) scripts/power_placed.tcl > $(TOP_BUILD)/power-placed.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/power-placed.log; exit 1; }
+	cd $(TOP_ROOT) && python3 scripts/power_table.py --placed $(TOP_BUILD)/power-placed.log $(TOP_POWER_TILE) \
+	    --label "Placed" | tee $(TOP_BUILD)/power-placed.rst
