@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it step by step and reported only
 faults they could show. The plan was then fixed. A second review of the fixed plan, on the same
 terms, found the cases in rows 10 to 15. The fixes of rows 1 to 15 are now part of the
-specification. Row 16 was found later by a testbench run, and its fix is in the RTL.
+specification. Row 16 was found later by a testbench run, and its fix is in the RTL. Release 1.1's
+clock gating of the top was reviewed on the same terms, with the requirements, the changed plan and
+the interface specification, and its cases are rows 17 to 22.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -156,3 +158,51 @@ check.
      - ``header_busy``, with mismatched sets stored behind a stalled dump and sets 0 to 7 cycles
        behind a lone block, so that the search is deferred both while the block is still being
        read and after it has ended; fault ``header_busy_ignored``
+   * - 17
+     - The gating table's duties are shares of the whole workload run, which also loads the
+       configuration over the ring and reads the status back. While samples stream, a deskew SRAM
+       is written in 25.8% of cycles at L = 128 and its address loads in about half, 2.5 times the
+       table's figures, so the streaming part draws more than the 66.0 mW target.
+     - medium
+     - The plan now says what the duty counts and that the target is set, like release 1.0's
+       figure, on the whole run as sign-off measures it. ``make power-stream`` measures both levels
+       on the streaming window alone, and the run record gives both releases there.
+     - ``make power-stream`` (``xe_top-power-01``), whose window shows a deskew write in 25.8% of
+       its cycles
+   * - 18
+     - The gate in front of ``out_data`` takes ``dump_tready`` into its enable, and its clock pin
+       sees the edge 0.3 to 0.7 ns before the port registers, so the input's 2.9 ns budget and the
+       spread of port registers might not hold.
+     - medium
+     - No fault. The skid entry gates of release 1.0 already took ``dump_tready``. Sign-off times
+       the path to each gate's enable with the port's budget, and its clocks check holds the port
+       registers near their mean arrival.
+     - Sign-off's slack and clocks checks: ``dump_tready`` to the gate of ``out_data`` +2.365 ns at
+       the slow corner, to the skid gates +1.630 ns at worst
+   * - 19
+     - A read register whose gate took its enable one cycle early would capture at the first edge
+       after the macro's read. The SRAM model gives its data at once, so the bench passes, and the
+       two-cycle constraint hides the 1.64 ns path.
+     - medium
+     - Each SRAM wrapper asserts that its read register loads exactly at the second edge after
+       the macro's read, which is the condition of the two-cycle path.
+     - Assertion ``read_capture_second_edge``; faults ``read_gate_early`` and ``read_gate_late``,
+       caught by the ``workload`` run
+   * - 20
+     - The plan balanced the gated branches to a 0.2 ns skew bound that it never set, against the
+       0.6 ns limit of its clocking table.
+     - low
+     - The plan states the tree's own bound of 0.2 ns as the flow's setting, inside the 0.6 ns
+       limit.
+     - ``make check-clock-insertion`` (skew at the tile ports) and sign-off's clocks check
+   * - 21
+     - "A tile is 66% of the total": one tile is 16.5%, the four are 65.9%.
+     - low
+     - Corrected.
+     - None needed
+   * - 22
+     - The power table set release 1.0's routed figures beside 1.1's placed estimate, so the
+       saving read 6.88 mW where the placed estimates differ by 6.53 mW.
+     - low
+     - The table gives both releases placed and routed.
+     - ``make top-power-placed``, and the power check of the whole runs

@@ -385,8 +385,9 @@ Release 1.1 adds 55 gates to the top's ``clk`` tree, one for each group of regis
 Power, Clock gating of the top, so the top has 138. Each gate is placed by the placer next to its
 registers and drives them through its own small subtree. We ask the tree for three things:
 
-* Balance each gated branch, the gate's delay included, against the free branches within the same
-  0.2 ns skew bound, so that the gated registers meet their neighbours as before. The gates' clock
+* Balance each gated branch, the gate's delay included, against the free branches within the
+  tree's own skew bound of 0.2 ns (the flow's setting, well inside the 0.6 ns limit above), so
+  that the gated registers meet their neighbours as before. The gates' clock
   pins then see the clock 0.3 to 0.7 ns before their registers, and the enables are timed to that
   earlier edge.
 * Keep the ten SRAM clock pins on free leaves of the register tree, as in release 1.0. A gate in
@@ -452,38 +453,52 @@ Workload power
 ~~~~~~~~~~~~~~
 
 Power is signed off on the sustained workload at the typical corner, with the activity of the
-netlist simulated on that run. Each tile counts at the power of its own whole run. In release 1.0
-(``make-signoff-01``, the same figures in the top's run at e29883f) the top drew 70.4 mW:
+netlist simulated on that run. Each tile counts at the power of its own whole run. Release 1.0
+drew 70.4 mW (``make-signoff-01``), and release 1.1 recovers 6.6 mW of it in the top's own logic
+(``xe_top-power-01``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 36 16 16 16 16
 
-   * - Group
-     - Release 1.0
-     - Release 1.1, placed
-   * - Four tiles, 11.60 mW each
-     - 46.39 mW
-     - 46.39 mW
+   * - Group (mW)
+     - 1.0 placed
+     - 1.0 routed
+     - 1.1 placed
+     - 1.1 routed
+   * - Four tiles, 11.60 each
+     - 46.39
+     - 46.39
+     - 46.39
+     - 46.39
    * - Ten SRAMs
-     - 2.29 mW
-     - 2.27 mW
+     - 2.27
+     - 2.29
+     - 2.27
+     - 2.30
    * - Top: clock tree and clock gates
-     - 6.14 mW
-     - 5.40 mW
+     - 6.41
+     - 6.14
+     - 5.40
+     - 5.20
    * - Top: registers
-     - 12.10 mW
-     - 6.77 mW
+     - 12.00
+     - 12.10
+     - 6.77
+     - 6.91
    * - Top: rest of the logic
-     - 3.48 mW
-     - 2.69 mW
+     - 2.98
+     - 3.48
+     - 2.69
+     - 2.96
    * - Total
-     - 70.39 mW
-     - 63.51 mW
+     - 70.04
+     - 70.39
+     - 63.51
+     - 63.74
 
-The placed column is the estimate of ``make top-power-placed`` on the first placed and clock-built
-layout of the 1.1 RTL; the same estimate gives 70.04 mW for release 1.0's placed layout. Routed
-figures are in the run records. A tile is 66% of the total. Its registers accumulate at every
+Placed figures are the estimate of ``make top-power-placed`` after the clock tree, routed ones the
+power check of sign-off. The four tiles are 66% of the total. Their registers accumulate at every
 cycle of a block and already sit behind the bubble gates, so the job is in the top's own 21.7 mW.
 
 Clock gating of the top
@@ -492,9 +507,9 @@ Clock gating of the top
 In release 1.0 a top register with a load enable was a multiplexer that fed the register's own
 output back, in front of a flop clocked at every edge. Such a flop took 5 to 6 uW on the workload
 whether it loaded or not, as much as a register that changes every cycle, while one behind a gate
-took about 1 uW. The registers below load on one cycle in five to ten, or once a block, and held
-6.6 mW, so each group gets a gate on the condition that loaded it (duty is the share of the
-workload's cycles in which it loads, from the activity of release 1.0):
+took about 1 uW. The registers below load on one cycle in five to ten of the workload, or once a
+block, and held 6.6 mW, so each group gets a gate on the condition that loaded it. Duty is the
+share of the workload run's cycles in which a group loads, from the activity of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +566,17 @@ workload's cycles in which it loads, from the activity of release 1.0):
      - 21%
      - 0.21 mW
 
+The workload run loads the configuration over the ring before its 24 blocks of 128 sets and reads
+the status back after them, so samples stream in about 3,100 of its 8,064 cycles. While they
+stream, a deskew SRAM is written and read once every four cycles or so, and the deskew and dump
+groups load about 2.5 times as often as the duties above. The power target is set on the whole run
+as sign-off measures it, like release 1.0's figure. The power of the streaming part alone is
+measured separately (``make power-stream``) and given in the run records.
+
 ``saved_lane0`` was clocked at every edge and copied lane 0 of the word register, which changes
 only at lane 0's gated edge. It is read only while ``previous_pending``, in the cycle right after
-such an edge, so on lane 0's clock it holds the same value in every cycle in which it is read. The
+such an edge, so on lane 0's clock it holds the same value in every cycle in which it is read. An
+assertion in the FIFO checks that ``previous_pending`` follows a cycle in which a word opened. The
 reset also loads ``previous_address``, which nothing reads before the first word.
 
 From these duties we expected the registers to fall by about 5 mW and the clock tree by about
