@@ -49,6 +49,25 @@ synth-top: build/synth/xe_top/netlist.v
 early-top: build/synth/xe_top/netlist.v
 	signoff run signoff/xe_top.toml --early build/synth/xe_top/netlist.v
 
+# POWER WHILE SAMPLES STREAM
+# The workload run loads the configuration over the ring before its blocks and reads the status
+# back after them. These runs repeat the power check of each level on the window in which the
+# blocks stream, 18 to 34 us into the run, with the layouts of the whole runs' build. The top counts
+# each tile at the tile's power over the same window.
+POWER_STREAM_WINDOW_NS = 18000 34000
+power_stream_config = printf 'include = "signoff/$(1).toml"\nname = "$(1)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n$(2)' \
+	$(POWER_STREAM_WINDOW_NS) > build/signoff/$(1)-stream.toml
+
+.PHONY: power-stream
+power-stream:
+	mkdir -p build/signoff
+	$(call power_stream_config,xe_tile,)
+	signoff run build/signoff/xe_tile-stream.toml --only power --out build/signoff/xe_tile.stream -j 8
+	tile_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		build/signoff/xe_tile.stream/report.json) && \
+	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw\n)
+	signoff run build/signoff/xe_top-stream.toml --only power --out build/signoff/xe_top.stream -j 8
+
 # PIN ORDER
 # The integration notes' pin tables, read back from the routed layouts.
 .PHONY: pin-order
