@@ -74,7 +74,7 @@ Wire length                       643,739 um              2,062,773 um
 DRC                               0 of 862 rules          0 of 862 rules
 LVS                               38,574 instances        74,865 instances
 Static IR drop                    0.048% (limit 1.0%)     0.077% (limit 2.0%)
-Power on the workload, typical    11.6 mW                 70.4 mW, SRAMs 48.7 mW
+Power on the workload, typical    11.6 mW                 70.4 mW, tiles 46.4, SRAMs 2.3
 Clock latency, slow               1.110 ns                2.450 ns
 Port-register skew, slow          0.029 ns                0.117 ns
 Coverage, lines and branches      100%, 97.4%             99.2%, 99.0%
@@ -113,3 +113,7 @@ Not checked
 * ``make checks-bad`` is not part of ``make signoff``. It ran afterwards in the same clone
   (``release-01``).
 * Metal density, which the DRC deck leaves out.
+
+Correction, release 1.1: this record first gave the top's macro power of 48.7 mW as the SRAMs'. It
+is the four tiles at 11.6 mW each (46.4 mW) and the ten SRAMs (2.3 mW), from the per-instance
+power of the top's run at e29883f, whose layout is this run's byte for byte (``xe_top-power-01``).

@@ -40,7 +40,7 @@ shift     fast         +17.490 ns  +0.099 ns
 
 No slack is negative, so TNS is zero in every mode and corner. Other figures of the run: 19,335
 placed cells of 351,587 um2, static IR drop 0.077% (limit 2%), 70.3 mW on the workload (48.7 mW of
-it in the SRAMs), clock latency 2.276 ns and port-register skew 0.127 ns at the slow corner, clock
+it in the four tiles and the SRAMs together, 46.4 and 2.3 mW; corrected in release 1.1), clock latency 2.276 ns and port-register skew 0.127 ns at the slow corner, clock
 slew 64 ps.
 
 Open items
