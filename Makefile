@@ -55,8 +55,8 @@ early-top: build/synth/xe_top/netlist.v
 # blocks stream, 18 to 34 us into the run, with the layouts of the whole runs' build. The top counts
 # each tile at the tile's power over the same window.
 POWER_STREAM_WINDOW_NS = 18000 34000
-power_stream_config = printf 'include = "signoff/$(1).toml"\nname = "$(1)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n$(2)' \
-	$(POWER_STREAM_WINDOW_NS) > build/signoff/$(1)-stream.toml
+power_stream_config = printf 'include = "signoff/$(1).toml"\nname = "$(1)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n%s\n' \
+	$(POWER_STREAM_WINDOW_NS) "$(2)" > build/signoff/$(1)-stream.toml
 
 .PHONY: power-stream
 power-stream:
@@ -65,7 +65,7 @@ power-stream:
 	signoff run build/signoff/xe_tile-stream.toml --only power --out build/signoff/xe_tile.stream -j 8
 	tile_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		build/signoff/xe_tile.stream/report.json) && \
-	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw\n)
+	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw)
 	signoff run build/signoff/xe_top-stream.toml --only power --out build/signoff/xe_top.stream -j 8
 
 # PIN ORDER
