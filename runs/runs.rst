@@ -77,4 +77,15 @@ ci-04                 both     CI         n/a       n/a       n/a         n/a   
 release-01            both     release    +0.175    0.000     +0.097      0 real       0      355,341     e29883f, top rebuilt byte for byte;
                                sign-off   (top)               (top)                                       --release SIGNOFF PASS at both levels,
                                                                                                           checks-bad, hand-off, strict antennas
+xe_top-power-01       xe_top   power,     +0.403    0.000     +0.088      859 over     0      343,246     43dbf96 files; 55 clock gates; 63.74 mW
+                               sign-off                                   adjusted,                       routed, 63.51 placed (1.0: 70.39, 70.04);
+                                                                          0 real                          whole run FAIL on levels only (tile run
+                                                                                                          predates the bench files); recorded
+ci-05                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         7d6039b, fresh clone, empty HOME;
+                                                                                                          1,098 s at 4 threads, 10 of 10 steps,
+                                                                                                          beside make-signoff-02
+make-signoff-02       both     build and  +0.403    0.000     +0.088      859 over     0      343,246     7d6039b, fresh clone, empty build/;
+                               sign-off   (top)               (top)       adjusted,                       SIGNOFF PASS at both levels, record
+                                                                          0 real                          compared, power goal met, own checks
+                                                                                                          and hand-off pass, 61 min 24 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
