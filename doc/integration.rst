@@ -100,13 +100,14 @@ those pins comes on top of it.
    * - Inside a tile, from its Metal5 pins
      - 1.0%
      - 0.048% (0.58 mV)
-     - make-signoff-01
+     - make-signoff-02
    * - Top's grid, from the TopMetal2 pins
      - 2.0%
      - 0.077% (0.92 mV)
-     - make-signoff-01
+     - make-signoff-02
 
-Both figures are static, with the supply ideal at the pins and the currents of the workload below.
+Both figures are static, with the supply ideal at the pins and the currents of the whole workload
+run below. While the blocks stream the block draws about 2.2 times that current.
 
 Clocks
 ------
@@ -124,34 +125,40 @@ and the tiles' clock pins are balanced to the top's own registers.
      - Typical
      - Fast
    * - ``clk``, mean arrival at the registers
-     - 2.450 ns
-     - 1.530 ns
-     - 1.028 ns
+     - 3.198 ns
+     - 1.989 ns
+     - 1.327 ns
    * - ``clk``, latest arrival at any flop (limit 4.6 ns)
-     - 2.745 ns
-     - 1.703 ns
-     - 1.135 ns
+     - 3.516 ns
+     - 2.179 ns
+     - 1.443 ns
+   * - ``clk``, arrival at the tile clock pins
+     - 2.058 to 2.150 ns
+     - 1.254 to 1.342 ns
+     - 0.811 to 0.899 ns
    * - ``clk``, skew between the top's port-facing flops and the tiles' flops (limit 0.6 ns)
-     - 0.251 ns
-     - 0.141 ns
-     - 0.078 ns
+     - 0.353 ns
+     - 0.243 ns
+     - 0.180 ns
    * - ``clk``, spread of the port registers about the mean (limit 0.5 ns)
-     - 0.117 ns
-     - 0.072 ns
-     - 0.047 ns
+     - 0.127 ns
+     - 0.081 ns
+     - 0.068 ns
    * - ``ring_clk``, mean arrival at the registers
-     - 1.769 ns
-     - 1.120 ns
-     - 0.764 ns
+     - 1.727 ns
+     - 1.093 ns
+     - 0.739 ns
    * - ``ring_clk``, spread of the port registers about the mean
-     - 0.032 ns
-     - 0.014 ns
-     - 0.027 ns
+     - 0.025 ns
+     - 0.011 ns
+     - 0.009 ns
 
-The mean arrivals and spreads are sign-off's (make-signoff-01, the top's clocks check). The latest
-arrival and the skew are the project's flat clock check on the same layout
-(``make check-clock-insertion``, make-signoff-01). The clock slew at the registers is at most 79 ps
-at the typical corner.
+The mean arrivals and spreads are sign-off's (make-signoff-02, the top's clocks check). The latest
+arrival, the tile pins and the skew are the project's flat clock check on the same layout
+(``make check-clock-insertion``, make-signoff-02). The clock slew at the registers is at most 96 ps
+at the typical corner. Release 1.1's tree, with the new clock gates, reaches every register about
+0.75 ns later than release 1.0's, and the tile pins stand over the 1.9 ns that the architecture
+leaves them. The 4.6 ns limit still holds with the tile's own 1.2 ns.
 
 The port budgets count from the mean arrival at the registers behind the ports, and the Liberty
 views fold that arrival into every arc. The chip's tree therefore treats ``clk`` and ``ring_clk`` as
@@ -281,7 +288,7 @@ every chain is one of the top's own:
      - 235
 
 The lengths are those that ``make check-scan-top`` shifted through on the final layout
-(make-signoff-01). ``scan_out`` changes on the rising edge of its chain's clock.
+(make-signoff-02). ``scan_out`` changes on the rising edge of its chain's clock.
 
 Configuration ring
 ------------------
@@ -306,14 +313,46 @@ updates are refused up to the third ``ring_clk`` edge after release and accepted
 Power on the workload
 ---------------------
 
-On the sustained workload (``+test=workload``: one sample set a cycle at 137.5 MHz, ``ring_clk`` at
-25 MHz) sign-off finds 70.4 mW at the typical corner, 48.7 mW of it in the ten SRAMs and 11.6 mW in
-each tile (make-signoff-01, the top's power check). The activity comes from a simulation without
-cell delays, so glitch power is left out, and each tile counts with the power of its own run. The
-SRAMs' figure comes from the kit's Liberty of the SRAMs at the typical corner and is an estimate.
+Sign-off measures power at the typical corner on the sustained workload (``+test=workload``: one
+sample set a cycle at 137.5 MHz, ``ring_clk`` at 25 MHz), with each tile at the power of its own
+run. The run loads the configuration over the ring, streams 24 blocks and reads the status back, so
+its average lies well below the power while the blocks stream. ``make power-stream`` measures the
+streaming part alone (18 to 34 us into the run), with each tile at its own power over that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group
+     - Whole workload run
+     - While the blocks stream
+   * - Four tiles
+     - 46.39 mW (11.60 each)
+     - 104.52 mW (26.13 each)
+   * - Ten SRAMs
+     - 2.30 mW
+     - 13.32 mW
+   * - Top: clock tree and clock gates
+     - 5.20 mW
+     - 5.89 mW
+   * - Top: registers
+     - 6.91 mW
+     - 10.58 mW
+   * - Top: rest of the logic
+     - 2.96 mW
+     - 6.12 mW
+   * - Total
+     - 63.74 mW
+     - 140.43 mW
+
+The whole-run figures are the top's power check in ``make-signoff-02``, the streaming ones
+``make power-stream`` on the same layouts (``xe_top-power-01``). The supply grid and its IR-drop
+figures above are judged at the whole run's power. The activity comes from a simulation without
+cell delays, so glitch power is left out, and the SRAMs' figures rest on the kit's Liberty.
 
 Open items
 ----------
 
 None at sign-off: both levels give SIGNOFF PASS from a clean checkout and every own check passes
-(make-signoff-01). The known limits of the hand-off are listed in the release notes.
+(make-signoff-02). The one open bench case and the known limits of the hand-off are listed in the
+release notes.

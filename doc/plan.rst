@@ -398,6 +398,13 @@ registers and drives them through its own small subtree. We ask the tree for thr
   their clock from fewer and quieter leaves, so the saving comes from the leaves that no longer
   toggle every cycle, not from a different tree.
 
+The routed tree of release 1.1 reaches every register about 0.75 ns later than release 1.0's,
+with 1,128 buffers instead of 1,077 (``make-signoff-02``). Its mean arrival at the slow corner is
+3.198 ns, the latest flop 3.516 ns and the skew at the tile ports 0.353 ns, inside the 4.6 ns and
+0.6 ns limits. The tile clock pins stand at 2.06 to 2.15 ns, over the 1.9 ns of the table above.
+With the frozen tile's own 1.2 ns that costs no limit, but a tile that used its whole 2.7 ns would
+no longer fit.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -728,7 +735,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit d818f14. Later RTL changes need a reason from a report, a review or a
-failing test. The outlines at freeze follow from the tile's 58% utilization and the floorplan:
+failing test.
+
+Release 1.1 changes the RTL for one reason, the power recovery of section Power: the clock gates of
+commit 9b18e34 and the saved lane's assertion of commit 5228bd5, after the review of rows 17 to 22
+of the review table. The RTL of release 1.1 is frozen at commit 5228bd5. The tile's RTL, the
+outlines below and the limits are unchanged. The outlines at freeze follow from the tile's 58% utilization and the floorplan:
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,123 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 recovers power in the top's own logic. The design files are those of commit 7d6039b,
+with the RTL of release 1.1 frozen at commit 5228bd5. The tile, the outlines, the clocks, the port
+budgets, the constraints and the limits are release 1.0's. Every figure below comes from
+``make signoff`` in a fresh clone of commit 7d6039b (``make-signoff-02`` in ``runs/``).
+
+What changed:
+
+* 55 clock gates in front of the top's registers that load seldom: the address, write data and
+  read registers of the ten SRAM wrappers, the deskew FIFOs' fill and read pointers, packet counts
+  and saved lane, and the output data register (plan, section Power). Synthesis drops their
+  feedback multiplexers, so the top has 10,469 cells instead of 12,402.
+* An assertion in each SRAM wrapper that the read register loads exactly at the second edge after
+  the macro's read, and one in each FIFO for the saved lane. Two planted faults, the read register
+  one edge early and one edge late, are caught by the workload run.
+* A power goal of 66.0 mW on the workload in the top's sign-off configuration.
+* ``make signoff`` compares both levels with ``runs/signoff.csv``. ``RECORD=1`` renews the
+  figures, and ``make image-top`` the top's picture, so a build leaves the checkout unchanged.
+* ``make top-power-placed`` estimates the placed top's power, and ``make power-stream`` measures
+  both levels over the part of the workload in which the blocks stream.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Item
+     - Target
+     - Release 1.0
+     - Release 1.1
+   * - Power on the workload, typical corner
+     - at most 66.0 mW (1.1)
+     - 70.39 mW
+     - 63.74 mW
+   * - Tiles, SRAMs, the top's own cells
+     - none set
+     - 46.39, 2.29, 21.72 mW
+     - 46.39, 2.30, 15.07 mW
+   * - Power while the blocks stream
+     - none set
+     - 145.33 mW
+     - 140.43 mW
+   * - ``clk`` setup, slow corner
+     - 7.27 ns, slack >= 0
+     - tile +1.371 ns, top +0.175 ns
+     - tile +1.371 ns, top +0.403 ns
+   * - Hold, fast corner
+     - slack >= 0
+     - tile +0.055 ns, top +0.097 ns
+     - tile +0.055 ns, top +0.088 ns
+   * - Synthesized cells of the top
+     - at most 24,000
+     - 12,402
+     - 10,469
+   * - Clock insertion, ``clk`` to any flop, slow
+     - at most 4.6 ns
+     - 2.745 ns
+     - 3.516 ns
+   * - Skew between registers that talk to each other
+     - at most 0.6 ns
+     - 0.251 ns slow
+     - 0.353 ns slow
+   * - Static IR drop, top
+     - 2.0%
+     - 0.077%
+     - 0.077%
+   * - Views against the layout's own timing
+     - within 100 ps
+     - 0.030 ns at worst
+     - 0.022 ns at worst
+   * - Coverage of the top's RTL
+     - 90% of lines and branches
+     - 99.2% and 99.0%
+     - 99.3% and 98.6%
+   * - Mutants caught, top and tile
+     - 85% of 30, 70% of 20
+     - 27 and 17, 28 and 17
+     - 28 and 18, 27 and 17
+   * - Faults caught
+     - every one listed
+     - 7 of 7
+     - 9 of 9
+   * - DRC and LVS
+     - clean
+     - clean at both levels
+     - clean at both levels
+
+Release 1.0's figures come from ``make-signoff-01`` and, for the power split and the streaming
+power, from ``xe_top-power-01``. The die, the tile and its figures, the ring, throughput and the
+port budgets are release 1.0's.
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The workload run averages over loading the configuration, streaming 24 blocks and reading the
+  status back, and samples stream in about 3,100 of its 8,064 cycles. While the blocks stream the
+  block draws 140.4 mW (release 1.0: 145.3 mW), with each tile at 26.1 mW (``make power-stream``).
+* The top's clock tree came out about 0.75 ns later than release 1.0's. The tile clock pins stand
+  at 2.06 to 2.15 ns at the slow corner, over the architecture's 1.9 ns share of the insertion. The
+  4.6 ns limit holds with the frozen tile's own 1.2 ns, but a tile that used its whole 2.7 ns would
+  not fit.
+* No bench run reaches the one case in which the saved lane on lane 0's clock could differ from the
+  register it replaced (``tb/pending``). A copy of the RTL with the saved lane on lane 1's clock
+  passes every run, and a directed case needs a change to the locked testbench.
+* Release 1.0's other limits below still hold.
+
 Release 1.0
 -----------
 
 Release 1.0 of Nkhotakota-XE is ``xe_top`` as a hard block for chip integration: the top with four
-hardened ``xe_tile`` and ten SRAMs of the kit, in IHP SG13G2, for 137.5 MHz. It is tagged ``v1.0``.
-Its design files are those of commit e29883f, with the RTL frozen at commit d818f14, and the commits
-up to the tag add documents and run records only. Both levels give SIGNOFF PASS from a clean
+hardened ``xe_tile`` and ten SRAMs of the kit, in IHP SG13G2, for 137.5 MHz. Its design files are
+those of commit e29883f, with the RTL frozen at commit d818f14, and the commits up to 423a1c3 add
+documents and run records only. Both levels give SIGNOFF PASS from a clean
 checkout, in the whole runs of ``make signoff`` and in the release runs of the sign-off command
 (``signoff run --release``), and every check of the project's own passes on the final layouts.
 
@@ -21,7 +131,7 @@ What it contains:
   the pin order, for the top and for the tile. The integration notes say how to use them.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure comes from ``make signoff`` in a fresh clone of commit cda9395 (``make-signoff-01`` in
 ``runs/``). The one later change to a layout input, in the top's scan stitching, leaves the top's
@@ -75,13 +185,13 @@ routed database, netlist, parasitics and GDS the same byte for byte (``release-0
      - top 27 and 17, tile 28 and 17
    * - Power on the workload, typical corner
      - none set
-     - 70.4 mW (SRAMs 48.7 mW, an estimate)
+     - 70.4 mW: tiles 46.4 mW, SRAMs 2.3 mW, the top's own cells 21.7 mW
    * - DRC and LVS
      - clean
      - clean at both levels
 
 What was run
-------------
+~~~~~~~~~~~~
 
 * Sign-off, whole, at both levels from a clean clone (``make signoff``), and again with the release
   bars (``signoff run --release``).
@@ -97,7 +207,7 @@ What was run
 * ``make handoff`` again at commit e29883f with a clean tree: the same 26 files, byte for byte.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * Metal density, which the DRC deck leaves out at both levels. The release runs also leave out the
   kit's extra DRC rules (590 of 862 rules); the whole runs of ``make signoff`` ran all 862.
@@ -110,7 +220,7 @@ What was not run
 * ATPG. The scan chains are shifted in simulation only.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The top's Liberty views cover func mode only. Shift mode is given by its constraints and
   the netlist with parasitics.
@@ -129,6 +239,15 @@ Known limits
   passes from random starts.
 
 Open items
-----------
+~~~~~~~~~~
 
-None. ``signoff/pending`` is empty.
+None. The list of open items was empty.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit e29883f (or 423a1c3, which adds only documents), make ``build/`` an empty folder
+and run ``make signoff``. Its records are ``make-signoff-01`` (the whole build and sign-off),
+``release-01`` (the release runs, the byte-for-byte rebuild of the top and the hand-off folder) and
+``ci-04`` in ``runs/``; the correction of its power split is in ``make-signoff-01`` and
+``xe_top-power-01``.
