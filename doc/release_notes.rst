@@ -249,5 +249,5 @@ Rebuilding release 1.0
 Check out commit e29883f (or 423a1c3, which adds only documents), make ``build/`` an empty folder
 and run ``make signoff``. Its records are ``make-signoff-01`` (the whole build and sign-off),
 ``release-01`` (the release runs, the byte-for-byte rebuild of the top and the hand-off folder) and
-``ci-04`` in ``runs/``; the correction of its power split is in ``make-signoff-01`` and
+``ci-04`` in ``runs/``. The correction of its power split is in ``make-signoff-01`` and
 ``xe_top-power-01``.

@@ -94,7 +94,7 @@ Hold buffers of the ECO         313                         307
 ==============================  ==========================  ==========================
 
 The worst setup path is now the reader's lane select into the bus register (``set_lane`` to
-``bus_data``); the read pointer of FIFO 0, the worst path of 1.0, lost its feedback multiplexer.
+``bus_data``). The read pointer of FIFO 0, the worst path of 1.0, lost its feedback multiplexer.
 The worst hold end is again a deskew SRAM's data input (``A_DIN`` from ``write_data_q``).
 
 The tree came out about 0.75 ns later at every sink, with 1,128 buffers against 1,077 and a depth
