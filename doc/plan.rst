@@ -583,8 +583,10 @@ measured separately (``make power-stream``) and given in the run records.
 ``saved_lane0`` was clocked at every edge and copied lane 0 of the word register, which changes
 only at lane 0's gated edge. It is read only while ``previous_pending``, in the cycle right after
 such an edge, so on lane 0's clock it holds the same value in every cycle in which it is read. An
-assertion in the FIFO checks that ``previous_pending`` follows a cycle in which a word opened. The
-reset also loads ``previous_address``, which nothing reads before the first word.
+assertion in the FIFO (``saved_lane0_current``) checks that value whenever it is read. A saved
+lane clocked on another lane's gate would go wrong only after a packet's last word that holds lane 0
+alone, and no bench run reaches that case with the write held back (``tb/pending``). The reset also loads ``previous_address``, which nothing
+reads before the first word.
 
 From these duties we expected the registers to fall by about 5 mW and the clock tree by about
 1 mW, since the leaves behind the gates toggle as seldom as their registers, while the 55 new gate
