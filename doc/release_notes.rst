@@ -111,6 +111,20 @@ Known limits of release 1.1
   passes every run, and a directed case needs a change to the locked testbench.
 * Release 1.0's other limits below still hold.
 
+What was run for release 1.1:
+
+* ``make signoff`` from a fresh clone with an empty ``build/``, which compared both levels with
+  their recorded figures (``make-signoff-02``), and ``make checks-bad`` in the same clone, in
+  which every own check failed on its bad input.
+* The release runs of the sign-off command on the same build (``release-02``): SIGNOFF PASS at both
+  levels, with 590 of the deck's 862 DRC rules as in release 1.0.
+* CI from a fresh clone with an empty ``HOME``, with coverage and mutants: 10 of 10 steps in
+  1,098 s (``ci-05``).
+* The power of both levels while the blocks stream, and the placed and routed power of each
+  release (``xe_top-power-01``).
+* The stricter antenna deck of release 1.0 was not run again.
+
+
 Release 1.0
 -----------
 

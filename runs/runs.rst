@@ -88,4 +88,7 @@ make-signoff-02       both     build and  +0.403    0.000     +0.088      859 ov
                                sign-off   (top)               (top)       adjusted,                       SIGNOFF PASS at both levels, record
                                                                           0 real                          compared, power goal met, own checks
                                                                                                           and hand-off pass, 61 min 24 s
+release-02            both     release    +0.403    0.000     +0.088      859 over     0      343,246     7d6039b, build of make-signoff-02;
+                               sign-off   (top)               (top)       adjusted,                       --release SIGNOFF PASS at both levels,
+                                                                          0 real                          590 DRC rules, 25 min 53 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
