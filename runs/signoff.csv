@@ -16,17 +16,17 @@ xe_tile,timed_endpoints,14013
 xe_tile,wire_length_um,643739
 xe_top,bench_cycles,8064
 xe_top,bench_sets_per_cycle,1
-xe_top,cell_area_um2,343246
+xe_top,cell_area_um2,341626
 xe_top,core_area_um2,4.01756e+06
 xe_top,die_area_um2,4.19386e+06
-xe_top,excepted_endpoints,3770
+xe_top,excepted_endpoints,3788
 xe_top,exceptions,13
-xe_top,hold_slack_ns,0.088086
+xe_top,hold_slack_ns,0.094199
 xe_top,max_delays_ns,70.905
 xe_top,multicycles,3
 xe_top,period_ns,7.27
-xe_top,power_mw,63.7438
-xe_top,setup_slack_ns,0.403198
+xe_top,power_mw,63.5938
+xe_top,setup_slack_ns,0.647068
 xe_top,synth_cells,10469
-xe_top,timed_endpoints,16570
-xe_top,wire_length_um,2.02513e+06
+xe_top,timed_endpoints,16716
+xe_top,wire_length_um,2.01106e+06
