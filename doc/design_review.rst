@@ -7,7 +7,9 @@ faults they could show. The plan was then fixed. A second review of the fixed pl
 terms, found the cases in rows 10 to 15. The fixes of rows 1 to 15 are now part of the
 specification. Row 16 was found later by a testbench run, and its fix is in the RTL. Release 1.1's
 clock gating of the top was reviewed on the same terms, with the requirements, the changed plan and
-the interface specification, and its cases are rows 17 to 22.
+the interface specification, and its cases are rows 17 to 22. Row 23 is a case of the clock gate copies that the
+layout flow adds before the top's clock tree (``xe_top-clock-01``), raised in that work and not by
+a reviewer.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -206,3 +208,12 @@ check.
      - low
      - The table gives both releases placed and routed.
      - ``make top-power-placed``, and the power check of the whole runs
+   * - 23
+     - The layout flow copies a clock gate for each group of its registers more than 151.2 um
+       apart. A copy joined to another gate's enable, or a register moved to another gate's copy,
+       would give that register a wrong gated clock, which timing would not show.
+     - medium
+     - Each copy takes the clock, enable and test enable nets of its own gate, and only that
+       gate's registers move to it.
+     - Sign-off's equivalence checks of the routed top against the synthesized netlist and the
+       RTL: clocks and edges of all 3,169 registers proved equal (``make-signoff-03``)

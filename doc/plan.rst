@@ -397,13 +397,22 @@ registers and drives them through its own small subtree. We ask the tree for thr
 * Leave the leaf fanout at 8 and the bound on buffer distance unchanged. The gated registers take
   their clock from fewer and quieter leaves, so the saving comes from the leaves that no longer
   toggle every cycle, not from a different tree.
+* Give no gate a span wider than the tree builder's buffer reach (151.2 um on the top). A gate is
+  one sink of the upper tree, and a gate whose registers follow an SRAM's pin row, up to 768 um
+  long, makes the tree delay every other branch to match its subtree. Before the tree is built,
+  each gate whose registers lie further apart in x gets a copy, on the same clock, enable and test
+  enable, at the centre of every further group of them no wider than the reach
+  (``flow/xe_top/cts_prepare.tcl``, 73 copies of 34 gates). The copies compute the same gated
+  clock, which sign-off's equivalence checks prove register by register.
 
-The routed tree of release 1.1 reaches every register about 0.75 ns later than release 1.0's,
-with 1,128 buffers instead of 1,077 (``make-signoff-02``). Its mean arrival at the slow corner is
-3.198 ns, the latest flop 3.516 ns and the skew at the tile ports 0.353 ns, inside the 4.6 ns and
-0.6 ns limits. The tile clock pins stand at 2.06 to 2.15 ns, over the 1.9 ns of the table above.
-With the frozen tile's own 1.2 ns that costs no limit, but a tile that used its whole 2.7 ns would
-no longer fit.
+Without the copies, the routed tree of release 1.1 reached every register about 0.75 ns later than
+release 1.0's (``make-signoff-02``), with the tile clock pins at 2.06 to 2.15 ns, over the 1.9 ns
+of the table above. With them (``make-signoff-03``), its mean arrival at the slow corner is
+2.980 ns (release 1.0: 2.450 ns), the latest flop 3.246 ns and the skew at the tile ports
+0.249 ns, inside the 4.6 ns and 0.6 ns limits. The tile clock pins stand at 1.883 to 1.904 ns, two
+of them 2 and 4 ps over the 1.9 ns share. With the frozen tile's own 1.2 ns that costs no limit,
+but a tile that used its whole 2.7 ns would not quite fit. The other 0.5 ns by which the tree is
+later than release 1.0's was not traced to one sink (``xe_top-clock-01``).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -486,27 +495,29 @@ drew 70.4 mW (``make-signoff-01``), and release 1.1 recovers 6.6 mW of it in the
    * - Top: clock tree and clock gates
      - 6.41
      - 6.14
-     - 5.40
-     - 5.20
+     - 5.27
+     - 5.08
    * - Top: registers
      - 12.00
      - 12.10
-     - 6.77
-     - 6.91
+     - 6.79
+     - 6.92
    * - Top: rest of the logic
      - 2.98
      - 3.48
-     - 2.69
-     - 2.96
+     - 2.68
+     - 2.91
    * - Total
      - 70.04
      - 70.39
-     - 63.51
-     - 63.74
+     - 63.38
+     - 63.59
 
 Placed figures are the estimate of ``make top-power-placed`` after the clock tree, routed ones the
-power check of sign-off. The four tiles are 66% of the total. Their registers accumulate at every
-cycle of a block and already sit behind the bubble gates, so the job is in the top's own 21.7 mW.
+power check of sign-off (``xe_top-power-01`` for release 1.0, ``xe_top-clock-01`` for 1.1 with the
+clock gate copies of section Clocking, Gated branches; without them 1.1 gave 63.51 and 63.74 mW).
+The four tiles are 66% of the total. Their registers accumulate at every cycle of a block and
+already sit behind the bubble gates, so the job is in the top's own 21.7 mW.
 
 Clock gating of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
