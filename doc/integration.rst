@@ -100,11 +100,11 @@ those pins comes on top of it.
    * - Inside a tile, from its Metal5 pins
      - 1.0%
      - 0.048% (0.58 mV)
-     - make-signoff-02
+     - make-signoff-03
    * - Top's grid, from the TopMetal2 pins
      - 2.0%
      - 0.077% (0.92 mV)
-     - make-signoff-02
+     - make-signoff-03
 
 Both figures are static, with the supply ideal at the pins and the currents of the whole workload
 run below. While the blocks stream the block draws about 2.2 times that current.
@@ -125,40 +125,41 @@ and the tiles' clock pins are balanced to the top's own registers.
      - Typical
      - Fast
    * - ``clk``, mean arrival at the registers
-     - 3.198 ns
-     - 1.989 ns
-     - 1.327 ns
+     - 2.980 ns
+     - 1.850 ns
+     - 1.223 ns
    * - ``clk``, latest arrival at any flop (limit 4.6 ns)
-     - 3.516 ns
-     - 2.179 ns
-     - 1.443 ns
+     - 3.246 ns
+     - 2.022 ns
+     - 1.342 ns
    * - ``clk``, arrival at the tile clock pins
-     - 2.058 to 2.150 ns
-     - 1.254 to 1.342 ns
-     - 0.811 to 0.899 ns
+     - 1.883 to 1.904 ns
+     - 1.156 to 1.190 ns
+     - 0.754 to 0.792 ns
    * - ``clk``, skew between the top's port-facing flops and the tiles' flops (limit 0.6 ns)
-     - 0.353 ns
-     - 0.243 ns
-     - 0.180 ns
+     - 0.249 ns
+     - 0.160 ns
+     - 0.119 ns
    * - ``clk``, spread of the port registers about the mean (limit 0.5 ns)
-     - 0.127 ns
-     - 0.081 ns
-     - 0.068 ns
+     - 0.115 ns
+     - 0.095 ns
+     - 0.079 ns
    * - ``ring_clk``, mean arrival at the registers
-     - 1.727 ns
-     - 1.093 ns
-     - 0.739 ns
+     - 1.863 ns
+     - 1.169 ns
+     - 0.780 ns
    * - ``ring_clk``, spread of the port registers about the mean
-     - 0.025 ns
-     - 0.011 ns
-     - 0.009 ns
+     - 0.007 ns
+     - 0.012 ns
+     - 0.012 ns
 
-The mean arrivals and spreads are sign-off's (make-signoff-02, the top's clocks check). The latest
+The mean arrivals and spreads are sign-off's (make-signoff-03, the top's clocks check). The latest
 arrival, the tile pins and the skew are the project's flat clock check on the same layout
-(``make check-clock-insertion``, make-signoff-02). The clock slew at the registers is at most 96 ps
-at the typical corner. Release 1.1's tree, with the new clock gates, reaches every register about
-0.75 ns later than release 1.0's, and the tile pins stand over the 1.9 ns that the architecture
-leaves them. The 4.6 ns limit still holds with the tile's own 1.2 ns.
+(``make check-clock-insertion``, make-signoff-03). The clock slew at the registers is at most 96 ps
+at the typical corner. Release 1.1's tree, with the new clock gates, reaches the registers about
+0.53 ns later than release 1.0's on average, and the tile pins stand at the 1.9 ns that the
+architecture leaves them, two of them 2 and 4 ps over it. The 4.6 ns limit still holds with the
+tile's own 1.2 ns.
 
 The port budgets count from the mean arrival at the registers behind the ports, and the Liberty
 views fold that arrival into every arc. The chip's tree therefore treats ``clk`` and ``ring_clk`` as
@@ -288,7 +289,7 @@ every chain is one of the top's own:
      - 235
 
 The lengths are those that ``make check-scan-top`` shifted through on the final layout
-(make-signoff-02). ``scan_out`` changes on the rising edge of its chain's clock.
+(make-signoff-03). ``scan_out`` changes on the rising edge of its chain's clock.
 
 Configuration ring
 ------------------
@@ -333,20 +334,20 @@ streaming part alone (18 to 34 us into the run), with each tile at its own power
      - 2.30 mW
      - 13.32 mW
    * - Top: clock tree and clock gates
-     - 5.20 mW
-     - 5.89 mW
+     - 5.08 mW
+     - 5.77 mW
    * - Top: registers
-     - 6.91 mW
-     - 10.58 mW
+     - 6.92 mW
+     - 10.62 mW
    * - Top: rest of the logic
-     - 2.96 mW
-     - 6.12 mW
+     - 2.91 mW
+     - 6.02 mW
    * - Total
-     - 63.74 mW
-     - 140.43 mW
+     - 63.59 mW
+     - 140.26 mW
 
-The whole-run figures are the top's power check in ``make-signoff-02``, the streaming ones
-``make power-stream`` on the same layouts (``xe_top-power-01``). The supply grid and its IR-drop
+The whole-run figures are the top's power check in ``make-signoff-03``, the streaming ones
+``make power-stream`` on the same layouts (``release-03``). The supply grid and its IR-drop
 figures above are judged at the whole run's power. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the SRAMs' figures rest on the kit's Liberty.
 
@@ -354,5 +355,5 @@ Open items
 ----------
 
 None at sign-off: both levels give SIGNOFF PASS from a clean checkout and every own check passes
-(make-signoff-02). The one open bench case and the known limits of the hand-off are listed in the
+(make-signoff-03). The one open bench case and the known limits of the hand-off are listed in the
 release notes.

@@ -470,8 +470,8 @@ Workload power
 
 Power is signed off on the sustained workload at the typical corner, with the activity of the
 netlist simulated on that run. Each tile counts at the power of its own whole run. Release 1.0
-drew 70.4 mW (``make-signoff-01``), and release 1.1 recovers 6.6 mW of it in the top's own logic
-(``xe_top-power-01``):
+drew 70.4 mW (``make-signoff-01``), and release 1.1 recovers 6.8 mW of it in the top's own logic
+(``xe_top-power-01`` and ``xe_top-clock-01``):
 
 .. list-table::
    :header-rows: 1
@@ -752,8 +752,9 @@ failing test.
 
 Release 1.1 changes the RTL for one reason, the power recovery of section Power: the clock gates of
 commit 9b18e34 and the saved lane's assertion of commit 5228bd5, after the review of rows 17 to 22
-of the review table. The RTL of release 1.1 is frozen at commit 5228bd5. The tile's RTL, the
-outlines below and the limits are unchanged. The outlines at freeze follow from the tile's 58% utilization and the floorplan:
+of the review table. The RTL of release 1.1 is frozen at commit 5228bd5. The clock gate copies
+of commit 3c55b67 change only the top's layout flow. The tile's RTL, the outlines below and the
+limits are unchanged. The outlines at freeze follow from the tile's 58% utilization and the floorplan:
 
 .. list-table::
    :header-rows: 1

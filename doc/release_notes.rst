@@ -4,10 +4,10 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 recovers power in the top's own logic. The design files are those of commit 7d6039b,
+Release 1.1 recovers power in the top's own logic. The design files are those of commit ebc2f3c,
 with the RTL of release 1.1 frozen at commit 5228bd5. The tile, the outlines, the clocks, the port
 budgets, the constraints and the limits are release 1.0's. Every figure below comes from
-``make signoff`` in a fresh clone of commit 7d6039b (``make-signoff-02`` in ``runs/``).
+``make signoff`` in a fresh clone of commit ebc2f3c (``make-signoff-03`` in ``runs/``).
 
 What changed:
 
@@ -15,6 +15,10 @@ What changed:
   read registers of the ten SRAM wrappers, the deskew FIFOs' fill and read pointers, packet counts
   and saved lane, and the output data register (plan, section Power). Synthesis drops their
   feedback multiplexers, so the top has 10,469 cells instead of 12,402.
+* Before the top's clock tree is built, the layout flow copies each clock gate whose registers
+  lie further apart than the tree builder's buffer reach, 73 copies of 34 gates, so that no gated
+  subtree has to span an SRAM's pin row. Without them the tree came out 0.75 ns later than
+  release 1.0's and the tile clock pins over the architecture's share (``xe_top-clock-01``).
 * An assertion in each SRAM wrapper that the read register loads exactly at the second edge after
   the macro's read, and one in each FIFO for the saved lane. Two planted faults, the read register
   one edge early and one edge late, are caught by the workload run.
@@ -38,23 +42,23 @@ Figures against release 1.0
    * - Power on the workload, typical corner
      - at most 66.0 mW (1.1)
      - 70.39 mW
-     - 63.74 mW
+     - 63.59 mW
    * - Tiles, SRAMs, the top's own cells
      - none set
      - 46.39, 2.29, 21.72 mW
-     - 46.39, 2.30, 15.07 mW
+     - 46.39, 2.30, 14.91 mW
    * - Power while the blocks stream
      - none set
      - 145.33 mW
-     - 140.43 mW
+     - 140.26 mW
    * - ``clk`` setup, slow corner
      - 7.27 ns, slack >= 0
      - tile +1.371 ns, top +0.175 ns
-     - tile +1.371 ns, top +0.403 ns
+     - tile +1.371 ns, top +0.647 ns
    * - Hold, fast corner
      - slack >= 0
      - tile +0.055 ns, top +0.097 ns
-     - tile +0.055 ns, top +0.088 ns
+     - tile +0.055 ns, top +0.094 ns
    * - Synthesized cells of the top
      - at most 24,000
      - 12,402
@@ -62,11 +66,11 @@ Figures against release 1.0
    * - Clock insertion, ``clk`` to any flop, slow
      - at most 4.6 ns
      - 2.745 ns
-     - 3.516 ns
+     - 3.246 ns
    * - Skew between registers that talk to each other
      - at most 0.6 ns
      - 0.251 ns slow
-     - 0.353 ns slow
+     - 0.249 ns slow
    * - Static IR drop, top
      - 2.0%
      - 0.077%
@@ -74,7 +78,7 @@ Figures against release 1.0
    * - Views against the layout's own timing
      - within 100 ps
      - 0.030 ns at worst
-     - 0.022 ns at worst
+     - 0.032 ns at worst
    * - Coverage of the top's RTL
      - 90% of lines and branches
      - 99.2% and 99.0%
@@ -82,7 +86,7 @@ Figures against release 1.0
    * - Mutants caught, top and tile
      - 85% of 30, 70% of 20
      - 27 and 17, 28 and 17
-     - 28 and 18, 27 and 17
+     - 28 and 18, 28 and 17
    * - Faults caught
      - every one listed
      - 7 of 7
@@ -93,19 +97,22 @@ Figures against release 1.0
      - clean at both levels
 
 Release 1.0's figures come from ``make-signoff-01`` and, for the power split and the streaming
-power, from ``xe_top-power-01``. The die, the tile and its figures, the ring, throughput and the
-port budgets are release 1.0's.
+power, from ``xe_top-power-01``; release 1.1's streaming power comes from ``release-03``. The
+die, the tile and its figures, the ring, throughput and the port budgets are release 1.0's.
 
 Known limits of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The workload run averages over loading the configuration, streaming 24 blocks and reading the
   status back, and samples stream in about 3,100 of its 8,064 cycles. While the blocks stream the
-  block draws 140.4 mW (release 1.0: 145.3 mW), with each tile at 26.1 mW (``make power-stream``).
-* The top's clock tree came out about 0.75 ns later than release 1.0's. The tile clock pins stand
-  at 2.06 to 2.15 ns at the slow corner, over the architecture's 1.9 ns share of the insertion. The
-  4.6 ns limit holds with the frozen tile's own 1.2 ns, but a tile that used its whole 2.7 ns would
-  not fit.
+  block draws 140.3 mW (release 1.0: 145.3 mW), with each tile at 26.1 mW (``make power-stream``,
+  ``release-03``).
+* The top's clock tree reaches the registers about 0.53 ns later than release 1.0's on average,
+  after the clock gate copies took back 0.22 ns of it. The tile clock pins stand at 1.883 to
+  1.904 ns at the slow corner, at the architecture's 1.9 ns share of the insertion, two of them 2
+  and 4 ps over. The 4.6 ns limit holds with the frozen tile's own 1.2 ns, but a tile that used
+  its whole 2.7 ns would not quite fit. The rest of the lateness was not traced to one sink
+  (``xe_top-clock-01``).
 * No bench run reaches the one case in which the saved lane on lane 0's clock could differ from the
   register it replaced (``tb/pending``). A copy of the RTL with the saved lane on lane 1's clock
   passes every run, and a directed case needs a change to the locked testbench.
@@ -114,14 +121,17 @@ Known limits of release 1.1
 What was run for release 1.1:
 
 * ``make signoff`` from a fresh clone with an empty ``build/``, which compared both levels with
-  their recorded figures (``make-signoff-02``), and ``make checks-bad`` in the same clone, in
+  their recorded figures (``make-signoff-03``), and ``make checks-bad`` in the same clone, in
   which every own check failed on its bad input.
-* The release runs of the sign-off command on the same build (``release-02``): SIGNOFF PASS at both
-  levels, with 590 of the deck's 862 DRC rules as in release 1.0.
+* The release runs of the sign-off command on the same build (``release-03``): SIGNOFF PASS at both
+  levels, with 590 of the deck's 862 DRC rules as in release 1.0, and the power of both levels
+  while the blocks stream.
 * CI from a fresh clone with an empty ``HOME``, with coverage and mutants: 10 of 10 steps in
-  1,098 s (``ci-05``).
-* The power of both levels while the blocks stream, and the placed and routed power of each
-  release (``xe_top-power-01``).
+  878 s (``ci-06``).
+* The placed and routed power of each step (``xe_top-power-01`` for the clock gates,
+  ``xe_top-clock-01`` for the copies).
+* The same runs on release 1.1 before the clock gate copies, commit 7d6039b (``make-signoff-02``,
+  ``release-02``, ``ci-05``), which also passed.
 * The stricter antenna deck of release 1.0 was not run again.
 
 

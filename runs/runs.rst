@@ -91,4 +91,17 @@ make-signoff-02       both     build and  +0.403    0.000     +0.088      859 ov
 release-02            both     release    +0.403    0.000     +0.088      859 over     0      343,246     7d6039b, build of make-signoff-02;
                                sign-off   (top)               (top)       adjusted,                       --release SIGNOFF PASS at both levels,
                                                                           0 real                          590 DRC rules, 25 min 53 s
+xe_top-clock-01       xe_top   clock      +0.647    0.000     +0.094      745 over     0      341,626     3c55b67 files, empty build/; 73 clock
+                               tree,                                      adjusted,                       gate copies; tile pins 1.88-1.90 ns;
+                               sign-off                                   0 real                          63.59 mW routed, 63.38 placed; recorded
+ci-06                 both     CI         n/a       n/a       n/a         n/a          n/a    n/a         ebc2f3c, fresh clone, empty HOME;
+                                                                                                          878 s at 4 threads, 10 of 10 steps,
+                                                                                                          beside make-signoff-03
+make-signoff-03       both     build and  +0.647    0.000     +0.094      745 over     0      341,626     ebc2f3c, fresh clone, empty build/;
+                               sign-off   (top)               (top)       adjusted,                       SIGNOFF PASS at both levels, record
+                                                                          0 real                          compared, power goal met, own checks
+                                                                                                          and hand-off pass, 42 min 23 s
+release-03            both     release    +0.647    0.000     +0.094      745 over     0      341,626     ebc2f3c, build of make-signoff-03;
+                               sign-off   (top)               (top)       adjusted,                       --release SIGNOFF PASS at both levels,
+                                                                          0 real                          590 DRC rules, 21 min 44 s; stream 140.26 mW
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================

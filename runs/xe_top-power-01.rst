@@ -115,3 +115,5 @@ Not checked
 * No second idea was tried. The goal was met by the first, and the tile was left unchanged.
 * Why the tree builder chose a later tree was not traced to one sink. The gates' clock pins see the
   clock 0.3 to 0.7 ns before their registers, so the gated branches are not the latest.
+  ``xe_top-clock-01`` later found 34 gates whose registers span more than the tree builder's
+  buffer reach, and copies of them took back 0.22 ns of the 0.75 ns.
