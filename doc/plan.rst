@@ -11,7 +11,7 @@ What is seen at the ports and registers is specified in the interface specificat
 Levels and hierarchy
 --------------------
 
-We harden one partition, ``xe_tile``, and place four copies of it in the top, ``xe_top``, which also
+The design hardens one partition, ``xe_tile``, and places four copies of it in the top, ``xe_top``, which also
 holds the ten SRAMs and its own logic.
 
 .. list-table::
@@ -383,7 +383,7 @@ Gated branches
 
 Release 1.1 adds 55 gates to the top's ``clk`` tree, one for each group of registers in section
 Power, Clock gating of the top, so the top has 138. Each gate is placed by the placer next to its
-registers and drives them through its own small subtree. We ask the tree for three things:
+registers and drives them through its own small subtree. The tree is asked for these things:
 
 * Balance each gated branch, the gate's delay included, against the free branches within the
   tree's own skew bound of 0.2 ns (the flow's setting, well inside the 0.6 ns limit above), so
@@ -599,7 +599,7 @@ lane clocked on another lane's gate would go wrong only after a packet's last wo
 alone, and no bench run reaches that case with the write held back (``tb/pending``). The reset also loads ``previous_address``, which nothing
 reads before the first word.
 
-From these duties we expected the registers to fall by about 5 mW and the clock tree by about
+From these duties the registers were expected to fall by about 5 mW and the clock tree by about
 1 mW, since the leaves behind the gates toggle as seldom as their registers, while the 55 new gate
 cells add about 0.15 mW. Synthesis drops the feedback multiplexers (10,469 cells, from 12,402),
 which saves some of the rest of the logic. The top's other registers either change at most cycles

@@ -36,19 +36,18 @@ Global placement overflow       0.099               0.100
 
 Layout repair closes the balanced netlist too, but the speed netlist keeps 0.6 ns more on the
 accumulate path for the clock tree, the routed wires and the clock gates' early clock, which the
-placed timing does not yet see. We keep the speed goal.
+placed timing does not yet see. The tile keeps the speed goal.
 
 Placed result
 -------------
 
-From ``build/xe_tile/place_summary.txt`` and the global placement log::
+From ``build/xe_tile/place_summary.txt``. The global placement's target density was 0.62 and its
+final overflow 0.0995 (``tools/logs/xe_tile-place-01.log``)::
 
     wns 1.405 ns
     tns 0.000 ns
     utilization 51.5 % (15065 cells, 283571 um2 in 550765 um2 of core)
     flops 0, scan flops 2650, clock gates 32
-    [INFO GPL-0023] Placement target density:       0.6200
-    [INFO GPL-1019] Final overflow: 0.0995
 
 The worst paths, by group:
 

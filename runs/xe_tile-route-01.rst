@@ -33,11 +33,9 @@ Clock tree
 The tree was built with leaves of eight sinks, the kit's fanout limit, and a skew bound of 150 ps.
 The tree builder raised the buffer distance of 100 um to its least, 40 rows (151.2 um). The
 constraints were read again behind the tree, so that the port delays count from the mean arrival,
-and setup and hold were repaired with a hold margin of 50 ps::
-
-    [INFO CTS-0901]  Latency 1338.8 - 1377.8 ps, skew 39.0 ps, largest slew at a register 84.3 ps, wire 59045 um
-    [INFO CTS-0901]  Latency 611.9 - 618.9 ps, skew 7.0 ps, largest slew at a register 70.0 ps, wire 3488 um
-    [WARNING CTS-0927] clk reaches a clock gate or divider 593.0 ps before its last register.
+and setup and hold were repaired with a hold margin of 50 ps. The tree builder gave ``clk`` a
+latency of 1.339 to 1.378 ns (59,045 um of wire) and ``ring_clk`` 0.612 to 0.619 ns, and reported
+that ``clk`` reaches a clock gate 593 ps before its last register (``tools/logs/xe_tile-route-01.log``).
 
 The clock gates are reached early on purpose, so that their enable paths keep time, and the
 report's 0.82 ns of skew is that of a gate against a register. Among the registers the routed
@@ -51,12 +49,8 @@ Global routing on Metal1 to Metal4, with the layer adjustments of ``fastroute.tc
 0.15 and 0.25), overflowed 455 tracks after its first pass and none after four extra iterations.
 Its tightest area was 97% of what detailed routing can fill. Antenna repair on the global routes
 put in 31 diodes with a margin of 20% under the kit's ratios, and detailed routing bridged 29 more
-nets with jumpers. Detailed routing ended with no violation after three iterations in 4 s::
-
-    [INFO GRT-9038] Overflow: 455 tracks on 419 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (345.6, 187.2) (374.4, 216.0) um: 97% of what detailed routing can fill
-    [INFO DRT-0199]   Number of violations = 0.
-    Total wire length = 654703 um.
+nets with jumpers. Detailed routing ended with no violation after three iterations in 4 s, at
+654,703 um of wire (``tools/logs/xe_tile-route-01.log``).
 
 Fill uses the kit's plain fill cells without decap.
 

@@ -35,16 +35,11 @@ Tile
 
 Placement started at 56.0%, and the tree and repair brought the tile to 58.0%, a growth of 1.035
 as measured before. Global routing took the same passes as on the larger outline (1,076 and 455
-tracks over after the first two there, 950 and 458 here) and ended with no overflow::
+tracks over after the first two there, 950 and 458 here) and ended with no overflow. Its tightest
+area was 97% of what detailed routing can fill, and detailed routing ended with no violation.
 
-    [INFO GRT-9038] Overflow of the first routes: 950 tracks on 799 gcell edges, 1 edges short of tracks.
-    [INFO GRT-9038] Overflow: 458 tracks on 421 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (345.6, 201.6) (374.4, 230.4) um: 97% of what detailed routing can fill; 0.0% of the die is above 100%.
-    [INFO DRT-0199]   Number of violations = 0.
-
-The tree is shorter on the smaller die::
-
-    [INFO CTS-0901]  Latency 1150.2 - 1203.3 ps, skew 53.0 ps, largest slew at a register 79.1 ps, wire 57109 um
+The tree is shorter on the smaller die: ``clk`` at 1.150 to 1.203 ns, with 57,109 um of wire. The
+layout tool's lines for both are in ``tools/logs/xe_tile-route-02.log``.
 
 The worst setup path is still the ring's pass-through from ``ring_update_in`` to ``ring_update_out``.
 The five scan chains trace from pin to pin on the routed layout (635, 634, 634, 634 and 113 flops).

@@ -18,9 +18,8 @@ overflow (455 tracks after the first pass, none at the end) and no detailed rout
     hold wns 0.037 ns, tns 0.000 ns (fast)
     clk      slow  registers 2537  min 1.186  mean 1.224  max 1.266  spread 0.080 ns
     scan chains: PASS, 2650 of 2650 flops
-    [INFO DRT-0199]   Number of violations = 0.
 
-A later rebuild of the layout with the same thread counts wrote the same DEF, byte for byte
+The detailed router's count of violations, 0, is in ``tools/logs/xe_tile-signoff-01.log``. A later rebuild of the layout with the same thread counts wrote the same DEF, byte for byte
 (SHA-256 cbfb3246...). The GDS differs in its time stamps only.
 
 Result

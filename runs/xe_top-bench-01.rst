@@ -57,18 +57,18 @@ The eight runs took 7.5 s of simulation in all (rtl_simulation_s), against 40 s.
 ``FIGURE sets_per_cycle 1.0000``, and its first block left 193 and 264 cycles after its last TLAST
 (L + 65 and L + 136 at L = 128).
 
-==============================  ===============  ===============
+==============================  ================  ===============
 Figure                          Before (367d6fa)  After (948f7a5)
-==============================  ===============  ===============
-Bench runs passing              7 of 8           8 of 8
-Lines covered, top              99.2%            99.2%
-Branches covered, top           98.9%            99.0%
-Mutants caught, all, top        24 of 30         27 of 30
-Mutants caught, control, top    16 of 20         17 of 20
-Mutants caught, all, tile       not run          26 of 30
-Mutants caught, control, tile   not run          17 of 20
-Faults caught                   none listed      6 of 6
-==============================  ===============  ===============
+==============================  ================  ===============
+Bench runs passing              7 of 8            8 of 8
+Lines covered, top              99.2%             99.2%
+Branches covered, top           98.9%             99.0%
+Mutants caught, all, top        24 of 30          27 of 30
+Mutants caught, control, top    16 of 20          17 of 20
+Mutants caught, all, tile       not run           26 of 30
+Mutants caught, control, tile   not run           17 of 20
+Faults caught                   none listed       6 of 6
+==============================  ================  ===============
 
 The six faults in tests/cases/bench/ each plant one review case in the RTL: the overflow bit lost,
 the apply sent with the reader's decision, the apply on a block of the old length, the pending state
@@ -87,7 +87,7 @@ Faults found in the RTL
 Survivors
 ---------
 
-We found no effect at the ports for the top's three survivors in the whole draw. A second write of
+No effect at the ports was found for the top's three survivors in the whole draw. A second write of
 the previous data word (``previous_pending``) rewrites the same data, a spurious ``complete`` on an
 idle cycle rewrites the word in progress with its own contents, and ``first_rotate`` without a reset
 is cleared by the first edge after reset, before any set arrives. Of the control survivors,

@@ -2,8 +2,8 @@ xe_top netlist simulations 01
 =============================
 
 The netlist simulations run the top's bench from three random start states (seed1 to seed3) and
-from all ones. Every tile run of ``xe_tile-signoff-02`` failed in the top's RTL around the tile. We
-reproduced the failures on the RTL alone, with the bench built as sign-off builds it and started
+from all ones. Every tile run of ``xe_tile-signoff-02`` failed in the top's RTL around the tile. The
+failures were reproduced on the RTL alone, with the bench built as sign-off builds it and started
 with the simulator's random register values, so that each cause could be traced in a few seconds
 per run.
 

@@ -44,11 +44,9 @@ Timing before the repairs of global routing missed on the reset recovery of the 
 (-0.669 ns, 45 endpoints), which the repair closed (+0.592 ns). Setup then ended at +0.45 ns and
 hold at the 0.10 ns margin. The 414 diodes beside the tile pins and 61 more from antenna repair
 leave ``check_antennas`` clean. Congestion stayed above the adjusted capacity but within the real
-tracks::
-
-    [INFO GRT-9010] 1495 gcell edges exceed the adjusted capacity by 2150 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1036.8, 518.4) (1065.6, 547.2) um: 121% of what detailed routing
-    can fill; 3.1% of the die is above 100%.
+tracks: 1,495 gcell edges over the adjusted capacity by 2,150 tracks, all with free tracks, and
+121% of what detailed routing can fill in the tightest area, with 3.1% of the die above 100%
+(``tools/logs/xe_top-grt-01.log``).
 
 The overflow is horizontal (Metal3 1,402 of 2,328 tracks, Metal5 659) and lies in the strip between
 the dump buffers and the tile row, from x = 800 to 1,900 um. Of the nets listed in the congested

@@ -19,7 +19,7 @@ estimate after legal placement found the crowding at that corner::
     The tightest area, (979.2, 489.6) (1008.0, 518.4) um, asks for 127% of what detailed routing
     fills with ease; 1% of the die asks for over 100%, and what passes 115% adds up to 63 tracks.
 
-We widened the gap between deskew 5 and 6 to 60.48 um and put the 60.48 um gap between the dump
+The gap between deskew 5 and 6 was widened to 60.48 um, with the 60.48 um gap between the dump
 buffers straight over it, which gives one straight channel from the deskew strip to the collector
 strip.
 

@@ -16,8 +16,8 @@ global placer happens to leave weak gates. In this draw the reader's block-lengt
 
 The reader combines the head state of all eight FIFOs, whose logic lies next to SRAMs spread over
 1.8 mm, so these nets are long by design. Their slews stay inside the library's 2.5 ns limit, so
-the electrical repair leaves them. We added the flow's timing repair after the legal placement
-(step 3_6) to ``make top-place`` and judge placed timing after it.
+the electrical repair leaves them. The flow's timing repair was added after the legal placement
+(step 3_6) to ``make top-place``, and placed timing is judged after it.
 
 ==============================  ====================  ====================
 Figure                          legal placement       after timing repair

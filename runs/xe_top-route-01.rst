@@ -13,25 +13,18 @@ Route
 -----
 
 Global routing behaved as on the stand-in (xe_top-grt-01), with the overflow above the adjusted
-capacity only. Detailed routing started from 2,508 violations and ended with none after eight
-iterations, in under a minute::
-
-    [INFO GRT-9011] Tightest area (1065.6, 619.2) (1094.4, 648.0) um: 131% of what detailed routing
-    can fill; 3.0% of the die is above 100%.
-    [INFO DRT-0199]   Number of violations = 0.
-    Total wire length = 2177063 um.
+capacity only, and 131% of what detailed routing can fill in the tightest area, with 3.0% of the
+die above 100%. Detailed routing started from 2,508 violations and ended with none after eight
+iterations, in under a minute, at 2,177,063 um of wire (``tools/logs/xe_top-route-01.log``).
 
 The flow's final report, on its own extraction, gave +0.44 ns of setup and +0.07 ns of hold.
 
-We tried once to move the cause of the congestion, by holding the registers of the eight input
+One run tried to move the cause of the congestion, by holding the registers of the eight input
 FIFOs and of the reader (4,847 cells) in the band south of the dump buffers. Global routing then
 failed outright, since the FIFOs' read data and the bus had to leave the band through too few
-tracks::
-
-    [WARNING GRT-1285] 6125 nets must cross the edge of the area from (0.0, 0.0) to (2275.2, 403.2)
-    um, but at these settings the router counts 2602 tracks across it
-    [INFO GRT-9011] Tightest area (144.0, 360.0) (172.8, 388.8) um: 3333% of what detailed routing
-    can fill; 22.7% of the die is above 100%.
+tracks: 6,125 nets had to cross the band's edge, where the router counted 2,602 tracks, and the
+tightest area held 33 times what detailed routing can fill, with 22.7% of the die above 100%
+(``tools/logs/xe_top-route-01.log``).
 
 The placer's own spread of that logic is kept.
 

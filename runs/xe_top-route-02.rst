@@ -37,18 +37,16 @@ Routed, sign-off before the ECO             +1.294 ns      +0.356 ns
 After the ECO, sign-off                     +1.285 ns      +0.342 ns
 ==========================================  =============  ==============================
 
-Since the path closes by 1.3 ns at sign-off, we left ``rtl/xe_reader.sv`` as it is. Pipelining the
+Since the path closes by 1.3 ns at sign-off, ``rtl/xe_reader.sv`` was left as it is. Pipelining the
 search, or splitting its enable in the RTL, would cost cycles or registers without changing the
 result.
 
 Route
 -----
 
-Global routing ended as in the first build, with overflow above the adjusted capacity only::
-
-    [INFO GRT-9010] 1673 gcell edges exceed the adjusted capacity by 2596 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1756.8, 547.2) (1785.6, 576.0) um: 127% of what detailed routing
-    can fill; 2.7% of the die is above 100%.
+Global routing ended as in the first build, with overflow above the adjusted capacity only: 1,673
+gcell edges over it by 2,596 tracks, all with free tracks, and 127% of what detailed routing can
+fill in the tightest area, with 2.7% of the die above 100% (``tools/logs/xe_top-route-02.log``).
 
 Detailed routing started from 1,795 violations and ended with none, at 2,167,138 um of wire. The
 flow's final report, on its own extraction, gave +0.89 ns of setup.
@@ -98,5 +96,5 @@ Not checked
 - The reader path at global route is not in the flow's report, which lists the worst paths only.
 - The 15 ps of hold at the FIFO 2 SRAM passes, but the ECO repairs hold only where it fails, so it
   leaves this end as it is.
-- The second ``make top-eco`` redid the ECO although none of its inputs had been edited. We did not
-  find out why its stamp no longer matched.
+- The second ``make top-eco`` redid the ECO although none of its inputs had been edited. Why its stamp
+  no longer matched was not found.

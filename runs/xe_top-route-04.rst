@@ -34,13 +34,14 @@ Result
 
     [INFO FLW-0926] scan stitch: chain 0 on clk, 734 flops, 18518 um from first to last flop
     [INFO FLW-0926] scan stitch: chain 4 on ring_clk, 235 flops, 6861 um from first to last flop
-    [INFO RSZ-0032] Inserted 313 hold buffers.
     [INFO FLW-0953] eco: 772 nets to route again
-    [INFO DRT-0199]   Number of violations = 0.
     PASS  equiv        6 of 6 items passed, 141 s
     PASS  rtl          6 of 6 items passed, 245 s
     PASS  drc          3 of 3 items passed, 1986 s
     SIGNOFF PASS xe_top: 32 passed; not applicable: frozen, rebuilt
+
+The ECO inserted 313 hold buffers, and detailed routing ended with no violation
+(``tools/logs/xe_top-route-04.log``).
 
 ==============================  ========================  ======================
 Figure                          xe_top-route-03           This run

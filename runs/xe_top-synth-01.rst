@@ -25,7 +25,7 @@ Standard cell area              256,370 um2         240,286 um2
 Worst slack before repair       +1.684 ns           -0.010 ns
 ==============================  ==================  ==================
 
-We keep the balanced goal at the top, since layout repair closes a 0.01 ns miss easily and the
+The top keeps the balanced goal, since layout repair closes a 0.01 ns miss easily and the
 speed goal's 13% of cells buys nothing. The two builds keep different numbers of registers
 (3,167 and 3,175) under the same register policy, which was not followed up.
 
