@@ -260,7 +260,7 @@ Backpressure on ``dump_*`` loses no data. Each block holds one of seven slots in
 the cycle its last set is issued until its 72nd word is taken. A block's last set is issued only
 while a slot is free, and the sets before it can go ahead. The held block then stalls the reader,
 the FIFOs fill, and ``ant_tready`` falls (see `Deskew FIFOs`_). With ``dump_tready`` held low from
-reset, seven blocks are completed and the last set of the eighth waits.
+reset, seven blocks are completed and the last set of the eighth waits, which sets status bit 5.
 
 
 Dump buffers
@@ -365,7 +365,7 @@ Status
 ~~~~~~
 
 Status loads into R[223:216] at every edge from E6 on at which ``ring_update`` is high, accepted or
-refused. Bits 2:0 are clk-domain flags, brought to ``ring_clk`` through two-flop synchronizers, so a
+refused. Bits 2:0 and 5 are clk-domain flags, brought to ``ring_clk`` through two-flop synchronizers, so a
 flag set within three ``ring_clk`` periods before the edge may or may not show. Bit 3 includes a
 refusal at that edge, and bit 4 is its value just before the edge. Bit 4 therefore reads 0 at the
 accepting edge itself and 1 at every later update edge until the acknowledge has returned.
@@ -404,13 +404,21 @@ accepting edge itself and 1 at every later update edge until the acknowledge has
      - ``ring_clk``
      - An update is accepted
      - Its acknowledge, or ``rst_n``
-   * - 7:5
+   * - 5
+     - stall
+     - ``clk``
+     - At a ``clk`` edge the reader holds a block's last set because all seven dump slots are taken
+       (see `Dump stream`_)
+     - ``rst_n``
+   * - 7:6
      -
      -
      - Always 0
      -
 
-Bits 0 to 3 are sticky.
+Bits 0 to 3 and bit 5 are sticky. Bit 5 shows that backpressure on the dump stream has held a
+block back, before it reaches the inputs as a low ``ant_tready``. It stays 0 while every block finds
+a free slot, as in a sustained stream that takes every dump word at once.
 
 
 Apply
@@ -572,8 +580,9 @@ Edges after a release are named as follows:
 * The FIFOs, the reader, the Walsh generators, the tiles' pipelines, accumulators and holding
   registers, the dump buffers and the output stage are empty. Stored and partly received packets
   are lost, and so are blocks not fully sent, so a dump packet can end without TLAST.
-* Status bits 2:0 are clear. A pending update is dropped on both sides, status bit 4 falls and the
-  update is not applied.
+* Status bits 2:0 and 5 are clear. They reach the status through their synchronizers, so they read 0
+  at every update from F1 on where ``rst_n`` was low over at least two ``ring_clk`` edges. A pending
+  update is dropped on both sides, status bit 4 falls and the update is not applied.
 * The active configuration has its reset value.
 * The ring is untouched. Its shift registers, shadows and status bit 3 keep their values, and
   ``ring_shift`` works as usual.
@@ -586,7 +595,7 @@ shifted in a full configuration and issued an update (see `Apply`_).
 **ring_rst_n alone.** While ``ring_rst_n`` is low and up to E5, ``ring_shift`` and ``ring_update``
 are ignored, with no status load and no flag. All 329 ring bits and status bit 3 clear, so
 ``ring_out`` is 0. The shadows, a pending update (which still applies and is acknowledged), the active
-configuration, status bits 2:0 and 4 and all traffic on ``clk`` are unaffected. E6 is the first edge
+configuration, status bits 2:0, 4 and 5 and all traffic on ``clk`` are unaffected. E6 is the first edge
 at which ``ring_shift`` shifts and ``ring_update`` acts. With ``ring_shift`` and ``ring_in`` held high
 from E1, ``ring_out`` is 0 up to E334 and 1 after it. The ring reset leaves the L field at 0, so an
 update without a full shift first is refused.

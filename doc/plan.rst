@@ -781,3 +781,113 @@ The top keeps the die of its first placement. The four tiles sit 29.76 um apart 
 of the west die edge and hang from the top of the core, so the narrower and shorter tile leaves an
 89 um channel under the tile row for the clock trunk and the dump ports, where the estimate above
 had 40 um.
+
+
+Release 1.2: stall flag by ECO
+------------------------------
+
+Release 1.2 adds status bit 5, ``stall``, which tells the host that a block's last set has waited
+for a dump slot. The bit is set in the reader on ``clk``, crosses to ``ring_clk`` through a two-flop
+synchronizer like bits 0 to 2, and loads into the status at every update edge (interface
+specification, section Status). No port, pin or width changes.
+
+The change is made as an ECO on release 1.1's routed top, after its timing ECO. The RTL and the
+testbench of release 1.1 stay as they are, so that make still rebuilds release 1.1's layout. The
+RTL change is ``eco/rtl.patch`` and the bench change ``eco/tb.patch``. make applies both to copies
+in ``build/eco``, from which the ECO's synthesis, bench and sign-off read. The tile is not touched.
+
+RTL change
+~~~~~~~~~~
+
+* ``xe_reader`` gets the register ``flag_stall``, reset by ``rst_n`` and set at every edge at which
+  ``last_load & ~block_room`` holds, the same condition that stops ``body_load``.
+* ``xe_front`` passes it out, and ``xe_top`` widens ``flags`` to four bits, so the synchronizer
+  loop ``g_flag_sync`` gets a fourth copy, ``g_flag_sync[3]``.
+* ``xe_ring_top`` loads ``flags[3]`` into status bit 5 in place of the constant 0.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The ECO script (``flow/xe_top/eco_stall.tcl``) finds every object it needs by name or by its
+connections in release 1.1's routed database and changes only these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Function
+     - Cells
+     - Connections
+   * - ``flag_stall``
+     - 1 ``sg13g2_sdfrbpq_1``
+     - Clock, reset and test enable from leaves of the ``clk``, ``rst_n`` and ``scan_en`` trees that
+       serve ``flag_overflow``
+   * - Set term ``last_load & ~block_room | flag_stall``
+     - 2 ``sg13g2_nor4_1``, 1 ``sg13g2_and4_1``, 1 ``sg13g2_and3_1``, 1 ``sg13g2_a21o_1``
+     - From the registers ``active``, ``remaining[8:0]`` and ``occupied[2:0]``
+   * - ``g_flag_sync[3]``
+     - 2 ``sg13g2_sdfrbpq_1``
+     - Clock, reset and test enable from leaves of the ``ring_clk``, ring reset and ``scan_en``
+       trees that serve ``g_flag_sync[2]``
+   * - Status bit 5 load
+     - 1 ``sg13g2_mux2_1`` in place of the ``sg13g2_and2_1`` that loaded 0
+     - Select is the update net that also loads bits 0 to 2
+
+That is nine new logic cells and one removed. The new flops are named as synthesis names them in
+the patched RTL, so equivalence matches them register by register.
+
+Every new load goes on a net with fewer than eight loads, the kit's fanout limit. Where the nearest
+leaf of a clock, reset or test-enable tree is full, the script takes the nearest leaf of the same
+tree that has room.
+
+Scan: ``flag_stall`` joins the ``clk`` chain of ``flag_overflow`` right behind it, and the two
+synchronizer flops join chain 4 behind ``g_flag_sync[2].u_sync.stage2``, first stage then second,
+so no chain ends on a first stage and the first stage feeds only the second. The ``clk`` chain gets
+one flop more and chain 4 two.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell goes into the nearest run of filler cells, in one row, that is wide enough, measured
+from the centre of the pins it connects. Only the fillers under it are removed, and the rest of the
+run is filled again. No other cell moves, and the tiles, SRAMs, pins and outline are untouched.
+The script then destroys the wires of every net that gained or lost a pin, routes them again
+incrementally, checks antennas, and writes the database. The flow writes the final report,
+parasitics and the GDS from it, as for the timing ECO.
+
+New timing paths are short. The set term is three gates between ``clk`` registers, and the
+synchronizer is timed only by the crossing bound of the constraints. The path from the second
+stage through the mux to status bit 5 is on ``ring_clk``, like that of bits 0 to 2. Hold at the fast
+corner is judged on the estimated wires before routing, and a delay cell is put before each new
+endpoint with less than 0.05 ns, the timing ECO's hold margin.
+
+Goals
+~~~~~
+
+The ECO's own sign-off configuration (``signoff/xe_top_stall.toml``) includes the top's locked
+limits and keeps release 1.1's power goal of 66.0 mW. Its frozen figures have these bounds,
+set from the table above before the first run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - 13
+     - Nine logic cells and up to four hold delay cells (fillers are not counted)
+   * - ``cells_removed``
+     - 1
+     - The ``and2`` that loaded 0 into status bit 5
+   * - ``cells_moved``
+     - 0
+     - No cell of release 1.1 moves
+   * - ``cells_resized``
+     - 0
+     - No cell of release 1.1 changes size
+   * - ``nets_rerouted``
+     - 120
+     - About 40 nets gain or lose a pin, and the router may take up neighbours to clear its
+       violations
