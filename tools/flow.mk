@@ -41,6 +41,16 @@ xe_top_BLACKBOXES ?= xe_tile
 xe_top_GOAL ?= balanced
 xe_top_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# Release 1.2's top: release 1.1's RTL with the ECO's patch, from the copies in build/eco, under
+# the top's constraints and settings
+xe_top_stall_FILES ?= $(addprefix build/eco/,$(xe_top_FILES))
+xe_top_stall_TOP ?= $(xe_top_TOP)
+xe_top_stall_BLACKBOXES ?= $(xe_top_BLACKBOXES)
+xe_top_stall_GOAL ?= $(xe_top_GOAL)
+xe_top_stall_MACROS ?= $(xe_top_MACROS)
+xe_top_stall_SDC ?= constraints/xe_top/func.sdc
+xe_top_stall_SDC_FILES ?= $(wildcard constraints/xe_top/*.sdc)
+
 # LIBRARIES
 STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -57,13 +67,13 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg
 # SYNTHESIS
 synth_env = SYNTH_LEVEL=$(1) SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=build/synth/$(1) \
 	SYNTH_FILES="$($(1)_FILES)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
-	SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_GOAL=$($(1)_GOAL) \
+	SYNTH_SDC=$(or $($(1)_SDC),constraints/$(1)/func.sdc) SYNTH_GOAL=$($(1)_GOAL) \
 	SYNTH_LIBERTY="$(STDCELL_SLOW) $(call macro_slow,$($(1)_MACROS))" \
 	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS)
 
 build/synth/%/inputs.sha: FORCE
-	$(call stamp,$($*_FILES) $(wildcard constraints/$*/*.sdc) tools/synth.tcl,$(call synth_env,$*) $(shell gatesyn --version 2>&1 | tail -1))
+	$(call stamp,$($*_FILES) $(or $($*_SDC_FILES),$(wildcard constraints/$*/*.sdc)) tools/synth.tcl,$(call synth_env,$*) $(shell gatesyn --version 2>&1 | tail -1))
 
 build/synth/%/netlist.v: build/synth/%/inputs.sha
 	@rm -rf build/synth/$*/stages

@@ -248,3 +248,55 @@ top-power-placed: top-cts
 	    || { tail -5 $(TOP_BUILD)/power-placed.log; exit 1; }
 	cd $(TOP_ROOT) && python3 scripts/power_table.py --placed $(TOP_BUILD)/power-placed.log $(TOP_POWER_TILE) \
 	    --label "Placed" | tee $(TOP_BUILD)/power-placed.rst
+
+# RELEASE 1.2 ECO
+# Status bit 5 added to release 1.1's routed top after its timing ECO, by a script that edits that
+# database, on the parasitics that sign-off extracts from it. The flow then writes the final report,
+# netlist, parasitics and GDS of the stall variant. Redone when the routed top, the constraints, the
+# script or the tile's views change.
+TOP_STALL_VARIANT     = stall
+TOP_STALL_RESULTS     = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_STALL_VARIANT)
+TOP_STALL_REPORTS     = $(TOP_BUILD)/reports/ihp-sg13g2/xe_top/$(TOP_STALL_VARIANT)
+TOP_STALL_SIGNOFF     = $(TOP_ROOT)/build/signoff/xe_top.eco
+TOP_STALL_HOLD_MARGIN ?= 0.05
+TOP_STALL_STAMP       = $(TOP_STAMPS)/stall.sha
+
+.PHONY: top-stall top-stall-run
+top-stall: top-eco
+	@mkdir -p $(TOP_STAMPS)
+	@{ $(SHA) $(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_ROOT)/constraints/xe_top/*.sdc) \
+	    $(TOP_ROOT)/flow/xe_top/eco_stall.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS); \
+	    printf '%s\n' $(TOP_STALL_HOLD_MARGIN) "$(TOP_LAYOUT_VERSION)"; } > $(TOP_STALL_STAMP).new
+	@if cmp -s $(TOP_STALL_STAMP).new $(TOP_STALL_STAMP) && [ -f $(TOP_STALL_RESULTS)/6_final.gds ]; then \
+	    rm $(TOP_STALL_STAMP).new; echo "top stall: up to date"; else \
+	    rm -f $(TOP_STALL_STAMP) && $(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-stall-run \
+	        TOP_TILE=$(TOP_TILE) TOP_THREADS=$(TOP_THREADS) \
+	    && mv $(TOP_STALL_STAMP).new $(TOP_STALL_STAMP); fi
+
+top-stall-run:
+	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --only parasitics --out $(TOP_STALL_SIGNOFF) -j $(TOP_THREADS) \
+	    > $(TOP_BUILD)/stall-parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/stall-parasitics.log; exit 1; }
+	rm -rf $(TOP_STALL_RESULTS) $(TOP_STALL_REPORTS) $(TOP_BUILD)/logs/ihp-sg13g2/xe_top/$(TOP_STALL_VARIANT)
+	mkdir -p $(TOP_STALL_RESULTS) $(TOP_STALL_REPORTS)
+	cd $(TOP_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR_IHP) ECO_DB_IN=$(TOP_ECO_RESULTS)/6_final.odb \
+	    ECO_DB_OUT=$(TOP_STALL_RESULTS)/6_1_fill.odb ECO_SDC=$(TOP_SDC) \
+	    ECO_SHIFT_SDC=$(TOP_ROOT)/constraints/xe_top/shift.sdc ECO_REPORT_DIR=$(TOP_STALL_REPORTS) \
+	    ECO_SLOW_LIBS="$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	        $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lib/$(name)_slow_1p08V_125C.lib) $(TOP_TILE_SLOW_LIB)" \
+	    ECO_FAST_LIBS="$(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	        $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lib/$(name)_fast_1p32V_m55C.lib) $(TOP_TILE_FAST_LIB)" \
+	    ECO_SLOW_SPEF=$(TOP_STALL_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    ECO_FAST_SPEF=$(TOP_STALL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_HOLD_MARGIN=$(TOP_STALL_HOLD_MARGIN) \
+	    laypnr -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/flow/xe_top/eco_stall.tcl \
+	    > $(TOP_BUILD)/stall.log 2>&1 || { tail -20 $(TOP_BUILD)/stall.log; exit 1; }
+	grep -h 'FLW-096\|DRT-0199\|ANT-000' $(TOP_BUILD)/stall.log
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_STALL_RESULTS)/
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-eco-report TOP_VARIANT=$(TOP_STALL_VARIANT) \
+	    TOP_TILE=$(TOP_TILE) TOP_THREADS=$(TOP_THREADS)
+
+# The whole run of release 1.2's top, on the patched RTL and bench and the ECO's layout
+.PHONY: signoff-top-stall
+signoff-top-stall: top-stall
+	$(MAKE) --no-print-directory -C $(TOP_ROOT) eco-sources synth-top-stall
+	cd $(TOP_ROOT) && signoff run signoff/xe_top_stall.toml --out build/signoff/xe_top_stall -j $(TOP_THREADS) $(SIGNOFF_RECORD)
