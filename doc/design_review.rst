@@ -9,7 +9,9 @@ specification. Row 16 was found later by a testbench run, and its fix is in the 
 clock gating of the top was reviewed on the same terms, with the requirements, the changed plan and
 the interface specification, and its cases are rows 17 to 22. Row 23 is a case of the clock gate copies that the
 layout flow adds before the top's clock tree (``xe_top-clock-01``), raised in that work and not by
-a reviewer.
+a reviewer. Release 1.2's ECO plan (plan, section Release 1.2: stall flag by ECO) was reviewed on
+the same terms, with the requirements, the interface specification, the ECO plan and the RTL
+patch, against the first layout that its script made. Its cases are rows 24 to 28.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -217,3 +219,41 @@ check.
        gate's registers move to it.
      - Sign-off's equivalence checks of the routed top against the synthesized netlist and the
        RTL: clocks and edges of all 3,169 registers proved equal (``make-signoff-03``)
+   * - 24
+     - The script named the new synchronizer's nets and flops ``g_flag_sync[3]...``, while the
+       database holds its neighbours as ``g_flag_sync\[2\]...``. Extraction then wrote the new nets
+       in another form, and sign-off's parasitics check found 9 nets without parasitics (the
+       synchronizer's, its clock leaf, reset and test enable), so those paths were timed with no
+       wire.
+     - high
+     - The script derives each new name from ``g_flag_sync[2]``'s name as the database holds it,
+       and fails if the name has another form.
+     - Sign-off's parasitics check on the ECO's layout
+   * - 25
+     - The plan names a bench patch, but make skipped a missing one. Release 1.1's bench on the
+       patched RTL fails the ``random`` and ``header_busy`` runs (status bit 5 read 1, expected 0),
+       and no run checks bit 5 across either reset.
+     - medium
+     - ``eco/tb.patch`` gives the model the bit and adds directed runs for it, the resets among
+       them. make fails when a patch is missing.
+     - The bench of ``signoff/xe_top_stall.toml``, its new runs, and the faults ``stall_not_sticky``
+       and ``stall_without_set``
+   * - 26
+     - The frozen table excepted ``FILLER_*`` and bounded cells added and removed at 40, counting
+       fillers. The frozen check counts no fillers and fails on an exception that matches no
+       change, so the bounds did not follow from the plan.
+     - low
+     - The exception names only the removed ``and2``, and the bounds are 13 cells added (nine and up
+       to four hold delay cells) and 1 removed.
+     - Sign-off's frozen and goals checks
+   * - 27
+     - None of the project's own checks (scan shift, four-state, flat timing, clock insertion) ran
+       on the ECO's netlist and layout.
+     - medium
+     - Each has a target for release 1.2's top, and ``make signoff`` runs them.
+     - ``make checks-stall``
+   * - 28
+     - The and2's five sites were left empty, the only gap between standard cells in the top.
+     - low
+     - The script fills the sites again.
+     - Sign-off's DRC on the ECO's GDS
