@@ -294,6 +294,23 @@ top-stall-run:
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_STALL_RESULTS)/
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-eco-report TOP_VARIANT=$(TOP_STALL_VARIANT) \
 	    TOP_TILE=$(TOP_TILE) TOP_THREADS=$(TOP_THREADS)
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-stall-image TOP_TILE=$(TOP_TILE)
+
+# The ECO's cells marked in the part of the routed top that holds them, drawn into the build only
+TOP_STALL_CELLS = eco_stall_* u_front.u_reader.flag_stall* g_flag_sync*3*
+TOP_STALL_AREA  = 1150 540 1950 700
+
+.PHONY: top-stall-image
+top-stall-image:
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_STALL_RESULTS)/6_final.def \
+	    ECO_PNG=$(TOP_BUILD)/stall_cells.png ECO_MARKS=$(TOP_BUILD)/stall_cells.marks \
+	    ECO_CELLS="$(TOP_STALL_CELLS)" ECO_AREA="$(TOP_STALL_AREA)" \
+	    TOP_LEFS="$(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(name).lef) $(TOP_TILE_LEF)" \
+	    openroad -no_init -exit $(TOP_ROOT)/flow/xe_top/image_eco.tcl > $(TOP_BUILD)/stall-image.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/stall-image.log; exit 1; }
+	convert $(TOP_BUILD)/stall_cells.png -fill none -stroke yellow -strokewidth 4 \
+	    -draw "$$(cat $(TOP_BUILD)/stall_cells.marks)" $(TOP_BUILD)/stall_cells_marked.png
 
 # The whole run of release 1.2's top, on the patched RTL and bench and the ECO's layout
 .PHONY: signoff-top-stall
