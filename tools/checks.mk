@@ -256,3 +256,47 @@ check-clock-insertion-bad:
 	fi
 	@grep -E '^FAIL' $(CLOCK_BAD_DIR)/make.log | head -8
 	@echo "PASS  clock check fails on $(CLOCK_BAD_EDIT)"
+
+# RELEASE 1.2 TOP
+# The top's checks again on release 1.2 with release 1.1's tile: the RTL and bench copies that the
+# ECO patched, the stall variant's synthesized netlist, and sign-off's exports of its layout. Each
+# runs the recipe of release 1.1 in a sub-make with its inputs pointed there and its logs kept apart.
+CHECK_STALL_SIGNOFF ?= build/signoff/xe_top_stall
+CHECK_STALL_NETLIST ?= $(CHECK_STALL_SIGNOFF)/layout/final.v
+STALL_CHECKS_DIR = $(CHECKS_DIR)/stall
+STALL_SETTINGS = CHECKS_DIR=$(STALL_CHECKS_DIR) CHECK_TOP_SIGNOFF=$(CHECK_STALL_SIGNOFF) \
+	CHECK_TOP_NETLIST=$(CHECK_STALL_NETLIST)
+STALL_RTL = $(xe_top_stall_FILES)
+STALL_NETLISTS := build/synth/xe_tile/netlist.v build/synth/xe_top_stall/netlist.v
+STALL_BENCH = $(addprefix $(ECO_DIR)/tb/,$(notdir $(BENCH_TB)))
+STALL_PROBE = $(ECO_DIR)/tb/$(notdir $(BENCH_PROBE))
+
+.PHONY: checks-stall check-four-state-stall check-four-state-rtl-stall check-four-state-netlist-stall \
+	check-scan-top-stall check-flat-timing-stall check-clock-insertion-stall check-reach-stall
+
+checks-stall: check-four-state-stall check-scan-top-stall check-flat-timing-stall check-clock-insertion-stall \
+	check-reach-stall
+
+check-four-state-stall: check-four-state-rtl-stall check-four-state-netlist-stall
+
+check-four-state-rtl-stall:
+	@$(MAKE) --no-print-directory check-four-state-rtl $(STALL_SETTINGS) FOUR_STATE_RTL="$(STALL_RTL)"
+
+check-four-state-netlist-stall:
+	@$(MAKE) --no-print-directory check-four-state-netlist $(STALL_SETTINGS) FOUR_STATE_NETLISTS="$(STALL_NETLISTS)"
+
+check-scan-top-stall:
+	@$(MAKE) --no-print-directory check-scan-top $(STALL_SETTINGS)
+
+check-flat-timing-stall:
+	@$(MAKE) --no-print-directory check-flat-timing $(STALL_SETTINGS)
+
+check-clock-insertion-stall:
+	@$(MAKE) --no-print-directory check-clock-insertion $(STALL_SETTINGS)
+
+# The reach recipe has no variable of its own for the RTL, so the sub-make is given the patched
+# copies as the top's file list and bench.
+check-reach-stall:
+	$(call require,$(STALL_RTL) $(STALL_BENCH) $(STALL_PROBE))
+	@$(MAKE) --no-print-directory check-reach $(STALL_SETTINGS) REACH_DIR=$(STALL_CHECKS_DIR)/reach \
+		xe_top_FILES="$(STALL_RTL)" BENCH_TB="$(STALL_BENCH)" BENCH_PROBE=$(STALL_PROBE)

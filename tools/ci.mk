@@ -15,7 +15,8 @@ CI_STEPS := tools function place-tile place-top placed-checks equivalence \
 # The tile is not routed in CI, so the top is placed around the stand-in of the tile's outline.
 CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top check-targets check-bad-inputs
+.PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall check-targets \
+	check-bad-inputs
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -74,16 +75,23 @@ ci-tools:
 	@echo "$(CI_TOOLS) found, kit in $(PDK_ROOT)"
 
 # FUNCTION
-# Both levels run side by side, each on its own threads, since their mutant runs are the longest
-# steps.
+# Both levels and release 1.2's top run side by side, each on its own threads, since the mutant runs
+# of the two levels are the longest steps. Release 1.2's top runs its bench on the patched copies,
+# without coverage or mutants.
+CI_STALL_CHECKS := lock,design,bench
+
 ci-function:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-tile ci-function-top
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall
 
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
 
 ci-function-top:
 	signoff run signoff/xe_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top -j $(CI_THREADS)
+
+ci-function-top-stall:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/xe_top_stall.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_stall -j $(CI_THREADS)
 
 # PLACEMENT
 # The tile runs through global placement, scan stitching and legal placement. The top is placed

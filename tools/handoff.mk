@@ -3,19 +3,33 @@
 # databases that sign-off judged. The top's abstract and Liberty and the shift constraints of both
 # levels are written here in laypnr sessions, and nothing else is rebuilt. A missing input fails
 # the target. The folder is built beside the old one and exchanged with it in one rename.
-HANDOFF_DIR := build/handoff
-HANDOFF_NEW := build/handoff.new
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 1800
 HANDOFF_CORNERS := slow typ fast
+
+# Release 1.2 is release 1.1's tile with the stall variant of the top, and only that top is
+# delivered, since both releases name it xe_top. HANDOFF_RELEASE=1.1 builds release 1.1's hand-off
+# from the top after its timing ECO, in a folder of its own.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR ?= build/handoff-1.1
+HANDOFF_TOP_RESULTS ?= build/xe_top/results/ihp-sg13g2/xe_top/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top/netlist.v
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_RESULTS ?= build/xe_top/results/ihp-sg13g2/xe_top/stall
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_stall
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top_stall/netlist.v
+else
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1 and 1.2 have a hand-off)
+endif
+HANDOFF_NEW = $(HANDOFF_DIR).new
 
 # Inputs, which point elsewhere (a snapshot of a full build, say) when given on the command line
 HANDOFF_TILE_VIEWS ?= build/xe_tile/views
 HANDOFF_TILE_RESULTS ?= $(call orfs_results,xe_tile)
 HANDOFF_TILE_SIGNOFF ?= build/signoff/xe_tile
-HANDOFF_TOP_ECO ?= build/xe_top/results/ihp-sg13g2/xe_top/eco
-HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top
-HANDOFF_TOP_SYNTH ?= build/synth/xe_top/netlist.v
 
 handoff_cells_slow := slow_1p08V_125C
 handoff_cells_typ := typ_1p20V_25C
@@ -37,7 +51,7 @@ HANDOFF_COPIES = \
 	xe_tile/xe_tile.v=$(HANDOFF_TILE_SIGNOFF)/layout/final.v \
 	$(foreach c,$(HANDOFF_CORNERS),xe_tile/xe_tile_$(c).spef=$(call handoff_tile_spef,$(c))) \
 	xe_tile/xe_tile_func.sdc=$(HANDOFF_TILE_VIEWS)/xe_tile.sdc \
-	xe_top/xe_top.gds=$(HANDOFF_TOP_ECO)/6_final.gds \
+	xe_top/xe_top.gds=$(HANDOFF_TOP_RESULTS)/6_final.gds \
 	xe_top/xe_top_synth.v=$(HANDOFF_TOP_SYNTH) \
 	xe_top/xe_top.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	xe_top/xe_top.pg.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
@@ -49,14 +63,15 @@ HANDOFF_WRITTEN = \
 	xe_tile/pin_order_xe_tile.rst=scripts/pin_order.tcl \
 	xe_top/xe_top.lef=flow/xe_top/views.tcl \
 	$(foreach c,$(HANDOFF_CORNERS),xe_top/xe_top_$(c).lib=flow/xe_top/views.tcl) \
-	xe_top/xe_top_func.sdc=$(HANDOFF_TOP_ECO)/6_final.sdc \
+	xe_top/xe_top_func.sdc=$(HANDOFF_TOP_RESULTS)/6_final.sdc \
 	xe_top/xe_top_shift.sdc=scripts/mode_sdc.tcl \
 	xe_top/pin_order_xe_top.rst=scripts/pin_order.tcl
 
 HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))) \
 	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/xe_tile_$(c).spef $(call handoff_liberty,$(c))) \
 	$(HANDOFF_TILE_RESULTS)/6_final.gds $(HANDOFF_TILE_SIGNOFF)/layout/final.def \
-	$(HANDOFF_TOP_ECO)/6_final.odb $(HANDOFF_TOP_ECO)/6_final.sdc $(HANDOFF_TOP_SIGNOFF)/layout/final.def \
+	$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_TOP_RESULTS)/6_final.sdc \
+	$(HANDOFF_TOP_SIGNOFF)/layout/final.def \
 	$(HANDOFF_TOP_LEF) $(STDCELL_SLOW) $(STDCELL_FAST) \
 	constraints/xe_tile/shift.sdc constraints/xe_top/shift.sdc doc/pin_order_xe_tile.rst doc/pin_order_xe_top.rst
 
@@ -88,7 +103,7 @@ endef
 # The top's Liberty of one corner, and with the slow one its abstract
 define handoff_top_view
 	$(call handoff_session,xe_top $(1) view,$(HANDOFF_NEW)/logs/xe_top_$(1).log,\
-		DB=$(HANDOFF_TOP_ECO)/6_final.odb LIBERTY="$(call handoff_liberty,$(1)) $(HANDOFF_TILE_VIEWS)/xe_tile_$(1).lib" \
+		DB=$(HANDOFF_TOP_RESULTS)/6_final.odb LIBERTY="$(call handoff_liberty,$(1)) $(HANDOFF_TILE_VIEWS)/xe_tile_$(1).lib" \
 		VIEW_SDC=$(HANDOFF_NEW)/xe_top/xe_top_func.sdc SPEF=$(call handoff_top_spef,$(1)) CORNER=$(1) \
 		VIEW_DIR=$(HANDOFF_NEW)/xe_top $(if $(filter slow,$(1)),WRITE_LEF=1) $(handoff_layout) flow/xe_top/views.tcl)
 	mv $(HANDOFF_NEW)/xe_top/xe_top_$(1).rpt $(HANDOFF_NEW)/logs/
@@ -121,6 +136,12 @@ handoff:
 		"$$(grep -v '^\*DATE' $(call handoff_tile_spef,$(c)) | sha256sum)" ] || { \
 		echo "FAIL  handoff: $(HANDOFF_TILE_VIEWS)/xe_tile_$(c).spef is not sign-off's $(call handoff_tile_spef,$(c))"; exit 1; };)
 
+# The top's views are written from its layout and copied from sign-off's exports of it, so both
+# must be of the same layout. The exported DEF lacks only the layout tool's first line.
+	@[ "$$(grep -v '^# generated-by: ' $(HANDOFF_TOP_RESULTS)/6_final.def | sha256sum)" = \
+		"$$(grep -v '^# generated-by: ' $(HANDOFF_TOP_SIGNOFF)/layout/final.def | sha256sum)" ] || { \
+		echo "FAIL  handoff: $(HANDOFF_TOP_SIGNOFF)/layout/final.def is not exported from $(HANDOFF_TOP_RESULTS)/6_final.def"; exit 1; }
+
 	@start=$$(date +%s%N); \
 	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(HANDOFF_NEW)/$${pair%%=*} || exit 1; done; \
 	echo "handoff copies: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
@@ -129,9 +150,9 @@ handoff:
 		LEF="$(TECH_LEF) $(CELL_LEF)" DEF=$(HANDOFF_TILE_SIGNOFF)/layout/final.def,\
 		$(STDCELL_SLOW),$(STDCELL_FAST),handoff_tile_spef)
 
-	grep -v '^set_driving_cell' $(HANDOFF_TOP_ECO)/6_final.sdc > $(HANDOFF_NEW)/xe_top/xe_top_func.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_TOP_RESULTS)/6_final.sdc > $(HANDOFF_NEW)/xe_top/xe_top_func.sdc
 	$(foreach c,$(HANDOFF_CORNERS),$(call handoff_top_view,$(c)))
-	$(call handoff_mode_sdc,xe_top shift constraints,xe_top,shift,DB=$(HANDOFF_TOP_ECO)/6_final.odb,\
+	$(call handoff_mode_sdc,xe_top shift constraints,xe_top,shift,DB=$(HANDOFF_TOP_RESULTS)/6_final.odb,\
 		$(call handoff_liberty,slow) $(HANDOFF_TILE_VIEWS)/xe_tile_slow.lib,\
 		$(call handoff_liberty,fast) $(HANDOFF_TILE_VIEWS)/xe_tile_fast.lib,handoff_top_spef)
 
@@ -146,7 +167,7 @@ handoff:
 	[ $$count = $$listed ] || { echo "FAIL  handoff: $$count files in the folder, $$listed in the manifest"; exit 1; }
 
 # MANIFEST
-	@{ echo "Hand-off of xe_top and xe_tile"; \
+	@{ echo "Hand-off of release $(HANDOFF_RELEASE): xe_top and xe_tile"; \
 		echo "commit $$(git rev-parse HEAD)"; \
 		changes=$$(git status --porcelain); \
 		if [ -z "$$changes" ]; then echo "working tree clean"; else \
