@@ -63,7 +63,10 @@
       "+test=length_change +seed=5",
       "+test=framing +seed=6",
       "+test=ring_release +seed=7",
-      "+test=header_busy +seed=8"
+      "+test=header_busy +seed=8",
+      "+test=stall +seed=9",
+      "+test=stall_resets +seed=10",
+      "+test=saved_lane0 +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

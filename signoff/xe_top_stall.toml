@@ -162,3 +162,18 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 120
+
+# BENCH FAULTS
+# Each patch plants a fault of status bit 5, or of the write from saved_lane0, in the patched RTL
+# copy that the bench reads, and the named directed run must fail on it.
+[[fault]]
+patch = "tests/cases/bench/stall_not_sticky.patch"
+fails = "bench:run/test=stall,seed=9"
+
+[[fault]]
+patch = "tests/cases/bench/stall_without_set.patch"
+fails = "bench:run/test=stall,seed=9"
+
+[[fault]]
+patch = "tests/cases/bench/saved_lane0_late_clock.patch"
+fails = "bench:run/test=saved_lane0,seed=11"
