@@ -53,20 +53,81 @@ early-top: build/synth/xe_top/netlist.v
 # The workload run loads the configuration over the ring before its blocks and reads the status
 # back after them. These runs repeat the power check of each level on the window in which the
 # blocks stream, 18 to 34 us into the run, with the layouts of the whole runs' build. The top counts
-# each tile at the tile's power over the same window.
+# each tile at the tile's power over the same window. The IR-drop check runs on the window's power
+# too, and each level's drop is printed against the limit in its limits file (5% where none is set).
 POWER_STREAM_WINDOW_NS = 18000 34000
+POWER_STREAM_JOBS ?= 8
 power_stream_config = printf 'include = "signoff/$(1).toml"\nname = "$(1)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n%s\n' \
 	$(POWER_STREAM_WINDOW_NS) "$(2)" > build/signoff/$(1)-stream.toml
+
+# A report without an IR figure fails.
+power_stream_drop = python3 -c 'import json, sys, tomllib; \
+	report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	limit = tomllib.load(open(sys.argv[2], "rb")).get("limits", {}).get("ir_drop_pct", 5.0); \
+	"ir_drop_pct" in figures or sys.exit("FAIL  no IR-drop figure in " + sys.argv[1]); \
+	print("%s: %.2f mW from %s to %s ns, IR drop %.4f%% (%.3f mV), limit %.1f%%" % (report["name"], \
+		figures["power_mw"], *sys.argv[3:5], figures["ir_drop_pct"], figures["ir_drop_mv"], limit))' \
+	build/signoff/$(1).stream/report.json signoff/$(1).limits.toml $(POWER_STREAM_WINDOW_NS)
 
 .PHONY: power-stream
 power-stream:
 	mkdir -p build/signoff
 	$(call power_stream_config,xe_tile,)
-	signoff run build/signoff/xe_tile-stream.toml --only power --out build/signoff/xe_tile.stream -j 8
+	signoff run build/signoff/xe_tile-stream.toml --only power,ir --out build/signoff/xe_tile.stream -j $(POWER_STREAM_JOBS)
 	tile_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		build/signoff/xe_tile.stream/report.json) && \
 	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw)
-	signoff run build/signoff/xe_top-stream.toml --only power --out build/signoff/xe_top.stream -j 8
+	signoff run build/signoff/xe_top-stream.toml --only power,ir --out build/signoff/xe_top.stream -j $(POWER_STREAM_JOBS)
+	@$(call power_stream_drop,xe_tile)
+	@$(call power_stream_drop,xe_top)
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck counts a driver that only a higher metal joins as a diode, so it passes
+# most nets that cross a tile's edge. A copy of it, made under build/ from the kit's deck at each
+# run, lets a diode protect only the net that it joins at each layer. A second run of the same copy,
+# with the limits of its cumulative metal and via rules cut to a tenth, reports every gate above
+# that with its ratios, which gives the worst ratio. The two runs go side by side, two threads each.
+# The target reports and does not judge, and it fails if a run or a report fails.
+ANTENNA_GDS ?= build/xe_top/results/ihp-sg13g2/xe_top/eco/6_final.gds
+ANTENNA_TOP ?= xe_top
+ANTENNA_DIR ?= build/antenna_strict
+ANTENNA_THREADS ?= 2
+KIT_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+# Cell and layout for the nets of the reported gates
+ANTENNA_LAYOUTS ?= $(ANTENNA_TOP)=$(ANTENNA_GDS:.gds=.def) xe_tile=$(call orfs_results,xe_tile)/6_final.def
+ANTENNA_LEFS ?= $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile/views/xe_tile.lef
+# The deck takes a relative report path from the GDS's folder, and klayout ends with status 0 even
+# when the deck stops with an error, so the paths are absolute and the log is searched for errors.
+antenna_run = klayout -b -r $(ANTENNA_DIR)/$(1).drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	-rd report=$(abspath $(ANTENNA_DIR))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(1).log 2>&1 \
+	&& ! grep -q '^ERROR' $(ANTENNA_DIR)/$(1).log
+
+.PHONY: antenna-strict antenna-strict-report
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "FAIL  no GDS $(ANTENNA_GDS)"; exit 1; }
+	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|" $(KIT_ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "^script_dir = '"; do \
+		grep -q -- "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "FAIL  the kit's deck no longer takes the edit $$edit"; exit 1; }; \
+	done
+	sed -e "s/^\(ant_[bd]_ratio = drc_rules\['Ant_[bd]'\]\.to_f\) *$$/\1 \/ 10/" $(ANTENNA_DIR)/strict.drc > $(ANTENNA_DIR)/ratios.drc
+	@test $$(grep -c "^ant_[bd]_ratio = .* / 10$$" $(ANTENNA_DIR)/ratios.drc) -eq 2 || \
+		{ echo "FAIL  the ratio limits of the deck were not found"; exit 1; }
+	@start=$$(date +%s); \
+	$(call antenna_run,strict) & strict=$$!; \
+	$(call antenna_run,ratios) & ratios=$$!; \
+	status=0; \
+	wait $$strict || { tail -3 $(ANTENNA_DIR)/strict.log; echo "FAIL  strict deck, log $(ANTENNA_DIR)/strict.log"; status=1; }; \
+	wait $$ratios || { tail -3 $(ANTENNA_DIR)/ratios.log; echo "FAIL  ratio run, log $(ANTENNA_DIR)/ratios.log"; status=1; }; \
+	echo "both runs on $(ANTENNA_GDS) ($(ANTENNA_TOP)) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+	@$(MAKE) --no-print-directory antenna-strict-report
+
+antenna-strict-report:
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/strict.lyrdb $(ANTENNA_DIR)/ratios.lyrdb --gds $(ANTENNA_GDS) \
+		$(addprefix --layout ,$(ANTENNA_LAYOUTS)) $(addprefix --lef ,$(ANTENNA_LEFS)) > $(ANTENNA_DIR)/report.txt 2>&1; \
+		status=$$?; cat $(ANTENNA_DIR)/report.txt; exit $$status
 
 # PIN ORDER
 # The integration notes' pin tables, read back from the routed layouts.
@@ -85,14 +146,15 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 		DEF=$(TOP_FINAL_DEF) LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout this builds the tile and the top to GDS, runs the sign-off command on each
-# level, one whole run at a time, then the project's own checks, the hand-off views and the top's
-# model check on them. Every step runs even when an earlier one fails, and the target fails if any
-# did.
+# From a clean checkout this builds the tile, the top and release 1.2's ECO of the top to GDS, runs
+# the sign-off command on each, one whole run at a time, then the project's own checks on the tops
+# of both releases, release 1.2's hand-off views and the top's model check on them. Every step runs
+# even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-top checks check-targets handoff check-model-top; do \
+	for target in signoff-tile signoff-top signoff-top-stall checks checks-stall check-targets handoff \
+		check-model-top; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "make signoff: $$target failed"; }; \
 	done; \
 	exit $$status
@@ -157,3 +219,35 @@ check-reach-bad:
 	fi
 	@grep -E '^FAIL' $(REACH_BAD_DIR).log | head -2
 	@echo "PASS  check-reach fails on +test=workload"
+
+# RELEASE 1.2: STATUS BIT 5 BY ECO
+# Release 1.1's RTL and bench stay as they are, so that make still rebuilds its layout. The change is
+# a patch to each, applied to copies in build/eco, from which the ECO's synthesis, bench and
+# sign-off read. The copies are made anew when a source or a patch changes.
+ECO_DIR := build/eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := $(xe_top_FILES) $(BENCH_TB) $(BENCH_PROBE)
+
+$(ECO_DIR)/sources.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp $(xe_top_FILES) $(ECO_DIR)/rtl/
+	cp $(BENCH_TB) $(BENCH_PROBE) $(ECO_DIR)/tb/
+	for patch in $(ECO_PATCHES); do \
+		patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-sources synth-top-stall
+eco-sources: $(ECO_DIR)/sources.done
+build/synth/xe_top_stall/inputs.sha: $(ECO_DIR)/sources.done
+synth-top-stall: build/synth/xe_top_stall/netlist.v
+
+# The committed picture of the ECO's cells is a reduced copy of the build's, renewed only here.
+.PHONY: image-stall
+image-stall:
+	test -f build/xe_top/stall_cells_marked.png
+	convert build/xe_top/stall_cells_marked.png -resize 1600x -colors 128 \
+		-set comment "Generated by make image-stall from build/xe_top/stall_cells_marked.png" PNG8:doc/images/xe_top_stall_cells.png

@@ -116,6 +116,15 @@ Known limits of release 1.1
 * No bench run reaches the one case in which the saved lane on lane 0's clock could differ from the
   register it replaced (``tb/pending``). A copy of the RTL with the saved lane on lane 1's clock
   passes every run, and a directed case needs a change to the locked testbench.
+* The fill gate of each deskew FIFO also opens while ``rst_n`` is low (``new_word | ~rst_n``), a
+  term that no test needs. The asynchronous reset clears ``fill`` without a clock, and a copy of
+  the RTL without the term passes the four-state check on the RTL and on its synthesized netlist,
+  every bench run in four states and from zeros, and the sign-off command's gate-level simulation
+  of that netlist from three random starts and from ones, whose flop models take one edge at time
+  zero so that a reset low from the start acts. Only the bench from a random two-state start in
+  the simulator, which no check runs, shows what the term is for: the reset synchronizer's output
+  can then start low and never fall, so ``fill`` keeps its start value and ``read_behind_fill``
+  fires right after reset (two starts of three).
 * Release 1.0's other limits below still hold.
 
 What was run for release 1.1:
@@ -132,7 +141,12 @@ What was run for release 1.1:
   ``xe_top-clock-01`` for the copies).
 * The same runs on release 1.1 before the clock gate copies, commit 7d6039b (``make-signoff-02``,
   ``release-02``, ``ci-05``), which also passed.
-* The stricter antenna deck of release 1.0 was not run again.
+* The static IR drop of both levels while the blocks stream, after the release (``make
+  power-stream``, ``power-stream-01``): 0.088% in the tile and 0.172% in the top, against 1.0% and
+  2.0%.
+* The stricter antenna deck of release 1.0, after the release, on the same GDS of the top
+  (``make antenna-strict``, ``antenna-strict-01``): no marker, and a worst cumulative ratio of
+  199.5 against the limit of 200.
 
 
 Release 1.0

@@ -104,4 +104,12 @@ make-signoff-03       both     build and  +0.647    0.000     +0.094      745 ov
 release-03            both     release    +0.647    0.000     +0.094      745 over     0      341,626     ebc2f3c, build of make-signoff-03;
                                sign-off   (top)               (top)       adjusted,                       --release SIGNOFF PASS at both levels,
                                                                           0 real                          590 DRC rules, 21 min 44 s; stream 140.26 mW
+power-stream-01       both     power,     n/a       n/a       n/a         n/a          n/a    n/a         ebc2f3c, build of make-signoff-03; 18
+                               IR drop                                                                    to 34 us: tile 26.13 mW, 0.088% drop,
+                                                                                                          top 140.26 mW, 0.172% (limits 1.0 and
+                                                                                                          2.0%); 6 min 31 s at 2 threads
+antenna-strict-01     xe_top   strict     n/a       n/a       n/a         n/a          n/a    n/a         ebc2f3c, top GDS of make-signoff-03;
+                               antenna                                                                    0 markers in 31 rules, worst ratio
+                               deck                                                                       199.5 of 200 (net5083, Metal4); 13 min
+                                                                                                          20 s at 4 threads
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
