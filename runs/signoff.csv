@@ -30,3 +30,19 @@ xe_top,setup_slack_ns,0.647068
 xe_top,synth_cells,10469
 xe_top,timed_endpoints,16716
 xe_top,wire_length_um,2.01106e+06
+xe_top_stall,bench_cycles,8064
+xe_top_stall,bench_sets_per_cycle,1
+xe_top_stall,cell_area_um2,341887
+xe_top_stall,core_area_um2,4.01756e+06
+xe_top_stall,die_area_um2,4.19386e+06
+xe_top_stall,excepted_endpoints,3798
+xe_top_stall,exceptions,13
+xe_top_stall,hold_slack_ns,0.094199
+xe_top_stall,max_delays_ns,70.905
+xe_top_stall,multicycles,3
+xe_top_stall,period_ns,7.27
+xe_top_stall,power_mw,63.6036
+xe_top_stall,setup_slack_ns,0.646688
+xe_top_stall,synth_cells,10466
+xe_top_stall,timed_endpoints,16734
+xe_top_stall,wire_length_um,2.01233e+06
