@@ -112,4 +112,11 @@ antenna-strict-01     xe_top   strict     n/a       n/a       n/a         n/a   
                                antenna                                                                    0 markers in 31 rules, worst ratio
                                deck                                                                       199.5 of 200 (net5083, Metal4); 13 min
                                                                                                           20 s at 4 threads
+xe_top-stall-01       xe_top   ECO,       +0.647    0.000     +0.094      n/a          0      341,887     3e6916c to 5bc739c, layout of
+                               sign-off                                                                   make-signoff-03; 9 cells added, 1
+                                                                                                          removed, 48 nets rerouted; whole run
+                                                                                                          SIGNOFF PASS (32 checks), recorded
+antenna-strict-02     xe_top   strict     n/a       n/a       n/a         n/a          n/a    n/a         5bc739c, release 1.2 top GDS; 0
+                               antenna                                                                    markers, worst 199.5 (unchanged net),
+                               deck                                                                       81.1 on the ECO's nets; 12 min 5 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================

@@ -86,5 +86,11 @@ shift, fast             +17.018 / +0.094 ns    +17.018 / +0.094 ns
 Setup and hold are given as setup / hold. No worst path moved. Power on the workload was
 63.604 mW against release 1.1's 63.594 mW.
 
-Not run here: the bench with its new runs, coverage, mutants, gatesim and the record; those are
-in the whole runs of release 1.2.
+With the bench patch in place (commit 68c47b4), a whole run of ``signoff/xe_top_stall.toml`` with
+``--record`` on the third run's layout gave::
+
+    SIGNOFF PASS xe_top_stall: 32 passed; not applicable: rebuilt, record
+
+in 22 minutes at eight threads, with coverage 99.7% of lines and 99.0% of branches, mutants 93.3%
+(90.0% in control), the three planted faults caught, and the ECO's goals met. Its 16 figures are
+release 1.2's rows of ``runs/signoff.csv`` (commit 5bc739c), which ``make-signoff-04`` compares.
