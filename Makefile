@@ -55,6 +55,7 @@ early-top: build/synth/xe_top/netlist.v
 # blocks stream, 18 to 34 us into the run, with the layouts of the whole runs' build. The top counts
 # each tile at the tile's power over the same window. The IR-drop check runs on the window's power
 # too, and each level's drop is printed against the limit in its limits file (5% where none is set).
+# Release 1.2's top runs on its own layout and bench, under the top's limits.
 POWER_STREAM_WINDOW_NS = 18000 34000
 POWER_STREAM_JOBS ?= 8
 power_stream_config = printf 'include = "signoff/$(1).toml"\nname = "$(1)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n%s\n' \
@@ -67,19 +68,23 @@ power_stream_drop = python3 -c 'import json, sys, tomllib; \
 	"ir_drop_pct" in figures or sys.exit("FAIL  no IR-drop figure in " + sys.argv[1]); \
 	print("%s: %.2f mW from %s to %s ns, IR drop %.4f%% (%.3f mV), limit %.1f%%" % (report["name"], \
 		figures["power_mw"], *sys.argv[3:5], figures["ir_drop_pct"], figures["ir_drop_mv"], limit))' \
-	build/signoff/$(1).stream/report.json signoff/$(1).limits.toml $(POWER_STREAM_WINDOW_NS)
+	build/signoff/$(1).stream/report.json signoff/$(2).limits.toml $(POWER_STREAM_WINDOW_NS)
 
 .PHONY: power-stream
-power-stream:
+power-stream: build/eco/sources.done
 	mkdir -p build/signoff
 	$(call power_stream_config,xe_tile,)
 	signoff run build/signoff/xe_tile-stream.toml --only power,ir --out build/signoff/xe_tile.stream -j $(POWER_STREAM_JOBS)
 	tile_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		build/signoff/xe_tile.stream/report.json) && \
-	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw)
+	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw) && \
+	$(call power_stream_config,xe_top_stall,macro_mw.xe_tile = $$tile_mw)
 	signoff run build/signoff/xe_top-stream.toml --only power,ir --out build/signoff/xe_top.stream -j $(POWER_STREAM_JOBS)
-	@$(call power_stream_drop,xe_tile)
-	@$(call power_stream_drop,xe_top)
+	signoff run build/signoff/xe_top_stall-stream.toml --only power,ir --out build/signoff/xe_top_stall.stream \
+		-j $(POWER_STREAM_JOBS)
+	@$(call power_stream_drop,xe_tile,xe_tile)
+	@$(call power_stream_drop,xe_top,xe_top)
+	@$(call power_stream_drop,xe_top_stall,xe_top)
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck counts a driver that only a higher metal joins as a diode, so it passes

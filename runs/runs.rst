@@ -119,4 +119,8 @@ xe_top-stall-01       xe_top   ECO,       +0.647    0.000     +0.094      n/a   
 antenna-strict-02     xe_top   strict     n/a       n/a       n/a         n/a          n/a    n/a         5bc739c, release 1.2 top GDS; 0
                                antenna                                                                    markers, worst 199.5 (unchanged net),
                                deck                                                                       81.1 on the ECO's nets; 12 min 5 s
+power-stream-02       all      power,     n/a       n/a       n/a         n/a          n/a    n/a         5bc739c, with release 1.2's top;
+                               IR drop                                                                    18 to 34 us: top 1.2 140.27 mW,
+                                                                                                          0.172% (limit 2.0%); tile and top 1.1
+                                                                                                          as power-stream-01; 10 min at 4 threads
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
