@@ -6,6 +6,12 @@ hardened tile ``xe_tile`` and ten SRAMs of the kit. What its ports do is specifi
 specification, and how it was laid out in the plan. These notes list what the chip's integration
 needs to place, connect, time and test it.
 
+This is release 1.2. It adds status bit 5 (``stall``), which reads 1 once a block's last set has
+waited for a dump slot, and was made as an ECO on release 1.1's routed top: nine cells added, one
+removed, and 48 nets routed again. The tile, every port and pin, the outline, the supply grid, the
+clocks and the port budgets are those of release 1.1, and so is the block's footprint for the
+chip's floorplan.
+
 Deliverables
 ------------
 
@@ -24,7 +30,7 @@ committed.
    * - Item
      - File under ``build/handoff/``
    * - Top GDS, with the tiles and SRAMs merged in
-     - ``xe_top/xe_top.gds``, the layout after its timing ECO
+     - ``xe_top/xe_top.gds``, release 1.1's layout after its timing ECO and the ECO of release 1.2
    * - Top abstract
      - ``xe_top/xe_top.lef``, with pins, obstructions and the supply pins on TopMetal2
    * - Top Liberty at slow, typical and fast
@@ -91,23 +97,26 @@ those pins comes on top of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 28 14 21 21 16
 
    * - Part
      - Budget
-     - Worst static drop
-     - Run
+     - Worst static drop, whole run
+     - Worst static drop, blocks streaming
+     - Runs
    * - Inside a tile, from its Metal5 pins
      - 1.0%
      - 0.048% (0.58 mV)
-     - make-signoff-03
+     - 0.088% (1.06 mV)
+     - make-signoff-04, power-stream-02
    * - Top's grid, from the TopMetal2 pins
      - 2.0%
      - 0.077% (0.92 mV)
-     - make-signoff-03
+     - 0.172% (2.07 mV)
+     - make-signoff-04, power-stream-02
 
-Both figures are static, with the supply ideal at the pins and the currents of the whole workload
-run below. While the blocks stream the block draws about 2.2 times that current.
+Both figures are static, with the supply ideal at the pins, at the currents of the whole workload
+run and of the window in which the blocks stream (18 to 34 us of it, about 2.2 times the current).
 
 Clocks
 ------
@@ -129,8 +138,8 @@ and the tiles' clock pins are balanced to the top's own registers.
      - 1.850 ns
      - 1.223 ns
    * - ``clk``, latest arrival at any flop (limit 4.6 ns)
-     - 3.246 ns
-     - 2.022 ns
+     - 3.247 ns
+     - 2.023 ns
      - 1.342 ns
    * - ``clk``, arrival at the tile clock pins
      - 1.883 to 1.904 ns
@@ -149,13 +158,14 @@ and the tiles' clock pins are balanced to the top's own registers.
      - 1.169 ns
      - 0.780 ns
    * - ``ring_clk``, spread of the port registers about the mean
-     - 0.007 ns
-     - 0.012 ns
+     - 0.006 ns
+     - 0.011 ns
      - 0.012 ns
 
-The mean arrivals and spreads are sign-off's (make-signoff-03, the top's clocks check). The latest
-arrival, the tile pins and the skew are the project's flat clock check on the same layout
-(``make check-clock-insertion``, make-signoff-03). The clock slew at the registers is at most 96 ps
+The mean arrivals and spreads are sign-off's (make-signoff-04, release 1.2's clocks check). The
+latest arrival, the tile pins and the skew are the project's flat clock check on the same layout
+(``make check-clock-insertion-stall``, make-signoff-04). The ECO put release 1.2's three new
+flops on existing leaves and moved no clock cell, so every figure is within 1 ps of release 1.1's. The clock slew at the registers is at most 96 ps
 at the typical corner. Release 1.1's tree, with the new clock gates, reaches the registers about
 0.53 ns later than release 1.0's on average, and the tile pins stand at the 1.9 ns that the
 architecture leaves them, two of them 2 and 4 ps over it. The 4.6 ns limit still holds with the
@@ -182,7 +192,7 @@ alone:
    * - ``rst_n``
      - Everything on ``clk``: the FIFOs, the reader, the Walsh generators, the tiles' pipelines,
        accumulators and holding registers, the dump buffers and the output stage. Stored packets
-       and unsent blocks are lost. Status bits 2:0 clear, a pending update is dropped and the active
+       and unsent blocks are lost. Status bits 2:0 and 5 clear, a pending update is dropped and the active
        configuration takes its reset value. The ring and its shadows keep their contents.
        ``ant_tready`` rises after the third ``clk`` edge, and an update can be accepted from the
        fourth ``ring_clk`` edge after release.
@@ -279,17 +289,17 @@ every chain is one of the top's own:
      - 734
    * - 3
      - ``clk``
-     - 3,269
+     - 3,270
      - 4 x 634
-     - 733
+     - 734
    * - 4
      - ``ring_clk``
-     - 687
+     - 689
      - 4 x 113
-     - 235
+     - 237
 
-The lengths are those that ``make check-scan-top`` shifted through on the final layout
-(make-signoff-03). ``scan_out`` changes on the rising edge of its chain's clock.
+The lengths are those that ``make check-scan-top-stall`` shifted through on release 1.2's final
+layout (make-signoff-04). Release 1.1's chains 3 and 4 held 3,269 and 687 flops. ``scan_out`` changes on the rising edge of its chain's clock.
 
 Configuration ring
 ------------------
@@ -304,7 +314,9 @@ The host programs the block through the ring on ``ring_clk``. In normal operatio
    describes. The status loads into ring bits 223:216 at every edge at which ``ring_update`` is
    high, and the next shift returns it. Bit 4 (pending) reads 1 at such edges until the update has
    been applied, and an update sent meanwhile is refused. Bit 3 (refused) is sticky until
-   ``ring_rst_n``.
+   ``ring_rst_n``. Bit 5 (stall) is sticky until ``rst_n`` and tells the host that the dump
+   stream's backpressure has held a block back, before a low ``ant_tready`` shows it at the
+   inputs.
 
 After ``ring_rst_n`` the ring holds zeros, so an update without a full shift first is refused.
 After ``rst_n`` alone the ring keeps its contents but the active configuration is back at its reset
@@ -335,25 +347,26 @@ streaming part alone (18 to 34 us into the run), with each tile at its own power
      - 13.32 mW
    * - Top: clock tree and clock gates
      - 5.08 mW
-     - 5.77 mW
+     - 5.78 mW
    * - Top: registers
-     - 6.92 mW
-     - 10.62 mW
+     - 6.93 mW
+     - 10.63 mW
    * - Top: rest of the logic
      - 2.91 mW
      - 6.02 mW
    * - Total
-     - 63.59 mW
-     - 140.26 mW
+     - 63.60 mW
+     - 140.27 mW
 
-The whole-run figures are the top's power check in ``make-signoff-03``, the streaming ones
-``make power-stream`` on the same layouts (``release-03``). The supply grid and its IR-drop
-figures above are judged at the whole run's power. The activity comes from a simulation without
-cell delays, so glitch power is left out, and the SRAMs' figures rest on the kit's Liberty.
+The whole-run figures are release 1.2's power check in ``make-signoff-04``, the streaming ones
+``make power-stream`` on the same layouts (``power-stream-02``). Release 1.2's nine cells add
+0.01 mW to release 1.1's figures at either. The supply grid's IR drop is given above at both. The
+activity comes from a simulation without cell delays, so glitch power is left out, and the SRAMs'
+figures rest on the kit's Liberty.
 
 Open items
 ----------
 
-None at sign-off: both levels give SIGNOFF PASS from a clean checkout and every own check passes
-(make-signoff-03). The one open bench case and the known limits of the hand-off are listed in the
-release notes.
+None at sign-off: the tile, release 1.1's top and release 1.2's top give SIGNOFF PASS from a clean
+checkout, and every own check passes on both tops (make-signoff-04). The known limits of the
+hand-off are listed in the release notes.

@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds status bit 5, ``stall``, which tells the host that the dump stream's backpressure
+has held a block's last set back, before a low ``ant_tready`` shows it upstream (interface
+specification, section Status). It is an ECO of release 1.1's routed top, after its timing ECO.
+The tile, every port and pin, the outline, the grid, the clocks, the constraints and the limits
+are release 1.1's. The RTL and bench of release 1.1 are kept as they are, so that make still
+rebuilds release 1.1's layout, and the change is a patch to each in ``eco/``. The design files
+are those of commit 5bc739c, and every figure below comes from ``make signoff`` in a fresh
+clone of it (``make-signoff-04`` in ``runs/``).
+
+What changed:
+
+* RTL (``eco/rtl.patch``): the reader's sticky ``flag_stall``, set at every edge at which a block's
+  last set waits because all seven dump slots are taken, a fourth copy of the flags' two-flop
+  synchronizer, and bit 5 of the status load.
+* Layout (``flow/xe_top/eco_stall.tcl``, ``make top-stall``): nine cells added and one removed on
+  the routed top, each found by query, placed in fillers near its loads with no other cell moved,
+  and 48 nets routed again. The new flops are scan flops in the chains of their own clocks: chain
+  3 has 3,270 flops and chain 4 has 689.
+* Bench (``eco/tb.patch``): the model gains the bit, and three runs are added (``stall``,
+  ``stall_resets``, ``saved_lane0``), with three planted faults that they catch. The
+  ``saved_lane0`` run reaches the case that release 1.1's bench could not (``tb/pending``).
+* Sign-off configuration ``signoff/xe_top_stall.toml``, with the top's locked limits, a frozen
+  table whose start is release 1.1's routed top, the power goal of release 1.1 and bounds on the
+  ECO's figures.
+
+.. image:: images/xe_top_stall_cells.png
+   :width: 700
+   :alt: Part of the routed top under the tile row, with the nine cells of the ECO marked
+
+The ECO's cells lie under the tile row, between the reader and the ring's status registers, with
+the ``and3`` of the dump collector's slot count to the east (``make image-stall``).
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Item
+     - Target
+     - Release 1.1
+     - Release 1.2
+   * - Cells added, removed, resized, moved
+     - at most 13, 1, 0, 0
+     - none
+     - 9, 1, 0, 0
+   * - Nets routed again
+     - at most 120
+     - none
+     - 48
+   * - ``clk`` setup, slow corner, func
+     - slack >= 0
+     - +0.647 ns
+     - +0.647 ns
+   * - Hold, fast corner, func and shift
+     - slack >= 0
+     - +0.094 ns
+     - +0.094 ns
+   * - Power on the workload, typical corner
+     - at most 66.0 mW
+     - 63.59 mW
+     - 63.60 mW
+   * - Static IR drop of the top, whole run
+     - at most 2.0%
+     - 0.077%
+     - 0.077%
+   * - Strict antenna deck, worst cumulative ratio
+     - 200
+     - 199.5
+     - 199.5 (81.1 on the ECO's nets)
+   * - Scan flops in the top with its tiles
+     - none set
+     - 13,769
+     - 13,772
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench decides bit 5 from what it can see at the ports. It requires 1 only where a stall
+  is certain and 0 only where none can have happened, and accepts either value in between, within
+  three ``ring_clk`` periods of the flag changing, and right after ``rst_n`` unless the reset was
+  low over two ``ring_clk`` edges. In the twelve runs every update edge got a required value. Two
+  of its bounds, 64 cycles a skip round and 32 cycles to a block's first set, are margins over the
+  RTL's idle-case figures, not figures of the specification.
+* The ``saved_lane0`` run reaches its case only while blocks issue back to back. A change of the
+  read schedule could stop it from reaching the case without the bench seeing it.
+* The bench has twelve runs, as many as the sign-off command takes.
+* The fill gate's reset term, and release 1.1's other limits, still hold.
+
+What was run for release 1.2:
+
+* ``make signoff`` from a fresh clone with an empty ``build/`` (``make-signoff-04``).
+* The ECO's first runs and the review of its plan (``xe_top-stall-01``, review table rows 24 to
+  28).
+* The stricter antenna deck on release 1.2's top GDS (``antenna-strict-02``).
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit 5bc739c, make ``build/`` an empty folder and run ``make signoff``. It
+builds release 1.1's tile and top, makes the ECO on the top, runs the sign-off command on all three
+and writes the hand-off of release 1.2 (``make-signoff-04``).
+
 Release 1.1
 -----------
 
@@ -147,6 +254,16 @@ What was run for release 1.1:
 * The stricter antenna deck of release 1.0, after the release, on the same GDS of the top
   (``make antenna-strict``, ``antenna-strict-01``): no marker, and a worst cumulative ratio of
   199.5 against the limit of 200.
+
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit ebc2f3c (or a57e4fa, which adds only documents and run records), make ``build/``
+an empty folder and run ``make signoff``. Its records are ``make-signoff-03``, ``release-03`` and
+``ci-06``. From release 1.2's commits, ``make signoff`` also builds release 1.1's layouts, byte for
+byte (``make-signoff-04``), as the start of the ECO, and ``make handoff HANDOFF_RELEASE=1.1``
+collects release 1.1's views into ``build/handoff-1.1``.
 
 
 Release 1.0

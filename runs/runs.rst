@@ -123,4 +123,8 @@ power-stream-02       all      power,     n/a       n/a       n/a         n/a   
                                IR drop                                                                    18 to 34 us: top 1.2 140.27 mW,
                                                                                                           0.172% (limit 2.0%); tile and top 1.1
                                                                                                           as power-stream-01; 10 min at 4 threads
+make-signoff-04       all      build and  +0.647    0.000     +0.094      745 over     0      341,887     5bc739c, fresh clone: SIGNOFF PASS
+                               sign-off   (tops)              (tops)      adjusted,                       xe_tile, xe_top and xe_top_stall, records
+                                                                          0 real                          compared; ECO 9 added, 1 removed, 48
+                                                                                                          nets; own checks and hand-off pass, 62 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
