@@ -894,6 +894,5 @@ set from the table above before the first run:
 
 The ECO met every bound (``make-signoff-04``): 9 cells added, 1 removed, none resized or moved,
 and 48 nets routed again, 35 opened by the script and 13 more taken up by the router. Slack at
-every mode and corner and the IR drop are those of release 1.1, the clock arrivals lie within 1 ps
-of them,
-and power on the workload rose by 0.01 mW to 63.60 mW.
+every mode and corner and the IR drop are those of release 1.1, the clock arrivals lie within
+1 ps of its own, and power on the workload rose by 0.01 mW to 63.60 mW.
