@@ -127,4 +127,7 @@ make-signoff-04       all      build and  +0.647    0.000     +0.094      745 ov
                                sign-off   (tops)              (tops)      adjusted,                       xe_tile, xe_top and xe_top_stall, records
                                                                           0 real                          compared; ECO 9 added, 1 removed, 48
                                                                                                           nets; own checks and hand-off pass, 62 min
+ci-07                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         47bad11, fresh clone, empty HOME, 4
+                                                                                                          threads a step: 10 of 10 in 652 s, with
+                                                                                                          release 1.2's bench
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
