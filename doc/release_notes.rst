@@ -11,7 +11,8 @@ The tile, every port and pin, the outline, the grid, the clocks, the constraints
 are release 1.1's. The RTL and bench of release 1.1 are kept as they are, so that make still
 rebuilds release 1.1's layout, and the change is a patch to each in ``eco/``. The design files
 are those of commit 5bc739c, and every figure below comes from ``make signoff`` in a fresh
-clone of it (``make-signoff-04`` in ``runs/``).
+clone of it (``make-signoff-04`` in ``runs/``) unless another run is named. Later commits add only
+documents, run records and release 1.2's top to ``make power-stream``.
 
 What changed:
 
@@ -97,6 +98,10 @@ Known limits of release 1.2
 What was run for release 1.2:
 
 * ``make signoff`` from a fresh clone with an empty ``build/`` (``make-signoff-04``).
+* CI from a fresh clone with an empty ``HOME``, with release 1.2's bench: 10 of 10 steps in 652 s
+  (``ci-07``).
+* The power and IR drop of every level while the blocks stream (``power-stream-02``): release
+  1.2's top 140.27 mW and 0.172%, against the limit of 2.0%.
 * The ECO's first runs and the review of its plan (``xe_top-stall-01``, review table rows 24 to
   28).
 * The stricter antenna deck on release 1.2's top GDS (``antenna-strict-02``).
