@@ -626,7 +626,7 @@ Requests on one resource
    * - Apply and a block start
      - The apply travels with the block's first set, so the whole block uses the new configuration.
    * - A block end while both dump buffers are full
-     - The last set waits until a slot is free. Nothing is lost.
+     - The last set waits until a slot is free, and status bit 5 sets. Nothing is lost.
    * - A clk-domain flag set near an update edge
      - The order is free. The flag shows at that edge or at a later one.
    * - A beat offered in the first cycle after ``rst_n`` rises
