@@ -102,6 +102,8 @@ Other figures of release 1.2's top
   ``clk``, skew at the tile ports 0.249, 0.160 and 0.119 ns. Four-state reset 21 of 21 on the
   patched RTL and on its synthesized netlist. The header_busy run reaches the deferred index
   search 3 and 4 times.
+* ``make checks-bad`` in the same clone afterwards: every own check failed on its bad input, 10 of
+  10 cases. The checks of release 1.2's top run the same recipes with other inputs.
 * Hand-off: 26 files of release 1.2 (``manifest.txt``: "Hand-off of release 1.2", commit 5bc739c,
   working tree clean), and the top's model check 0.007, 0.005 and 0.002 ns.
 
