@@ -98,6 +98,9 @@ Known limits of release 1.2
 What was run for release 1.2:
 
 * ``make signoff`` from a fresh clone with an empty ``build/`` (``make-signoff-04``).
+* The release run of the sign-off command on release 1.2's top (``release-04``): SIGNOFF PASS,
+  with the kit's extra DRC rules left out as for every release over 10,000 cells.
+* ``make checks-bad`` in the clone of ``make-signoff-04``: every own check failed on its bad input.
 * CI from a fresh clone with an empty ``HOME``, with release 1.2's bench: 10 of 10 steps in 652 s
   (``ci-07``).
 * The power and IR drop of every level while the blocks stream (``power-stream-02``): release

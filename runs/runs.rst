@@ -130,4 +130,7 @@ make-signoff-04       all      build and  +0.647    0.000     +0.094      745 ov
 ci-07                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         47bad11, fresh clone, empty HOME, 4
                                                                                                           threads a step: 10 of 10 in 652 s, with
                                                                                                           release 1.2's bench
+release-04            xe_top   release    +0.647    0.000     +0.094      n/a          0      341,887     5bc739c, build of make-signoff-04;
+                      _stall   sign-off                                                                   --release SIGNOFF PASS, 33 checks, 8 min
+                                                                                                          17 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
