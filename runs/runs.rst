@@ -133,4 +133,11 @@ ci-07                 all      CI         n/a       n/a       n/a         n/a   
 release-04            xe_top   release    +0.647    0.000     +0.094      n/a          0      341,887     5bc739c, build of make-signoff-04;
                       _stall   sign-off                                                                   --release SIGNOFF PASS, 33 checks, 8 min
                                                                                                           17 s
+make-signoff-05       all      build and  +0.647    0.000     +0.094      745 over     0      341,887     e56fb7a, fresh clone on a new machine:
+                               sign-off   (tops)              (tops)      adjusted,                       SIGNOFF PASS at all three levels, every
+                                                                          0 real                          figure as make-signoff-04; 103 min
+                                                                                                          beside ci-08
+ci-08                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         e56fb7a, fresh clone, empty HOME, 4
+                                                                                                          threads a step beside make-signoff-05:
+                                                                                                          10 of 10 in 1,116 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
