@@ -9,11 +9,12 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 	$(foreach m,$(xe_top_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
 
 .PHONY: checks checks-bad check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad \
-	check-scan check-scan-tile check-scan-top check-scan-bad
+	check-scan check-scan-tile check-scan-top check-scan-bad check-scan-top-bad
 
 checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion check-reach
 
-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-model-tile-bad check-clock-insertion-bad \
+checks-bad: check-four-state-bad check-scan-bad check-scan-top-bad check-flat-timing-bad check-model-tile-bad \
+	check-clock-insertion-bad check-clock-insertion-top-bad \
 	check-rtl-breaks check-model-top-bad check-reach-bad
 
 # Each input must exist, else the check fails before it runs.
@@ -115,6 +116,20 @@ check-scan-bad:
 	@grep -E '^FAIL' $(SCAN_BAD_DIR)/make.log | head -8
 	@echo "PASS  scan check fails on $(SCAN_BAD_EDIT)"
 
+# The same edit on the top's netlist cuts one of the top's chains, under the check's SCAN_TOP bench.
+SCAN_TOP_BAD_DIR := $(CHECKS_DIR)/scan/bad_top
+
+check-scan-top-bad:
+	$(call require,$(SCAN_BAD_EDIT) $(CHECK_TOP_NETLIST))
+	@rm -rf $(SCAN_TOP_BAD_DIR) && mkdir -p $(SCAN_TOP_BAD_DIR)
+	awk -f $(SCAN_BAD_EDIT) $(CHECK_TOP_NETLIST) > $(SCAN_TOP_BAD_DIR)/netlist.v
+	@if $(MAKE) --no-print-directory check-scan-top CHECKS_DIR=$(SCAN_TOP_BAD_DIR) \
+		CHECK_TOP_NETLIST=$(SCAN_TOP_BAD_DIR)/netlist.v > $(SCAN_TOP_BAD_DIR)/make.log 2>&1; then \
+		cat $(SCAN_TOP_BAD_DIR)/make.log; echo "FAIL  top scan check passed on $(SCAN_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(SCAN_TOP_BAD_DIR)/make.log | head -8
+	@echo "PASS  top scan check fails on $(SCAN_BAD_EDIT)"
+
 # FLAT TIMING
 # Each corner in a laypnr session of its own, from the netlists and parasitics that sign-off
 # extracted at each level. The flat session reads the tile's SPEF under every instance; the
@@ -139,7 +154,7 @@ timing_session = $(1) timeout $(CHECKS_TIMEOUT) laypnr -no_init -exit -threads $
 	|| { grep -E '^(FAIL|Error)' $(3) | head -5; echo "FAIL  timing session ended with an error, log $(3)"; exit 1; }
 
 .PHONY: check-flat-timing check-model-tile check-flat-timing-bad check-model-tile-bad check-clock-insertion \
-	check-clock-insertion-tile check-clock-insertion-bad
+	check-clock-insertion-tile check-clock-insertion-bad check-clock-insertion-top-bad
 
 # The model session runs first and writes the register that each clock's port budgets count from.
 # The flat session takes the same registers, since its own choice could fall on a tile flop.
@@ -256,6 +271,24 @@ check-clock-insertion-bad:
 	fi
 	@grep -E '^FAIL' $(CLOCK_BAD_DIR)/make.log | head -8
 	@echo "PASS  clock check fails on $(CLOCK_BAD_EDIT)"
+
+# The top's netlist with four delay cells ahead of one tile's clk pin. The check must fail on the
+# skew between the top's flops at the tile ports and the tiles' flops, the item that only the top has.
+CLOCK_TOP_BAD_EDIT := tests/cases/checks/clock_tile_pin_delay.awk
+CLOCK_TOP_BAD_DIR := $(CHECKS_DIR)/clock_top_bad
+
+check-clock-insertion-top-bad:
+	$(call require,$(CLOCK_TOP_BAD_EDIT) $(CHECK_TOP_NETLIST))
+	@rm -rf $(CLOCK_TOP_BAD_DIR) && mkdir -p $(CLOCK_TOP_BAD_DIR)
+	awk -f $(CLOCK_TOP_BAD_EDIT) $(CHECK_TOP_NETLIST) > $(CLOCK_TOP_BAD_DIR)/netlist.v
+	@if $(MAKE) --no-print-directory check-clock-insertion CHECK_TOP_NETLIST=$(CLOCK_TOP_BAD_DIR)/netlist.v \
+		CHECKS_DIR=$(CLOCK_TOP_BAD_DIR) TIMING_CORNERS=slow > $(CLOCK_TOP_BAD_DIR)/make.log 2>&1; then \
+		cat $(CLOCK_TOP_BAD_DIR)/make.log; echo "FAIL  top clock check passed on $(CLOCK_TOP_BAD_EDIT)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(CLOCK_TOP_BAD_DIR)/make.log | head -8
+	@grep -qE '^FAIL  slow skew between the top' $(CLOCK_TOP_BAD_DIR)/make.log || \
+		{ echo "FAIL  top clock check failed on $(CLOCK_TOP_BAD_EDIT), but not on the skew at the tile ports"; exit 1; }
+	@echo "PASS  top clock check fails on the skew at the tile ports on $(CLOCK_TOP_BAD_EDIT)"
 
 # RELEASE 1.2 TOP
 # The top's checks again on release 1.2 with release 1.1's tile: the RTL and bench copies that the
