@@ -51,3 +51,19 @@ tile in ``runs/signoff.csv``, to the digits recorded there:
 
 The layouts were not compared byte for byte with those of ``make-signoff-04``, whose build folder
 was on the replaced machine; the equal figures above are the comparison made.
+
+Bad inputs of the top's own checks
+----------------------------------
+
+Until commit f31eac6 the top's scan shift check and its clock insertion check ran the tile's
+recipes with other inputs and had no bad input of their own. f31eac6 adds both to
+``make checks-bad``: the tile's scan edit applied to the top's netlist (one of the top's flops
+with its scan input tied low), and four delay cells ahead of ``u_tile0``'s clk pin. In this
+clone, at f31eac6 and on the layouts above, ``make checks-bad`` caught 12 of 12 cases in 46 s::
+
+    FAIL  chain 2 pattern never reached scan_out[2] in 13977 cycles (0 unknown)
+    FAIL  chains hold 10499 flops, the netlist has 13769 scan flops
+    PASS  top scan check fails on tests/cases/checks/scan_broken_link.awk
+    FAIL  slow insertion from clk to any flop: 5.550 ns (limit 4.600) at u_tile0/g_group[0].data[23]$_DFF_P_, 13092 flops
+    FAIL  slow skew between the top's flops at the xe_tile ports and the xe_tiles' flops: 2.521 ns (limit 0.600)
+    PASS  top clock check fails on the skew at the tile ports on tests/cases/checks/clock_tile_pin_delay.awk
