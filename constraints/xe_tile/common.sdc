@@ -21,9 +21,9 @@ set ring_edge [at_mean_arrival ring_clk]
 
 # ANTENNA BUS
 # A bus bit runs from the east register of the tile to the west to the west register of this one.
-# Each tile gets half the period less the uncertainty (3.41 ns in func mode) for its side, so the
-# other side and the 30 um channel are charged half a period at the pin, and about 0.2 ns of the
-# cycle is left for the channel.
+# Each tile gets half the period less the uncertainty for its side (3.41 ns at 7.27 ns, 2.905 ns
+# at 6.25 ns), so the other side and the 30 um channel are charged half a period at the pin, and
+# about 0.2 ns of the cycle is left for the channel.
 set bus_share [expr {0.5 * $clk_period}]
 set_input_delay {*}$clk_edge -max $bus_share [get_ports {bus_in[*]}]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports {bus_in[*]}]

@@ -6,8 +6,10 @@ PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/../..)
 export TILE_FLOW_DIR = $(PROJECT_DIR)/flow/xe_tile
 
 # NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/xe_tile/netlist.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/xe_tile/func.sdc
+# The level is xe_tile or a speed grade of it (xe_tile_160), which has its own netlist and clock.
+XE_LEVEL ?= xe_tile
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(XE_LEVEL)/netlist.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(XE_LEVEL)/func.sdc
 export TILE_SDC_FILE = $(SDC_FILE)
 
 # CORNERS

@@ -1,0 +1,35 @@
+include = ["signoff/xe_top_160.limits.toml", "signoff/xe_top.common.toml", "signoff/xe_top.stall.toml"]
+design = "designs/xe_top_160.json"
+# Release 1.3: release 1.2's top at 160 MHz, laid out anew from its RTL around the grade's tile
+patience = 4
+
+# The routed layout after its timing ECO; -D variant=base reads the layout before it.
+[vars]
+variant = "eco"
+
+# The grade tile's views from make views-tile-160
+[[macro]]
+name = "xe_tile"
+lef = "build/xe_tile_160/views/xe_tile.lef"
+gds = "build/xe_tile_160/views/xe_tile.gds"
+lib = { slow = "build/xe_tile_160/views/xe_tile_slow.lib", typical = "build/xe_tile_160/views/xe_tile_typ.lib", fast = "build/xe_tile_160/views/xe_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xe_top_160/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xe_top_160/shift.sdc"]
+
+[files]
+synth = "build/synth/xe_top_160/netlist.v"
+def = "build/xe_top_160/results/ihp-sg13g2/xe_top/$variant/6_final.def"
+gds = "build/xe_top_160/results/ihp-sg13g2/xe_top/$variant/6_final.gds"
+
+# POWER
+# The grade keeps release 1.1's energy per sample set: its goal of 66.0 mW at 137.5 MHz, scaled by
+# 160 / 137.5, is 76.8 mW on the sustained workload at the typical corner (plan, section Release 1.3).
+[[goal]]
+figure = "power_mw"
+max = 76.8
