@@ -21,7 +21,12 @@ FORCE:
 .NOTINTERMEDIATE:
 
 # LEVELS
-# A level's top module and sources come from designs/LEVEL.json where it exists.
+# A level's top module and sources come from designs/LEVEL.json where it exists. A speed grade is a
+# level of its own, with its own constraints, synthesis and build folder, which shares the flow
+# scripts and the layout's design name of the level that it grades.
+level_flow = $(or $($(1)_FLOW),flow/$(1))
+level_design = $(or $($(1)_DESIGN),$(1))
+level_sdc_files = $(or $($(1)_SDC_FILES),$(wildcard constraints/$(1)/*.sdc))
 json_list = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get(sys.argv[2], [])) if isinstance(d.get(sys.argv[2]), list) else d.get(sys.argv[2], ""))' $(1) $(2) 2>/dev/null)
 
 xe_tile_FILES ?= $(if $(wildcard designs/xe_tile.json),$(call json_list,designs/xe_tile.json,files),\
@@ -51,6 +56,27 @@ xe_top_stall_MACROS ?= $(xe_top_MACROS)
 xe_top_stall_SDC ?= constraints/xe_top/func.sdc
 xe_top_stall_SDC_FILES ?= $(wildcard constraints/xe_top/*.sdc)
 
+# Release 1.3: the 160 MHz grade of release 1.2. Its tile is built from the patched copies, which
+# hold the tile's RTL unchanged, under the grade's clock and the tile's shared constraints.
+xe_tile_160_FILES ?= $(addprefix build/eco/,$(xe_tile_FILES))
+xe_tile_160_TOP ?= $(xe_tile_TOP)
+xe_tile_160_GOAL ?= $(xe_tile_GOAL)
+xe_tile_160_BLACKBOXES ?=
+xe_tile_160_MACROS ?=
+xe_tile_160_FLOW ?= flow/xe_tile
+xe_tile_160_DESIGN ?= xe_tile
+xe_tile_160_SDC_FILES ?= $(wildcard constraints/xe_tile_160/*.sdc) constraints/xe_tile/common.sdc
+
+# The grade's top: release 1.2's patched RTL, as for xe_top_stall, under the grade's clock
+xe_top_160_FILES ?= $(xe_top_stall_FILES)
+xe_top_160_TOP ?= $(xe_top_TOP)
+xe_top_160_BLACKBOXES ?= $(xe_top_BLACKBOXES)
+xe_top_160_GOAL ?= $(xe_top_GOAL)
+xe_top_160_MACROS ?= $(xe_top_MACROS)
+xe_top_160_FLOW ?= flow/xe_top
+xe_top_160_DESIGN ?= xe_top
+xe_top_160_SDC_FILES ?= $(wildcard constraints/xe_top_160/*.sdc) constraints/xe_top/common.sdc
+
 # LIBRARIES
 STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -73,7 +99,7 @@ synth_env = SYNTH_LEVEL=$(1) SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=build/synth/$(1) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS)
 
 build/synth/%/inputs.sha: FORCE
-	$(call stamp,$($*_FILES) $(or $($*_SDC_FILES),$(wildcard constraints/$*/*.sdc)) tools/synth.tcl,$(call synth_env,$*) $(shell gatesyn --version 2>&1 | tail -1))
+	$(call stamp,$($*_FILES) $(call level_sdc_files,$*) tools/synth.tcl,$(call synth_env,$*) $(shell gatesyn --version 2>&1 | tail -1))
 
 build/synth/%/netlist.v: build/synth/%/inputs.sha
 	@rm -rf build/synth/$*/stages
@@ -90,17 +116,18 @@ LAYOUT_TOOL := /usr/local/bin/laypnr
 # The tree builder's own bound on skew, which the level's CTS_MAX_SKEW sets
 LAYOUT_FLOW_ARGS := CTS_SKEW_OPTION=-max_skew
 PICTURE_TOOL := openroad
-orfs_results = build/$(1)/results/ihp-sg13g2/$(1)/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
+orfs_results = build/$(1)/results/ihp-sg13g2/$(call level_design,$(1))/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile XE_LEVEL=$(1) \
+	DESIGN_CONFIG=$(CURDIR)/$(call level_flow,$(1))/config.mk WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_ARGS) \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
 layout_run = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES)
 
 # The views' script is no input of the layout, and a change to it redoes only the views.
 build/%/floorplan.sha: FORCE build/synth/%/netlist.v
-	$(call stamp,build/synth/$*/netlist.v $(wildcard constraints/$*/*.sdc) $(filter-out flow/$*/views.tcl,$(wildcard flow/$*/*)),\
-		$(LAYOUT_TOOL) $(NUM_CORES) $(LAYOUT_FLOW_ARGS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
+	$(call stamp,build/synth/$*/netlist.v $(call level_sdc_files,$*) \
+		$(filter-out $(call level_flow,$*)/views.tcl,$(wildcard $(call level_flow,$*)/*)),\
+		$* $(LAYOUT_TOOL) $(NUM_CORES) $(LAYOUT_FLOW_ARGS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
 
 build/%/floorplan.done: build/%/floorplan.sha build/synth/%/netlist.v
 	@mkdir -p $(call orfs_results,$*)
@@ -116,11 +143,11 @@ build/%/place.done: build/%/floorplan.done
 	PLACED_DB=$(call orfs_results,$*)/3_place.odb REPORT_DIR=build/$* \
 		LIBERTY="$(STDCELL_SLOW) $(call macro_slow,$($*_MACROS))" SDC=constraints/$*/func.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(layout_run) flow/$*/report_place.tcl > build/$*/report_place.log 2>&1 \
+		$(layout_run) $(call level_flow,$*)/report_place.tcl > build/$*/report_place.log 2>&1 \
 		|| { tail -40 build/$*/report_place.log; exit 1; }
 	DEF=build/$*/place.def IMAGE=build/$*/place.png \
 		LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($*_MACROS))" QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -exit -no_init flow/$*/picture.tcl > build/$*/picture.log 2>&1 \
+		$(PICTURE_TOOL) -exit -no_init $(call level_flow,$*)/picture.tcl > build/$*/picture.log 2>&1 \
 		|| { tail -20 build/$*/picture.log; exit 1; }
 	@cat build/$*/place_summary.txt
 	touch $@
@@ -130,7 +157,7 @@ orfs_logs = build/$(1)/logs/ihp-sg13g2/$(1)/base
 define stage_report
 	DB=$(call orfs_results,$(1))/$(3).odb SDC=constraints/$(1)/func.sdc REPORT=build/$(1)/$(4).rpt \
 		LIB_SLOW=$(STDCELL_SLOW) LIB_FAST=$(STDCELL_FAST) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
-		$(layout_run) flow/$(1)/$(2).tcl > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
+		$(layout_run) $(call level_flow,$(1))/$(2).tcl > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
 endef
 
 # The stages after placement run in the flow one after the other. Each is cleaned first, so that
@@ -160,18 +187,19 @@ build/%/final.done: build/%/route.done
 	$(call orfs,$*) finish > build/$*/final.log 2>&1 || { tail -40 build/$*/final.log; exit 1; }
 	DEF=$(call orfs_results,$*)/6_final.def IMAGE=build/$*/final.png \
 		LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($*_MACROS))" QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -exit -no_init flow/$*/picture.tcl > build/$*/final_picture.log 2>&1 \
+		$(PICTURE_TOOL) -exit -no_init $(call level_flow,$*)/picture.tcl > build/$*/final_picture.log 2>&1 \
 		|| { tail -20 build/$*/final_picture.log; exit 1; }
 	$(call stage_report,$*,report_stage,6_final,final_timing,SPEF=$(call orfs_results,$*)/6_final.spef)
 	$(call stage_report,$*,report_clock,6_final,final_clock,SPEF=$(call orfs_results,$*)/6_final.spef)
 	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($*_MACROS))" DEF=$(call orfs_results,$*)/6_final.def \
-		REPORT=build/$*/final_scan.rpt $(layout_run) flow/$*/report_scan.tcl > build/$*/final_scan.log 2>&1 \
+		REPORT=build/$*/final_scan.rpt $(layout_run) $(call level_flow,$*)/report_scan.tcl > build/$*/final_scan.log 2>&1 \
 		|| { cat build/$*/final_scan.rpt; exit 1; }
 	@cat build/$*/final_timing.rpt build/$*/final_clock.rpt build/$*/final_scan.rpt
 	touch $@
 
 # HAND-OFF VIEWS
-# Abstract, GDS, and Liberty and SPEF for each corner. The parasitics are sign-off's own extraction
+# Abstract, GDS, and Liberty and SPEF for each corner, named after the level's design (xe_tile for
+# every grade of the tile). The parasitics are sign-off's own extraction
 # of the routed tile, run on its own with --only, so that the views and flat timing see the same
 # wires. Each corner's Liberty is written in a session of its own from the routed tile's
 # constraints without their input driving cells. The views are built in a folder beside the old
@@ -185,22 +213,23 @@ view_parasitics_typ := typ_1p20V_25C
 view_parasitics_fast := fast_1p32V_m40C
 view_signoff = build/signoff/$(1)-views
 define view_corner
-	cp $(call view_signoff,$(1))/parasitics/$(view_parasitics_$(2)).spef build/$(1)/views.new/$(1)_$(2).spef
+	cp $(call view_signoff,$(1))/parasitics/$(view_parasitics_$(2)).spef build/$(1)/views.new/$(call level_design,$(1))_$(2).spef
 	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$(call orfs_results,$(1))/6_final.def \
-		VIEW_SDC=build/$(1)/views.new/$(1).sdc VIEW_DIR=build/$(1)/views.new \
-		CORNER=$(2) LIBERTY="$(view_liberty_$(2))" SPEF=build/$(1)/views.new/$(1)_$(2).spef \
+		VIEW_SDC=build/$(1)/views.new/$(call level_design,$(1)).sdc VIEW_DIR=build/$(1)/views.new \
+		CORNER=$(2) LIBERTY="$(view_liberty_$(2))" SPEF=build/$(1)/views.new/$(call level_design,$(1))_$(2).spef \
 		$(if $(filter slow,$(2)),WRITE_LEF=1) \
-		$(layout_run) flow/$(1)/views.tcl > build/$(1)/views.new/$(2).log 2>&1 \
+		$(layout_run) $(call level_flow,$(1))/views.tcl > build/$(1)/views.new/$(2).log 2>&1 \
 		|| { tail -20 build/$(1)/views.new/$(2).log; exit 1; }
 
 endef
 
-build/%/views.done: build/%/final.done flow/%/views.tcl
+.SECONDEXPANSION:
+build/%/views.done: build/%/final.done $$(call level_flow,$$*)/views.tcl
 	@rm -rf build/$*/views.new && mkdir -p build/$*/views.new
 	signoff run signoff/$*.toml --only parasitics --out $(call view_signoff,$*) -j $(NUM_CORES) \
 		> build/$*/views.new/parasitics.log 2>&1 || { tail -20 build/$*/views.new/parasitics.log; exit 1; }
-	grep -v '^set_driving_cell' $(call orfs_results,$*)/6_final.sdc > build/$*/views.new/$*.sdc
-	cp $(call orfs_results,$*)/6_final.gds build/$*/views.new/$*.gds
+	grep -v '^set_driving_cell' $(call orfs_results,$*)/6_final.sdc > build/$*/views.new/$(call level_design,$*).sdc
+	cp $(call orfs_results,$*)/6_final.gds build/$*/views.new/$(call level_design,$*).gds
 	$(foreach corner,slow typ fast,$(call view_corner,$*,$(corner)))
 	if [ -d build/$*/views ]; then mv -T --exchange build/$*/views.new build/$*/views && rm -rf build/$*/views.new; \
 		else mv build/$*/views.new build/$*/views; fi

@@ -1,7 +1,13 @@
 # TOP LEVEL
 # Floorplan, grid and placement of xe_top run in OpenROAD-flow-scripts with laypnr as its OpenROAD.
+# TOP_LEVEL names the level: xe_top (releases 1.1 and 1.2) or its 160 MHz grade xe_top_160 (release
+# 1.3), which has its own netlist, constraints, tile views and build folder, and the same flow.
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_BUILD   := $(TOP_ROOT)/build/xe_top
+TOP_LEVEL   ?= xe_top
+top_tile_level_xe_top     := xe_tile
+top_tile_level_xe_top_160 := xe_tile_160
+TOP_TILE_LEVEL := $(or $(top_tile_level_$(TOP_LEVEL)),$(error TOP_LEVEL $(TOP_LEVEL) is not a level of the top))
+TOP_BUILD   := $(TOP_ROOT)/build/$(TOP_LEVEL)
 TOP_CONFIG  := $(TOP_ROOT)/flow/xe_top/config.mk
 TOP_THREADS ?= $(or $(NUM_CORES),8)
 TOP_VARIANT ?= base
@@ -17,7 +23,7 @@ SRAM_MASTERS     = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bi
 # The hardened tile's abstract, GDS and Liberty from make views-tile, or with TOP_TILE=standin a
 # stand-in of the tile floorplan's size, which has no layout and estimated timing.
 TOP_TILE       ?= hardened
-TILE_VIEWS_DIR := $(TOP_ROOT)/build/xe_tile/views
+TILE_VIEWS_DIR := $(TOP_ROOT)/build/$(TOP_TILE_LEVEL)/views
 ifeq ($(TOP_TILE),standin)
 TOP_TILE_LEF      ?= $(TOP_BUILD)/placeholder/xe_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_BUILD)/placeholder/xe_tile_slow.lib
@@ -41,11 +47,14 @@ top-placeholder: $(TOP_BUILD)/placeholder/xe_tile.lef
 
 # SYNTHESIS
 # The level-generic synthesis of tools/flow.mk, with xe_tile as a black box
-TOP_SDC     ?= $(TOP_ROOT)/constraints/xe_top/func.sdc
-TOP_NETLIST ?= $(TOP_ROOT)/build/synth/xe_top/netlist.v
+TOP_SDC     ?= $(TOP_ROOT)/constraints/$(TOP_LEVEL)/func.sdc
+TOP_NETLIST ?= $(TOP_ROOT)/build/synth/$(TOP_LEVEL)/netlist.v
+# The level's constraints, with the shared ones that its modes source
+TOP_SDC_FILES = $(sort $(wildcard $(TOP_ROOT)/constraints/$(TOP_LEVEL)/*.sdc) $(TOP_ROOT)/constraints/xe_top/common.sdc)
+TOP_CONFIG_FILE = signoff/$(TOP_LEVEL).toml
 
 .PHONY: top-synth
-top-synth: build/synth/xe_top/netlist.v
+top-synth: build/synth/$(TOP_LEVEL)/netlist.v
 
 # LAYOUT
 # The flow runs from the repository, since the constraints source their neighbours by relative path.
@@ -66,7 +75,7 @@ TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP
 # every later one, and a new netlist or tile view restarts the layout at the floorplan.
 TOP_STAMPS = $(TOP_BUILD)/stamps/$(TOP_VARIANT)
 top_script = $(addprefix $(TOP_ROOT)/flow/xe_top/,$(1))
-top_inputs_floorplan = $(TOP_NETLIST) $(wildcard $(TOP_ROOT)/constraints/xe_top/*.sdc) $(TOP_CONFIG) \
+top_inputs_floorplan = $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_CONFIG) \
     $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
     $(call top_script,floorplan.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl routing_layers.tcl scan_swap.tcl)
 top_inputs_place = $(call top_script,scan_stitch.tcl)
@@ -90,7 +99,7 @@ define top_stamp
 endef
 
 .PHONY: top-floorplan top-place top-report top-image top-cts top-grt top-route top-final top-final-image
-top-floorplan: build/synth/xe_top/netlist.v $(TOP_TILE_VIEWS)
+top-floorplan: build/synth/$(TOP_LEVEL)/netlist.v $(TOP_TILE_VIEWS)
 	mkdir -p $(TOP_RESULTS)
 	$(call top_stamp,floorplan)
 	[ -f $(TOP_RESULTS)/2_floorplan.odb ] || rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
@@ -156,7 +165,7 @@ top-final: top-route
 TOP_ECO_VARIANT      = eco
 TOP_ECO_RESULTS      = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS      = $(TOP_BUILD)/reports/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
-TOP_ECO_SIGNOFF      = $(TOP_ROOT)/build/signoff/xe_top.$(TOP_VARIANT)
+TOP_ECO_SIGNOFF      = $(TOP_ROOT)/build/signoff/$(TOP_LEVEL).$(TOP_VARIANT)
 TOP_ECO_SETUP_MARGIN ?= 0.1
 TOP_ECO_HOLD_MARGIN  ?= 0.05
 TOP_ECO_STAMP        = $(TOP_STAMPS)/eco.sha
@@ -165,7 +174,7 @@ STDCELL_LIB_DIR      = $(PLATFORM_DIR_IHP)/lib
 .PHONY: top-eco top-eco-report
 top-eco: top-final
 	@mkdir -p $(TOP_STAMPS)
-	@{ $(SHA) $(TOP_RESULTS)/6_final.odb $(wildcard $(TOP_ROOT)/constraints/xe_top/*.sdc) \
+	@{ $(SHA) $(TOP_RESULTS)/6_final.odb $(TOP_SDC_FILES) \
 	    $(TOP_ROOT)/flow/xe_top/eco_timing.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS); \
 	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN); } > $(TOP_ECO_STAMP).new
 	@if cmp -s $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
@@ -175,7 +184,7 @@ top-eco: top-final
 	    && mv $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP); fi
 
 top-eco-run:
-	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml -D variant=$(TOP_VARIANT) --only parasitics \
+	cd $(TOP_ROOT) && signoff run $(TOP_CONFIG_FILE) -D variant=$(TOP_VARIANT) --only parasitics \
 	    --out $(TOP_ECO_SIGNOFF) -j $(TOP_THREADS) > $(TOP_BUILD)/eco-parasitics.log 2>&1 \
 	    || { tail -5 $(TOP_BUILD)/eco-parasitics.log; exit 1; }
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_BUILD)/logs/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
@@ -216,7 +225,7 @@ top-final-image:
 # that moves them, whose file is then committed.
 .PHONY: signoff-top
 signoff-top: top-eco
-	cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --out build/signoff/xe_top -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+	cd $(TOP_ROOT) && signoff run $(TOP_CONFIG_FILE) --out build/signoff/$(TOP_LEVEL) -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
 # POWER OF THE PLACED LAYOUT
 # An estimate after the clock tree, before routing, for judging a change: the power check of the
@@ -226,15 +235,15 @@ signoff-top: top-eco
 # tile's own whole run.
 TOP_POWER_VARIANT = cts
 TOP_POWER_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_POWER_VARIANT)
-TOP_POWER_SIGNOFF = $(TOP_ROOT)/build/signoff/xe_top.$(TOP_POWER_VARIANT)
-TOP_POWER_TILE    ?= $(TOP_ROOT)/build/signoff/xe_tile
+TOP_POWER_SIGNOFF = $(TOP_ROOT)/build/signoff/$(TOP_LEVEL).$(TOP_POWER_VARIANT)
+TOP_POWER_TILE    ?= $(TOP_ROOT)/build/signoff/$(TOP_TILE_LEVEL)
 
 .PHONY: top-power-placed
 top-power-placed: top-cts
 	mkdir -p $(TOP_POWER_RESULTS)
 	cd $(TOP_BUILD) && DB=$(TOP_RESULTS)/4_cts.odb DEF=$(TOP_POWER_RESULTS)/6_final.def \
 	    laypnr -exit -no_init $(TOP_ROOT)/flow/xe_top/write_def.tcl > $(TOP_BUILD)/power-placed-def.log 2>&1
-	-cd $(TOP_ROOT) && signoff run signoff/xe_top.toml --only power -D variant=$(TOP_POWER_VARIANT) \
+	-cd $(TOP_ROOT) && signoff run $(TOP_CONFIG_FILE) --only power -D variant=$(TOP_POWER_VARIANT) \
 	    --out $(TOP_POWER_SIGNOFF) -j $(TOP_THREADS) > $(TOP_BUILD)/power-placed-activity.log 2>&1
 	grep -q '^BENCH PASS' $(TOP_POWER_SIGNOFF)/activity/run.log
 	test -s $(TOP_POWER_SIGNOFF)/activity/activity.tcl
