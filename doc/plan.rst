@@ -896,3 +896,196 @@ The ECO met every bound (``make-signoff-04``): 9 cells added, 1 removed, none re
 and 48 nets routed again, 35 opened by the script and 13 more taken up by the router. Slack at
 every mode and corner and the IR drop are those of release 1.1, the clock arrivals lie within
 1 ps of its own, and power on the workload rose by 0.01 mW to 63.60 mW.
+
+
+Release 1.3: 160 MHz grade
+--------------------------
+
+Release 1.3 is a faster speed grade of release 1.2: the same function, status bit 5 included, with
+``clk`` at 6.25 ns (160 MHz) at the slow corner, and release 1.2's pins, pin order and outlines at
+both levels, so that it takes the same place on the chip. Both levels are laid out anew from
+release 1.2's RTL (release 1.1's with ``eco/rtl.patch``) at the new period; nothing is an ECO of
+release 1.2's layout. The levels are ``xe_tile_160`` and ``xe_top_160``, with their own limits
+files, sign-off configurations, constraints, synthesis and build folders, and the same flow
+scripts as ``xe_tile`` and ``xe_top``.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target of the grade
+   * - ``clk`` in func
+     - 6.25 ns (160 MHz), setup at the slow corner, hold at the fast corner
+   * - ``ring_clk``, and both clocks in shift
+     - 40 ns, as before
+   * - Uncertainty and on-chip variation
+     - 220 ps setup, 50 ps hold; 5% early and late on cells and nets, as before
+   * - Port budgets in ns
+     - 2.9 ns input delay on the antenna streams and ``dump_tready``, 3.3 ns output delay on the
+       dump stream and ``ant_tready``, 20 ns on the ring ports: unchanged, since the delays
+       outside the block do not shrink with its clock
+   * - Outlines, pins, pin order
+     - Release 1.2's at both levels: tile 512.64 x 1,013.04 um, top 2,450.40 x 1,711.50 um,
+       channels at most 30 um, the 250 x 250 um keep-out
+   * - Layers
+     - Tiles on Metal1 to Metal4 with their grid on Metal5; the top to Metal5, TopMetal1 and
+       TopMetal2 for power
+   * - Clock insertion and skew
+     - 2.7 ns within a tile, 4.6 ns from ``clk`` to any flop, skew 0.6 ns
+   * - Static IR drop
+     - 1.0% in the tile, 2.0% in the top, on the workload and while the blocks stream
+   * - Power
+     - At most 76.8 mW on the workload at the typical corner: release 1.1's goal of 66.0 mW scaled
+       by 160 / 137.5, the same energy per sample set. A goal of ``signoff/xe_top_160.toml``
+   * - Throughput
+     - One sample set a cycle in the sustained workload with the bench at ``+period_ns=6.25``
+
+One flow
+~~~~~~~~
+
+The flow is set by the level's name and its clock. A grade's constraints create its clock at the
+grade's period and source the level's shared constraints, which take the period from that clock and
+derive every share from it (``constraints/xe_tile_160/func.sdc``, ``constraints/xe_top_160/func.sdc``).
+No share of the period is typed as a figure. The make rules take the flow scripts, the layout's
+design name and the constraints from the level (``xe_tile_160`` uses ``flow/xe_tile`` and the
+design name ``xe_tile``; ``xe_top_160`` uses ``flow/xe_top`` and ``xe_top``), and every build folder,
+result and hand-off view is by level: ``build/xe_tile_160``, ``build/xe_top_160``,
+``build/signoff/xe_tile_160``, ``build/signoff/xe_top_160``. Releases 1.1 and 1.2 rebuild from the
+same rules, and their ``record`` checks compare their figures with the recorded runs.
+
+The grade's tile keeps the cell name ``xe_tile``, so the grade's top instantiates it as release
+1.2's does, and the grade tile's views (LEF, GDS, Liberty at three corners) lie in
+``build/xe_tile_160/views`` under the same file names as release 1.1's.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The shares of the period follow from the constraints; at 6.25 ns with 0.22 ns of setup uncertainty
+they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Budget
+     - 7.27 ns (releases 1.1, 1.2)
+     - 6.25 ns (release 1.3)
+   * - Tile bus, each side: half the period less the uncertainty
+     - 3.635 - 0.22 = 3.415 ns
+     - 3.125 - 0.22 = 2.905 ns
+   * - Tile-to-tile bus in flat timing: the period less two sides and the uncertainty, for the
+       30 um channel
+     - 0.22 ns
+     - 0.22 ns
+   * - Tile dump outputs (35%) and the top's collector (65%)
+     - 2.545 / 4.726 ns
+     - 2.188 / 4.063 ns
+   * - ``dump_shift``: the top's drain control (40%) and the tile's nine holding gates (60%)
+     - 2.908 / 4.362 ns
+     - 2.500 / 3.750 ns
+   * - Reset bound, ``rst_n`` and ``ring_rst_n`` to every register and tile pin (50%)
+     - 3.635 ns
+     - 3.125 ns
+   * - Crossing bound, ``ring_clk`` to ``clk`` and back (one ``clk`` period)
+     - 7.27 ns
+     - 6.25 ns
+   * - Top inputs on ``clk``: the period less 2.9 ns and the uncertainty
+     - 4.15 ns
+     - 3.13 ns
+   * - Top outputs on ``clk``: the period less 3.3 ns and the uncertainty
+     - 3.75 ns
+     - 2.73 ns
+   * - Ring ports: 40 - 20 - 0.22
+     - 19.78 ns
+     - 19.78 ns
+   * - Scan ports in func (50% each side)
+     - 3.415 ns
+     - 2.905 ns
+   * - SRAM read, two cycles less the uncertainty and the slow clock-to-output with OCV (5.41 ns)
+     - 14.54 - 0.22 - 5.41 = 8.91 ns
+     - 12.50 - 0.22 - 5.41 = 6.87 ns
+
+The shares that scale with the period lose their share of the 1.02 ns (the bus side 0.51 ns, the
+reset bound 0.51 ns, the tile's dump outputs 0.36 ns). The top's own port paths lose all of it,
+since their budgets are fixed in nanoseconds, and so does every register-to-register path and
+every path into a tile pin that is timed against the tile's view.
+
+Paths near the limit at 7.27 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/near_paths.tcl`` lists every setup endpoint within a margin of its limit on sign-off's
+export and extraction of a routed level. On release 1.2's routed top (``make-signoff-05``, slow
+corner, func) 35 endpoints lie within 1.1 ns of their limit; on release 1.1's tile none does, and its
+worst ``clk`` ends are the dump outputs at +1.602 ns, a 35% share that loses 0.36 ns. The top's
+endpoints fall into eight groups. Each loses up to 1.02 ns at 6.25 ns, and each gets its means:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 13 57
+
+   * - Group (endpoints)
+     - Slack at 7.27
+     - What closes it
+   * - Reader to the bus register: ``u_reader.set_lane[1]`` into ``bus_data[24..74]`` (8)
+     - +0.647 to +1.087
+     - Synthesis for the period, which maps the lane select for speed; the timing-driven
+       placement, which pulls the bus register between the reader and ``u_tile0``'s west pins;
+       sizing in the flow's repair. Needs about 0.37 ns on the worst end.
+   * - FIFO read pointers and heads from the SRAM read data and the reader's controls
+       (``read_data``, ``launch``, ``next_length``, ``ev_state`` into ``rd_pointer``, ``head``) (15)
+     - +0.762 to +1.080
+     - Synthesis for the period and sizing; the read data registers sit at the SRAM pins and the
+       pointer logic between them and the reader.
+   * - Antenna inputs into ``s_tready`` (``ant_tvalid[0..6]``) (6)
+     - +0.882 to +1.038
+     - Fixed 2.9 ns input delay, so the whole 1.02 ns comes off. The port buffer next to the pin
+       (the timing ECO restores it where repair folded it into logic), sizing of the repeaters to
+       the FIFO's control, and synthesis of the ready logic for the period.
+   * - Reset bound, ``rst_n`` to ``u_tile3/rst_n`` (1)
+     - +0.794
+     - A 50% share: loses 0.51 ns and keeps about +0.28 ns on the same tree. The flow's buffering
+       of the reset net.
+   * - Fill gate enable from the reset synchronizer (1)
+     - +0.798
+     - Sizing; the gate's clock pin is early by its place in the tree (section Gated branches).
+   * - Drain control into ``u_tile0/dump_shift`` (1)
+     - +0.823
+     - Timed against the grade tile's view, whose setup at ``dump_shift`` comes from a tile
+       synthesized and placed for its 60% share at 6.25 ns. Placement of the drain register near
+       ``u_tile0``'s south pins.
+   * - FIFO packet count from ``in_first`` (2)
+     - +0.970, +1.040
+     - Synthesis for the period and sizing.
+   * - Output stage from the dump buffer's ``read_valid`` into ``out_data`` (2)
+     - +1.037, +1.053
+     - Synthesis for the period and sizing.
+
+The RTL changes only where a path report shows that placement, sizing and the clock tree can't
+close a path. Such a change is a patch in a folder of its own, applied after ``eco/rtl.patch``, with
+each hunk naming its path report, and it keeps the cycle behaviour at every port and of every
+register that the interface specification names, so that the locked bench passes unchanged at both
+periods. The clock tree is given skew only where a path report supports it. Should 160 MHz still be
+missed after three different, well-founded attempts, the grade's setup goes onto the pending list
+with its best period and the path that limits it, and the release goes on.
+
+Power, IR drop and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is mostly dynamic and scales with the clock: release 1.2's 63.60 mW on the workload becomes
+about 63.60 x 160 / 137.5 = 74.0 mW with the same cells, under the 76.8 mW goal, and the cells that
+synthesis and repair add for the shorter period spend part of the 2.8 mW between them. Static IR
+drop scales with the current: release 1.2's 0.077% at the top and 0.048% in the tile become about
+0.09% and 0.06%, and the streaming window's 0.172% (at 140.3 mW) about 0.20%, far inside 2.0% and
+1.0%.
+
+The clock trees are built by the same settings as before. A tile synthesized for the shorter
+period has more cells but the same 2,650 flops, so its tree keeps its depth: release 1.1's tile tree
+reaches its latest flop at 1.2 ns of the 2.7 ns limit, and the top's tile clock pins at 1.9 ns of
+the 4.6 ns limit, which leaves 1.5 ns for a tree that grows. Hold is repaired to the same margins
+(section Clocking, Hold margins) on the grade's own extraction, so a faster tree gets its own hold
+buffers. Scan is swapped in and stitched by location anew, so the chains of the grade differ from
+release 1.2's, and the scan shift check runs on the grade's netlists.
