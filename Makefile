@@ -164,6 +164,9 @@ signoff:
 	done; \
 	exit $$status
 
+# The bench's clk period in the own checks' runs: release 1.1's and 1.2's, or the grade's
+BENCH_PERIOD_NS ?= 7.27
+
 # RTL ASSERTIONS ON BROKEN COPIES
 # Each patch breaks a copy of the RTL so that one assertion must fire in one run of the top's bench.
 # A run that passes, or that fails without that assertion, fails the target.
@@ -181,7 +184,7 @@ $(addprefix check-rtl-break-,$(RTL_BREAKS)): check-rtl-break-%: tests/cases/rtl_
 	@cp -r rtl $(RTL_BREAK_DIR)/$*/rtl
 	@patch -s -d $(RTL_BREAK_DIR)/$* -p1 --no-backup-if-mismatch < $<
 	@{ timeout $(CHECKS_TIMEOUT) $(call bench_sim,$(addprefix $(RTL_BREAK_DIR)/$*/,$(xe_top_FILES))) \
-		$(rtl_break_run_$*) +period_ns=7.27 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(RTL_BREAK_DIR)/$*/bench.log
+		$(rtl_break_run_$*) +period_ns=$(BENCH_PERIOD_NS) 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(RTL_BREAK_DIR)/$*/bench.log
 	@if grep -q '^bench-exit 0$$' $(RTL_BREAK_DIR)/$*/bench.log; then \
 		echo "FAIL  the bench passed on $<"; exit 1; \
 	fi
@@ -201,7 +204,7 @@ REACH_RUN ?= +test=header_busy +seed=8
 check-reach: $(BENCH_PROBE)
 	@rm -rf $(REACH_DIR) && mkdir -p $(REACH_DIR)
 	@{ timeout $(CHECKS_TIMEOUT) $(call bench_sim,$(xe_top_FILES) $(BENCH_PROBE)) \
-		$(REACH_RUN) +period_ns=7.27 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(REACH_DIR)/bench.log
+		$(REACH_RUN) +period_ns=$(BENCH_PERIOD_NS) 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(REACH_DIR)/bench.log
 	@grep -q '^bench-exit 0$$' $(REACH_DIR)/bench.log && grep -q '^BENCH PASS' $(REACH_DIR)/bench.log || { \
 		grep -m 5 -E 'ERROR|BENCH|bench-exit' $(REACH_DIR)/bench.log; echo "FAIL  $(REACH_RUN) did not pass"; exit 1; }
 	@counts=$$(sed -nE 's/^PROBE header_busy: ([0-9]+) [^,]*, ([0-9]+) after it ended, [0-9]+ searches, ([0-9]+) .*/\1 \2 \3/p' \

@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 module four_state_tb;
 
+`ifndef CLK_PERIOD_NS
+`define CLK_PERIOD_NS 7.27
+`endif
+
     // SETTINGS
-    localparam real PERIOD_NS = 7.27;
+    localparam real PERIOD_NS = `CLK_PERIOD_NS;
     localparam real RING_PERIOD_NS = 40.0;
     localparam int TILES = 4;
     localparam int SAMPLES = 256;           // reset block length
