@@ -44,8 +44,9 @@ endef
 FOUR_STATE_TB := scripts/four_state_tb.sv
 FOUR_STATE_RTL := $(xe_top_FILES)
 FOUR_STATE_NETLISTS := build/synth/xe_tile/netlist.v build/synth/xe_top/netlist.v
+CHECK_PERIOD_NS ?= 7.27
 four_state = poppy sim --top four_state_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-	-nospecify +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(1) $(FOUR_STATE_TB)
+	-nospecify +define+FUNCTIONAL +define+CLK_PERIOD_NS=$(CHECK_PERIOD_NS) $(CELL_MODELS) $(SRAM_MODELS) $(1) $(FOUR_STATE_TB)
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -246,13 +247,14 @@ check-clock-insertion:
 	exit $$failed
 
 CLOCK_TILE_DIR = $(CHECKS_DIR)/clock_tile
+CLOCK_TILE_SDC ?= constraints/xe_tile/func.sdc
 
 check-clock-insertion-tile:
 	$(call require,$(CHECK_TILE_NETLIST) $(foreach c,$(TIMING_CORNERS),$(call flat_tile_spef,$(c))))
 	@mkdir -p $(CLOCK_TILE_DIR)
 	@failed=0; $(foreach c,$(TIMING_CORNERS),\
 	CORNER=$(c) $(CLOCK_LIMITS) LIBERTY="$(call corner_liberty,$(c))" NETLISTS="$(CHECK_TILE_NETLIST)" TOP=xe_tile \
-		SDC=constraints/xe_tile/func.sdc BLOCK_SPEF=$(call flat_tile_spef,$(c)) \
+		SDC=$(CLOCK_TILE_SDC) BLOCK_SPEF=$(call flat_tile_spef,$(c)) \
 		timeout $(CHECKS_TIMEOUT) laypnr -no_init -exit -threads $(CHECKS_THREADS) scripts/clock_insertion.tcl \
 		> $(CLOCK_TILE_DIR)/$(c).log 2>&1 || failed=1; grep -E '^(PASS|FAIL|Error)' $(CLOCK_TILE_DIR)/$(c).log;) \
 	exit $$failed
@@ -332,4 +334,38 @@ check-clock-insertion-stall:
 check-reach-stall:
 	$(call require,$(STALL_RTL) $(STALL_BENCH) $(STALL_PROBE))
 	@$(MAKE) --no-print-directory check-reach $(STALL_SETTINGS) REACH_DIR=$(STALL_CHECKS_DIR)/reach \
+		xe_top_FILES="$(STALL_RTL)" BENCH_TB="$(STALL_BENCH)" BENCH_PROBE=$(STALL_PROBE)
+
+# RELEASE 1.3: THE 160 MHZ GRADE
+# Every check of the two levels again on the grade: the patched RTL copies, the grade's synthesized
+# netlists, sign-off's exports and extractions of its layouts, the grade tile's views and the
+# grade's constraints, with the bench and four-state clocks at 6.25 ns. Logs go to build/checks/160.
+CHECK_GRADE_TILE_SIGNOFF ?= build/signoff/xe_tile_160
+CHECK_GRADE_TOP_SIGNOFF ?= build/signoff/xe_top_160
+GRADE_CHECKS_DIR = $(CHECKS_DIR)/160
+GRADE_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_PERIOD_NS=6.25 BENCH_PERIOD_NS=6.25 \
+	CHECK_TILE_SIGNOFF=$(CHECK_GRADE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(CHECK_GRADE_TOP_SIGNOFF) \
+	CHECK_TILE_NETLIST=$(CHECK_GRADE_TILE_SIGNOFF)/layout/final.v CHECK_TOP_NETLIST=$(CHECK_GRADE_TOP_SIGNOFF)/layout/final.v \
+	CHECK_TILE_VIEWS=build/xe_tile_160/views FLAT_SDC=constraints/xe_top_160/func.sdc \
+	CLOCK_TILE_SDC=constraints/xe_tile_160/func.sdc
+GRADE_NETLISTS := build/synth/xe_tile_160/netlist.v build/synth/xe_top_160/netlist.v
+GRADE_CHECKS := four-state-rtl four-state-netlist scan-tile scan-top model-tile flat-timing clock-insertion-tile \
+	clock-insertion reach
+
+.PHONY: checks-160 $(addprefix check-,$(addsuffix -160,$(GRADE_CHECKS)))
+checks-160: $(addprefix check-,$(addsuffix -160,$(GRADE_CHECKS)))
+
+check-four-state-rtl-160:
+	@$(MAKE) --no-print-directory check-four-state-rtl $(GRADE_SETTINGS) FOUR_STATE_RTL="$(STALL_RTL)"
+
+check-four-state-netlist-160:
+	@$(MAKE) --no-print-directory check-four-state-netlist $(GRADE_SETTINGS) FOUR_STATE_NETLISTS="$(GRADE_NETLISTS)"
+
+check-scan-tile-160 check-scan-top-160 check-model-tile-160 check-flat-timing-160 check-clock-insertion-tile-160 \
+	check-clock-insertion-160: %-160:
+	@$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+check-reach-160:
+	$(call require,$(STALL_RTL) $(STALL_BENCH) $(STALL_PROBE))
+	@$(MAKE) --no-print-directory check-reach $(GRADE_SETTINGS) REACH_DIR=$(GRADE_CHECKS_DIR)/reach \
 		xe_top_FILES="$(STALL_RTL)" BENCH_TB="$(STALL_BENCH)" BENCH_PROBE=$(STALL_PROBE)

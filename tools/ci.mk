@@ -15,7 +15,8 @@ CI_STEPS := tools function place-tile place-top placed-checks equivalence \
 # The tile is not routed in CI, so the top is placed around the stand-in of the tile's outline.
 CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall check-targets \
+.PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall ci-function-top-160 \
+	check-targets check-targets-160 \
 	check-bad-inputs
 
 ci:
@@ -81,7 +82,8 @@ ci-tools:
 CI_STALL_CHECKS := lock,design,bench
 
 ci-function:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall \
+		ci-function-top-160
 
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
@@ -92,6 +94,11 @@ ci-function-top:
 ci-function-top-stall:
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/xe_top_stall.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_stall -j $(CI_THREADS)
+
+# Release 1.3's top runs the same bench with clk at 6.25 ns, the first clock of its design.
+ci-function-top-160:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/xe_top_160.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_160 -j $(CI_THREADS)
 
 # PLACEMENT
 # The tile runs through global placement, scan stitching and legal placement. The top is placed
@@ -160,6 +167,17 @@ check-targets: build/xe_tile/place.done
 	$(call need,$(CI_TOP_DEF),make top-place)
 	$(call tile_target_checks,$(CI_TILE_DEF))
 	$(call top_target_checks,$(CI_TOP_DEF))
+
+# The grade's placed layouts, its top with the grade tile's views
+GRADE_TILE_DEF := build/xe_tile_160/place.def
+GRADE_TOP_DEF := build/xe_top_160/place.def
+GRADE_LEF_TOP := $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile_160/views/xe_tile.lef
+GRADE_LIB_TOP := $(STDCELL_SLOW) $(call macro_slow,$(xe_top_MACROS)) build/xe_tile_160/views/xe_tile_slow.lib
+
+check-targets-160: build/xe_tile_160/place.done
+	$(call need,$(GRADE_TOP_DEF),make place-top-160)
+	$(call target_checks,xe_tile,$(GRADE_TILE_DEF),flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE))
+	$(call target_checks,xe_top,$(GRADE_TOP_DEF),flow/xe_top/config.mk,$(GRADE_LEF_TOP),$(GRADE_LIB_TOP))
 
 # BAD INPUTS
 # Each damaged input must make its check fail with the expected line.
