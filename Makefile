@@ -52,39 +52,46 @@ early-top: build/synth/xe_top/netlist.v
 # POWER WHILE SAMPLES STREAM
 # The workload run loads the configuration over the ring before its blocks and reads the status
 # back after them. These runs repeat the power check of each level on the window in which the
-# blocks stream, 18 to 34 us into the run, with the layouts of the whole runs' build. The top counts
-# each tile at the tile's power over the same window. The IR-drop check runs on the window's power
-# too, and each level's drop is printed against the limit in its limits file (5% where none is set).
-# Release 1.2's top runs on its own layout and bench, under the top's limits.
+# blocks stream, 18 to 34 us into the run, with the layouts of the whole runs' build. A top counts
+# each tile at its own tile's power over the same window, read from that tile's stream report. The
+# IR-drop check runs on the window's power too, and each level's drop is printed against the limit
+# in its limits file (5% where none is set). Each level writes only its own configuration and
+# reports, so power-stream-xe_top_stall leaves release 1.1's reports as they are; make power-stream
+# runs every level, the tiles first.
 POWER_STREAM_WINDOW_NS = 18000 34000
 POWER_STREAM_JOBS ?= 8
-power_stream_config = printf 'include = "signoff/$(1).toml"\nname = "$(1)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n%s\n' \
-	$(POWER_STREAM_WINDOW_NS) "$(2)" > build/signoff/$(1)-stream.toml
+POWER_STREAM_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160
+power_stream_tile_xe_top := xe_tile
+power_stream_tile_xe_top_stall := xe_tile
+power_stream_tile_xe_top_160 := xe_tile_160
+power_stream_limits_xe_top_stall := xe_top
+power_stream_report = build/signoff/$(1).stream/report.json
 
-# A report without an IR figure fails.
+# A report without a power or an IR figure fails.
+power_stream_figure = python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	sys.argv[2] in figures or sys.exit("FAIL  no figure %s in %s" % (sys.argv[2], sys.argv[1])); print(figures[sys.argv[2]])' $(1) $(2)
 power_stream_drop = python3 -c 'import json, sys, tomllib; \
 	report = json.load(open(sys.argv[1])); figures = report["figures"]; \
 	limit = tomllib.load(open(sys.argv[2], "rb")).get("limits", {}).get("ir_drop_pct", 5.0); \
 	"ir_drop_pct" in figures or sys.exit("FAIL  no IR-drop figure in " + sys.argv[1]); \
 	print("%s: %.2f mW from %s to %s ns, IR drop %.4f%% (%.3f mV), limit %.1f%%" % (report["name"], \
 		figures["power_mw"], *sys.argv[3:5], figures["ir_drop_pct"], figures["ir_drop_mv"], limit))' \
-	build/signoff/$(1).stream/report.json signoff/$(2).limits.toml $(POWER_STREAM_WINDOW_NS)
+	$(call power_stream_report,$(1)) signoff/$(or $(power_stream_limits_$(1)),$(1)).limits.toml $(POWER_STREAM_WINDOW_NS)
 
-.PHONY: power-stream
-power-stream: build/eco/sources.done
-	mkdir -p build/signoff
-	$(call power_stream_config,xe_tile,)
-	signoff run build/signoff/xe_tile-stream.toml --only power,ir --out build/signoff/xe_tile.stream -j $(POWER_STREAM_JOBS)
-	tile_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-		build/signoff/xe_tile.stream/report.json) && \
-	$(call power_stream_config,xe_top,macro_mw.xe_tile = $$tile_mw) && \
-	$(call power_stream_config,xe_top_stall,macro_mw.xe_tile = $$tile_mw)
-	signoff run build/signoff/xe_top-stream.toml --only power,ir --out build/signoff/xe_top.stream -j $(POWER_STREAM_JOBS)
-	signoff run build/signoff/xe_top_stall-stream.toml --only power,ir --out build/signoff/xe_top_stall.stream \
-		-j $(POWER_STREAM_JOBS)
-	@$(call power_stream_drop,xe_tile,xe_tile)
-	@$(call power_stream_drop,xe_top,xe_top)
-	@$(call power_stream_drop,xe_top_stall,xe_top)
+.PHONY: power-stream $(addprefix power-stream-,$(POWER_STREAM_LEVELS))
+power-stream:
+	@status=0; for level in $(POWER_STREAM_LEVELS); do \
+		$(MAKE) --no-print-directory power-stream-$$level || status=1; done; exit $$status
+
+$(addprefix power-stream-,$(POWER_STREAM_LEVELS)): power-stream-%: build/eco/sources.done
+	@mkdir -p build/signoff
+	$(if $(power_stream_tile_$*),@test -f $(call power_stream_report,$(power_stream_tile_$*)) || \
+		{ echo "FAIL  no stream report of $(power_stream_tile_$*): run make power-stream-$(power_stream_tile_$*)"; exit 1; })
+	tile_mw=$(if $(power_stream_tile_$*),$$($(call power_stream_figure,$(call power_stream_report,$(power_stream_tile_$*)),power_mw))) && \
+	printf 'include = "signoff/$*.toml"\nname = "$*"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n%s\n' $(POWER_STREAM_WINDOW_NS) \
+		"$${tile_mw:+macro_mw.xe_tile = $$tile_mw}" > build/signoff/$*-stream.toml
+	signoff run build/signoff/$*-stream.toml --only power,ir --out build/signoff/$*.stream -j $(POWER_STREAM_JOBS)
+	@$(call power_stream_drop,$*)
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck counts a driver that only a higher metal joins as a diode, so it passes
@@ -131,8 +138,31 @@ antenna-strict:
 
 antenna-strict-report:
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/strict.lyrdb $(ANTENNA_DIR)/ratios.lyrdb --gds $(ANTENNA_GDS) \
-		$(addprefix --layout ,$(ANTENNA_LAYOUTS)) $(addprefix --lef ,$(ANTENNA_LEFS)) > $(ANTENNA_DIR)/report.txt 2>&1; \
+		$(addprefix --layout ,$(ANTENNA_LAYOUTS)) $(addprefix --lef ,$(ANTENNA_LEFS)) \
+		$(if $(ANTENNA_NETS),--nets $(ANTENNA_NETS) --top $(ANTENNA_TOP)) > $(ANTENNA_DIR)/report.txt 2>&1; \
 		status=$$?; cat $(ANTENNA_DIR)/report.txt; exit $$status
+
+# Release 1.2's GDS, with the worst ratios on the nets that its ECO added or routed again: those
+# whose block in the DEF differs from release 1.1's routed top after its timing ECO
+ANTENNA_ECO_BEFORE ?= build/xe_top/results/ihp-sg13g2/xe_top/eco/6_final.def
+ANTENNA_ECO_AFTER ?= build/xe_top/results/ihp-sg13g2/xe_top/stall/6_final.def
+ANTENNA_ECO_DIR ?= build/antenna_strict-1.2
+ANTENNA_ECO_NETS ?= build/antenna_strict-1.2.nets.txt
+
+.PHONY: antenna-strict-eco antenna-strict-160
+antenna-strict-eco:
+	@mkdir -p $(dir $(ANTENNA_ECO_NETS))
+	python3 scripts/changed_nets.py $(ANTENNA_ECO_BEFORE) $(ANTENNA_ECO_AFTER) > $(ANTENNA_ECO_NETS)
+	@test -s $(ANTENNA_ECO_NETS) || { echo "FAIL  no net of $(ANTENNA_ECO_AFTER) differs from $(ANTENNA_ECO_BEFORE)"; exit 1; }
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_ECO_AFTER:.def=.gds) ANTENNA_DIR=$(ANTENNA_ECO_DIR) \
+		ANTENNA_NETS=$(ANTENNA_ECO_NETS)
+
+# Release 1.3's top GDS with the grade tile's layout
+GRADE_TOP_FINAL_DEF := build/xe_top_160/results/ihp-sg13g2/xe_top/eco/6_final.def
+antenna-strict-160:
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(GRADE_TOP_FINAL_DEF:.def=.gds) ANTENNA_DIR=build/antenna_strict-1.3 \
+		ANTENNA_LAYOUTS="xe_top=$(GRADE_TOP_FINAL_DEF) xe_tile=$(call orfs_results,xe_tile_160)/6_final.def" \
+		ANTENNA_LEFS="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile_160/views/xe_tile.lef"
 
 # PIN ORDER
 # The integration notes' pin tables, read back from the routed layouts.
@@ -151,15 +181,16 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 		DEF=$(TOP_FINAL_DEF) LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout this builds the tile, the top and release 1.2's ECO of the top to GDS, runs
-# the sign-off command on each, one whole run at a time, then the project's own checks on the tops
-# of both releases, release 1.2's hand-off views and the top's model check on them. Every step runs
-# even when an earlier one fails, and the target fails if any did.
+# From a clean checkout this builds the tile, the top and release 1.2's ECO of the top to GDS, and
+# release 1.3's tile and top, runs the sign-off command on each, one whole run at a time, then the
+# project's own checks on every top and grade, the hand-off views of releases 1.2 and 1.3 and the
+# top's model check on each. Every step runs even when an earlier one fails, and the target fails
+# if any did.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-top signoff-top-stall checks checks-stall check-targets handoff \
-		check-model-top; do \
+	for target in signoff-tile signoff-top signoff-top-stall signoff-tile-160 signoff-top-160 \
+		checks checks-stall checks-160 check-targets check-targets-160 handoff check-model-top; do \
 		$(MAKE) --no-print-directory $$target || { status=1; echo "make signoff: $$target failed"; }; \
 	done; \
 	exit $$status
@@ -284,3 +315,29 @@ synth-top-160: build/synth/xe_top_160/netlist.v
 place-top-160 cts-top-160 grt-top-160 final-top-160 eco-top-160 signoff-top-160: %-top-160:
 	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
 		TOP_LEVEL=xe_top_160
+
+# SLACK BY CLOCK
+# The worst path of each clock and path group in each mode and corner, from the reports of each
+# level's whole sign-off run, for the run records. A top is also timed before its timing ECO, by a
+# sign-off run of the slack check alone on the layout before it (-D variant=base).
+SLACK_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160
+SLACK_BEFORE_ECO := xe_top xe_top_160
+SLACK_JOBS ?= 8
+
+.PHONY: slack-by-clock slack-before-eco
+slack-by-clock:
+	@mkdir -p build/records
+	@status=0; for level in $(SLACK_LEVELS); do \
+		python3 scripts/slack_by_clock.py build/signoff/$$level > build/records/$$level.slack.rst \
+			&& echo "build/records/$$level.slack.rst" || status=1; done; exit $$status
+
+slack-before-eco:
+	@mkdir -p build/records
+	@status=0; for level in $(SLACK_BEFORE_ECO); do \
+		signoff run signoff/$$level.toml -D variant=base --only slack --out build/signoff/$$level.before-eco \
+			-j $(SLACK_JOBS) > build/records/$$level.before-eco.log 2>&1; \
+		grep -q '^PASS  slack\|^FAIL  slack' build/records/$$level.before-eco.log || { \
+			tail -5 build/records/$$level.before-eco.log; echo "FAIL  no slack check in the run of $$level"; status=1; continue; }; \
+		python3 scripts/slack_by_clock.py build/signoff/$$level.before-eco --title "$$level before its timing ECO" \
+			> build/records/$$level.before-eco.slack.rst && echo "build/records/$$level.before-eco.slack.rst" || status=1; \
+	done; exit $$status

@@ -179,6 +179,46 @@ def find_nets(points, gds, layouts, lefs, script):
     return nets
 
 
+def listed_gates(nets_file, layout, lefs, script):
+    """Gate pins of the listed nets in a layout: [(net, instance, pin, master, box)]."""
+    if not os.path.isfile(nets_file):
+        fail(f"no net list {nets_file}")
+    with tempfile.TemporaryDirectory() as folder:
+        out_file = os.path.join(folder, "gates.tsv")
+        environment = dict(os.environ, LEF=" ".join(lefs), DEF=layout, NETS=nets_file, OUT=out_file)
+        run = subprocess.run(["openroad", "-no_init", "-exit", script], env=environment,
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if run.returncode != 0 or not os.path.isfile(out_file):
+            print(run.stdout[-2000:])
+            fail(f"the gate lookup in {layout} ended with status {run.returncode}")
+        gates = []
+        for line in open(out_file):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 8:
+                fail(f"the gate lookup wrote '{line.strip()}'")
+            gates.append((*fields[:4], tuple(float(value) for value in fields[4:])))
+    return gates
+
+
+def ratios_on_nets(items, gates, top, gds, path):
+    """Ratio items of the top cell at a gate of the listed nets: [(ratio, rule, net, instance, pin)]."""
+    candidates = []
+    for index, (rule, cell, shape, values) in enumerate(items):
+        if rule not in STEPS or cell != top:
+            continue
+        x, y = centre(shape)
+        for net, instance, pin, master, (x0, y0, x1, y1) in gates:
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                candidates.append((index, net, instance, pin, master, x, y))
+    pins = cell_pins(gds, [(number, top, x, y) for number, (_, _, _, _, _, x, y) in enumerate(candidates)])
+    found = []
+    for number, (index, net, instance, pin, master, x, y) in enumerate(candidates):
+        if pins.get(number) == (master, pin):
+            rule, _, _, values = items[index]
+            found.append((ratio_of(rule, values, path), rule, net, instance, pin))
+    return found
+
+
 def describe(key, cell, shape, nets):
     x, y = centre(shape)
     where = f"gate at ({x:.2f}, {y:.2f}) in {cell}"
@@ -197,6 +237,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--script", default=os.path.join(os.path.dirname(__file__), "antenna_nets.tcl"))
     parser.add_argument("--markers", type=int, default=20, help="markers listed with their nets")
+    parser.add_argument("--nets", help="a file of net names, one a line, whose worst ratios are reported")
+    parser.add_argument("--top", help="the GDS's top cell, whose layout (--layout) holds the listed nets")
+    parser.add_argument("--gate-script", default=os.path.join(os.path.dirname(__file__), "net_gates.tcl"))
     arguments = parser.parse_args()
     layouts = dict(entry.split("=", 1) for entry in arguments.layout)
 
@@ -250,6 +293,27 @@ def main():
             own = ", ".join(f"{name} {values.get(key, 0.0):.1f}" for name, key in zip(METALS, METAL_OWN)
                             if values.get(key, 0.0) > 0)
             print(f"  by layer: {own}")
+
+    # LISTED NETS
+    # A gate of a listed net that the ratio run does not report lies below its floor.
+    if arguments.nets:
+        if not arguments.gds or arguments.top not in layouts:
+            fail("--nets needs --gds, --top and a --layout of the top cell")
+        gates = listed_gates(arguments.nets, layouts[arguments.top], arguments.lef, arguments.gate_script)
+        names = {gate[0] for gate in gates}
+        count = sum(1 for line in open(arguments.nets) if line.strip())
+        found = ratios_on_nets(ratio_items, gates, arguments.top, arguments.gds, arguments.ratios)
+        print(f"listed nets: {count}, {len(names)} with gate pins, {len(gates)} gate pins, "
+              f"{len({(item[3], item[4]) for item in found})} of them reported by the ratio run")
+        for kind in ("metal", "via"):
+            limit, floor, _ = worst[kind]
+            on_kind = [item for item in found if STEPS[item[1]][0] == kind]
+            if not on_kind:
+                print(f"worst cumulative {kind} ratio on the listed nets: below {floor:g}, limit {limit:g}")
+                continue
+            ratio, rule, net, instance, pin = max(on_kind, key=lambda item: (item[0], -STEPS[item[1]][1]))
+            print(f"worst cumulative {kind} ratio on the listed nets: {ratio:.1f} up to {rule.split('_', 1)[1]}, "
+                  f"limit {limit:g}, net {net} ({instance}/{pin})")
 
     if listed:
         print(f"markers, worst first ({len(listed)} of {len(markers)}):")
