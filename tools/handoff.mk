@@ -8,9 +8,13 @@ HANDOFF_TIMEOUT ?= 1800
 HANDOFF_CORNERS := slow typ fast
 
 # Release 1.2 is release 1.1's tile with the stall variant of the top, and only that top is
-# delivered, since both releases name it xe_top. HANDOFF_RELEASE=1.1 builds release 1.1's hand-off
-# from the top after its timing ECO, in a folder of its own.
+# delivered, since both releases name it xe_top. Release 1.3 is the 160 MHz grade, whose hand-off
+# lies beside release 1.2's. make handoff builds both; HANDOFF_RELEASE=1.1 (or 1.2, 1.3) builds one,
+# release 1.1's from the top after its timing ECO, in a folder of its own.
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3)
 HANDOFF_RELEASE ?= 1.2
+HANDOFF_TILE_LEVEL ?= xe_tile
+HANDOFF_TOP_LEVEL ?= xe_top
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR ?= build/handoff-1.1
 HANDOFF_TOP_RESULTS ?= build/xe_top/results/ihp-sg13g2/xe_top/eco
@@ -21,15 +25,24 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_RESULTS ?= build/xe_top/results/ihp-sg13g2/xe_top/stall
 HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_stall
 HANDOFF_TOP_SYNTH ?= build/synth/xe_top_stall/netlist.v
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_DIR ?= build/handoff-1.3
+HANDOFF_TILE_LEVEL := xe_tile_160
+HANDOFF_TOP_LEVEL := xe_top_160
+HANDOFF_TOP_RESULTS ?= build/xe_top_160/results/ihp-sg13g2/xe_top/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_160
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top_160/netlist.v
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1 and 1.2 have a hand-off)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1, 1.2 and 1.3 have a hand-off)
 endif
+handoff_level_xe_tile = $(HANDOFF_TILE_LEVEL)
+handoff_level_xe_top = $(HANDOFF_TOP_LEVEL)
 HANDOFF_NEW = $(HANDOFF_DIR).new
 
 # Inputs, which point elsewhere (a snapshot of a full build, say) when given on the command line
-HANDOFF_TILE_VIEWS ?= build/xe_tile/views
-HANDOFF_TILE_RESULTS ?= $(call orfs_results,xe_tile)
-HANDOFF_TILE_SIGNOFF ?= build/signoff/xe_tile
+HANDOFF_TILE_VIEWS ?= build/$(HANDOFF_TILE_LEVEL)/views
+HANDOFF_TILE_RESULTS ?= $(call orfs_results,$(HANDOFF_TILE_LEVEL))
+HANDOFF_TILE_SIGNOFF ?= build/signoff/$(HANDOFF_TILE_LEVEL)
 
 handoff_cells_slow := slow_1p08V_125C
 handoff_cells_typ := typ_1p20V_25C
@@ -73,7 +86,8 @@ HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)
 	$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_TOP_RESULTS)/6_final.sdc \
 	$(HANDOFF_TOP_SIGNOFF)/layout/final.def \
 	$(HANDOFF_TOP_LEF) $(STDCELL_SLOW) $(STDCELL_FAST) \
-	constraints/xe_tile/shift.sdc constraints/xe_top/shift.sdc doc/pin_order_xe_tile.rst doc/pin_order_xe_top.rst
+	constraints/$(HANDOFF_TILE_LEVEL)/shift.sdc constraints/$(HANDOFF_TOP_LEVEL)/shift.sdc \
+	doc/pin_order_xe_tile.rst doc/pin_order_xe_top.rst
 
 # The timer only warns where a constraint names an object that the layout lacks (STA-0349, -0351,
 # -0361, -0363, -0366) and then does nothing (STA-0471, -0473), and where parasitics are of another
@@ -96,7 +110,7 @@ handoff_layout = $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS)
 define handoff_mode_sdc
 	$(call handoff_session,$(1),$(HANDOFF_NEW)/logs/$(2)_$(3).log,\
 		$(4) SLOW_LIBERTY="$(5)" FAST_LIBERTY="$(6)" SLOW_SPEF=$(call $(7),slow) FAST_SPEF=$(call $(7),fast) \
-		MODE_SDC=constraints/$(2)/$(3).sdc OUT=$(HANDOFF_NEW)/logs/$(2)_$(3).sdc $(handoff_layout) scripts/mode_sdc.tcl)
+		MODE_SDC=constraints/$(handoff_level_$(2))/$(3).sdc OUT=$(HANDOFF_NEW)/logs/$(2)_$(3).sdc $(handoff_layout) scripts/mode_sdc.tcl)
 	grep -v '^set_driving_cell' $(HANDOFF_NEW)/logs/$(2)_$(3).sdc > $(HANDOFF_NEW)/$(2)/$(2)_$(3).sdc
 endef
 
@@ -122,8 +136,12 @@ define handoff_pin_order
 
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-release
 handoff:
+	@status=0; for release in $(HANDOFF_RELEASES); do \
+		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || status=1; done; exit $$status
+
+handoff-release:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 		[ -f $$file ] || { echo "FAIL  handoff: missing input $$file"; missing=1; }; done; exit $$missing
 	@rm -rf $(HANDOFF_NEW) && mkdir -p $(HANDOFF_NEW)/xe_tile $(HANDOFF_NEW)/xe_top $(HANDOFF_NEW)/logs
@@ -194,7 +212,7 @@ handoff:
 # wrapper has no register to refer them to.
 MODEL_TOP_VIEWS ?= $(HANDOFF_DIR)/xe_top
 MODEL_TOP_HANDOFF ?= $(HANDOFF_DIR)
-MODEL_TOP_DIR ?= build/checks/model_top
+MODEL_TOP_DIR ?= build/checks/model_top$(if $(filter 1.2,$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
 MODEL_TOP_CORNERS ?= $(HANDOFF_CORNERS)
 MODEL_TOP_LIMIT := 0.100
 model_top_netlist = $(MODEL_TOP_HANDOFF)/xe_top/xe_top.v
@@ -205,8 +223,12 @@ model_top_session = timeout $(HANDOFF_TIMEOUT) env CORNER=$(1) $(3) OUT=$(MODEL_
 	|| { grep -E '^(FAIL|Error)' $(MODEL_TOP_DIR)/$(1).$(2).log | head -5; \
 	echo "FAIL  timing session ended with an error, log $(MODEL_TOP_DIR)/$(1).$(2).log"; exit 1; }
 
-.PHONY: check-model-top check-model-top-bad
+.PHONY: check-model-top check-model-top-release check-model-top-bad
 check-model-top:
+	@status=0; for release in $(HANDOFF_RELEASES); do echo "release $$release"; \
+		$(MAKE) --no-print-directory check-model-top-release HANDOFF_RELEASE=$$release || status=1; done; exit $$status
+
+check-model-top-release:
 	@missing=0; for file in $(model_top_netlist) $(MODEL_TOP_VIEWS)/xe_top_func.sdc $(foreach c,$(MODEL_TOP_CORNERS),\
 		$(MODEL_TOP_VIEWS)/xe_top_$(c).lib $(MODEL_TOP_HANDOFF)/xe_top/xe_top_$(c).spef \
 		$(MODEL_TOP_HANDOFF)/xe_tile/xe_tile_$(c).lib $(call handoff_liberty,$(c))); do \
@@ -234,7 +256,7 @@ check-model-top-bad:
 	awk -f $(MODEL_TOP_BAD_EDIT) $(MODEL_TOP_VIEWS)/xe_top_slow.lib > $(MODEL_TOP_BAD_DIR)/views/xe_top_slow.lib
 	@cmp -s $(MODEL_TOP_VIEWS)/xe_top_slow.lib $(MODEL_TOP_BAD_DIR)/views/xe_top_slow.lib \
 		&& { echo "FAIL  $(MODEL_TOP_BAD_EDIT) left the view as it was"; exit 1; } || true
-	@if $(MAKE) --no-print-directory check-model-top MODEL_TOP_CORNERS=slow MODEL_TOP_VIEWS=$(MODEL_TOP_BAD_DIR)/views \
+	@if $(MAKE) --no-print-directory check-model-top-release MODEL_TOP_CORNERS=slow MODEL_TOP_VIEWS=$(MODEL_TOP_BAD_DIR)/views \
 		MODEL_TOP_DIR=$(MODEL_TOP_BAD_DIR) > $(MODEL_TOP_BAD_DIR)/make.log 2>&1; then \
 		cat $(MODEL_TOP_BAD_DIR)/make.log; echo "FAIL  top model check passed on $(MODEL_TOP_BAD_EDIT)"; exit 1; \
 	fi
