@@ -195,13 +195,34 @@ signoff:
 	done; \
 	exit $$status
 
-# The bench's clk period in the own checks' runs: release 1.1's and 1.2's, or the grade's
-BENCH_PERIOD_NS ?= 7.27
+# CLOCK PERIODS
+# A level's clk period stands in its design file, from which sign-off's bench runs take it, and in
+# its functional constraints. check-periods fails where the two differ; the own checks' bench and
+# four-state runs take the period from the design file.
+level_period = $(shell python3 -c 'import json, sys; \
+	print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' designs/$(1).json)
+PERIOD_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160
+BENCH_PERIOD_NS ?= $(call level_period,xe_top)
+
+.PHONY: check-periods check-periods-bad
+check-periods:
+	python3 scripts/check_periods.py $(foreach level,$(PERIOD_LEVELS),designs/$(level).json \
+		$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["sdc"][0])' designs/$(level).json))
+
+# The grade's design file against release 1.2's constraints
+check-periods-bad:
+	@if python3 scripts/check_periods.py designs/xe_top_160.json constraints/xe_top/func.sdc > build/check-periods-bad.log 2>&1; then \
+		cat build/check-periods-bad.log; echo "FAIL  check-periods passed on a grade's design with release 1.2's clock"; exit 1; fi
+	@grep '^FAIL' build/check-periods-bad.log
+	@echo "PASS  check-periods fails on the grade's design file against release 1.2's constraints"
 
 # RTL ASSERTIONS ON BROKEN COPIES
 # Each patch breaks a copy of the RTL so that one assertion must fire in one run of the top's bench.
 # A run that passes, or that fails without that assertion, fails the target.
-RTL_BREAK_DIR := build/rtl_break
+RTL_BREAK_DIR ?= build/rtl_break
+RTL_BREAK_SOURCE ?= rtl
+# Release 1.2's patch moved the lines around one case, so its copies take the patches with fuzz.
+RTL_BREAK_PATCH_OPTIONS ?=
 RTL_BREAKS := search_quiet idle_apply_when_empty head_behind_fill
 rtl_break_run_search_quiet := +test=framing +seed=6
 rtl_break_run_idle_apply_when_empty := +test=length_change +seed=5
@@ -212,8 +233,8 @@ check-rtl-breaks: $(addprefix check-rtl-break-,$(RTL_BREAKS))
 
 $(addprefix check-rtl-break-,$(RTL_BREAKS)): check-rtl-break-%: tests/cases/rtl_break_%.patch
 	@rm -rf $(RTL_BREAK_DIR)/$* && mkdir -p $(RTL_BREAK_DIR)/$*
-	@cp -r rtl $(RTL_BREAK_DIR)/$*/rtl
-	@patch -s -d $(RTL_BREAK_DIR)/$* -p1 --no-backup-if-mismatch < $<
+	@cp -r $(RTL_BREAK_SOURCE) $(RTL_BREAK_DIR)/$*/rtl
+	@patch -s -d $(RTL_BREAK_DIR)/$* -p1 $(RTL_BREAK_PATCH_OPTIONS) --no-backup-if-mismatch < $<
 	@{ timeout $(CHECKS_TIMEOUT) $(call bench_sim,$(addprefix $(RTL_BREAK_DIR)/$*/,$(xe_top_FILES))) \
 		$(rtl_break_run_$*) +period_ns=$(BENCH_PERIOD_NS) 2>&1; echo "bench-exit $$?"; } | head -c 20M > $(RTL_BREAK_DIR)/$*/bench.log
 	@if grep -q '^bench-exit 0$$' $(RTL_BREAK_DIR)/$*/bench.log; then \
@@ -312,6 +333,21 @@ signoff-tile-160: build/xe_tile_160/views.done
 .PHONY: synth-top-160 place-top-160 cts-top-160 grt-top-160 final-top-160 eco-top-160 signoff-top-160
 build/synth/xe_top_160/inputs.sha: $(ECO_DIR)/sources.done
 synth-top-160: build/synth/xe_top_160/netlist.v
+signoff-top-160: grade-faults
+
+# Release 1.1's bench faults, moved onto the patched copies that the grade's top is built from, so
+# that the grade's faults check plants all twelve of releases 1.1 and 1.2
+GRADE_FAULTS := overflow_kept apply_at_decision apply_old_length pending_one_edge_late ring_cleared_by_rst_n \
+	six_slots header_busy_ignored read_gate_early read_gate_late
+GRADE_FAULT_DIR := build/faults
+
+.PHONY: grade-faults
+grade-faults: $(addprefix $(GRADE_FAULT_DIR)/,$(addsuffix .patch,$(GRADE_FAULTS)))
+
+$(GRADE_FAULT_DIR)/%.patch: tests/cases/bench/%.patch
+	@mkdir -p $(GRADE_FAULT_DIR)
+	sed 's#^\(---\|+++\) \([ab]\)/rtl/#\1 \2/build/eco/rtl/#' $< > $@
+	@grep -q '^+++ b/build/eco/rtl/' $@ || { echo "FAIL  $< names no file of rtl/"; rm -f $@; exit 1; }
 place-top-160 cts-top-160 grt-top-160 final-top-160 eco-top-160 signoff-top-160: %-top-160:
 	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
 		TOP_LEVEL=xe_top_160

@@ -31,7 +31,7 @@ edge of ``ring_clk``.
      - 1
      -
      -
-     - Compute clock, 137.5 MHz (7.27 ns)
+     - Compute clock, 137.5 MHz (7.27 ns); 160 MHz (6.25 ns) in release 1.3's grade
    * - ``ring_clk``
      - in
      - 1

@@ -934,6 +934,9 @@ Targets
    * - Layers
      - Tiles on Metal1 to Metal4 with their grid on Metal5; the top to Metal5, TopMetal1 and
        TopMetal2 for power
+   * - Tile utilization
+     - Follows from the grade tile's cell area in the kept outline, and is reported. The floorplan
+       target of 58 +- 3% at placement (``make check-targets-160``) still applies
    * - Clock insertion and skew
      - 2.7 ns within a tile, 4.6 ns from ``clk`` to any flop, skew 0.6 ns
    * - Static IR drop
@@ -981,12 +984,13 @@ they are:
        30 um channel
      - 0.22 ns
      - 0.22 ns
-   * - Tile dump outputs (35%) and the top's collector (65%)
-     - 2.545 / 4.726 ns
-     - 2.188 / 4.063 ns
-   * - ``dump_shift``: the top's drain control (40%) and the tile's nine holding gates (60%)
-     - 2.908 / 4.362 ns
-     - 2.500 / 3.750 ns
+   * - Tile dump outputs: 35% less the uncertainty; the top's collector is charged 65%
+     - 2.545 - 0.22 = 2.325 ns
+     - 2.188 - 0.22 = 1.968 ns
+   * - ``dump_shift``: the tile's nine holding gates, 60% less the uncertainty; the top's drain
+       control is charged 40%
+     - 4.362 - 0.22 = 4.142 ns
+     - 3.750 - 0.22 = 3.530 ns
    * - Reset bound, ``rst_n`` and ``ring_rst_n`` to every register and tile pin (50%)
      - 3.635 ns
      - 3.125 ns
@@ -1008,11 +1012,22 @@ they are:
    * - SRAM read, two cycles less the uncertainty and the slow clock-to-output with OCV (5.41 ns)
      - 14.54 - 0.22 - 5.41 = 8.91 ns
      - 12.50 - 0.22 - 5.41 = 6.87 ns
+   * - SRAM inputs, and clock gate enables, whose gates see the clock 0.3 to 0.7 ns before their
+       registers: one period less the uncertainty
+     - 7.05 ns
+     - 6.03 ns
 
 The shares that scale with the period lose their share of the 1.02 ns (the bus side 0.51 ns, the
-reset bound 0.51 ns, the tile's dump outputs 0.36 ns). The top's own port paths lose all of it,
-since their budgets are fixed in nanoseconds, and so does every register-to-register path and
-every path into a tile pin that is timed against the tile's view.
+reset bound 0.51 ns, the tile's dump outputs 0.36 ns, the tile's side of ``dump_shift`` 0.61 ns).
+The top's own port paths lose all of it, since their budgets are fixed in nanoseconds, and so does
+every register-to-register path, every clock gate enable and every path into a tile pin that is
+timed against the tile's view.
+
+The tile-to-tile bus keeps 0.22 ns at either period for the channel, and in flat timing most of it
+goes to the 5% derate on the top's tree between neighbouring tile clock pins. The split closes
+because each tile's side is short of its share: on the first layouts of the grade the flat slack
+from one tile's ``bus_out`` to the next tile's ``bus_in`` is +3.93 ns setup at the slow corner and
++0.26 ns hold at the fast one.
 
 Paths near the limit at 7.27 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1021,7 +1036,9 @@ Paths near the limit at 7.27 ns
 export and extraction of a routed level. On release 1.2's routed top (``make-signoff-05``, slow
 corner, func) 35 endpoints lie within 1.1 ns of their limit; on release 1.1's tile none does, and its
 worst ``clk`` ends are the dump outputs at +1.602 ns, a 35% share that loses 0.36 ns. The top's
-endpoints fall into eight groups. Each loses up to 1.02 ns at 6.25 ns, and each gets its means:
+paths into a tile pin were timed there against release 1.1's tile views, and at 6.25 ns they are
+timed against the grade tile's. The top's endpoints fall into eight groups. Each loses up to
+1.02 ns at 6.25 ns, and each gets its means:
 
 .. list-table::
    :header-rows: 1

@@ -27,6 +27,45 @@ synth = "build/synth/xe_top_160/netlist.v"
 def = "build/xe_top_160/results/ihp-sg13g2/xe_top/$variant/6_final.def"
 gds = "build/xe_top_160/results/ihp-sg13g2/xe_top/$variant/6_final.gds"
 
+# BENCH FAULTS
+# Release 1.1's faults, as make grade-faults moves them onto the patched copies in build/eco; the
+# three of release 1.2 come with the stall's part of the configuration.
+[[fault]]
+patch = "build/faults/overflow_kept.patch"
+fails = "bench:run/test=framing,seed=6"
+
+[[fault]]
+patch = "build/faults/apply_at_decision.patch"
+fails = "bench:run/test=updates,seed=4"
+
+[[fault]]
+patch = "build/faults/apply_old_length.patch"
+fails = "bench:run/test=length_change,seed=5"
+
+[[fault]]
+patch = "build/faults/pending_one_edge_late.patch"
+fails = "bench:run/test=updates,seed=4"
+
+[[fault]]
+patch = "build/faults/ring_cleared_by_rst_n.patch"
+fails = "bench:run/test=resets,seed=3"
+
+[[fault]]
+patch = "build/faults/six_slots.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "build/faults/header_busy_ignored.patch"
+fails = "bench:run/test=header_busy,seed=8"
+
+[[fault]]
+patch = "build/faults/read_gate_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "build/faults/read_gate_late.patch"
+fails = "bench:run/test=workload"
+
 # POWER
 # The grade keeps release 1.1's energy per sample set: its goal of 66.0 mW at 137.5 MHz, scaled by
 # 160 / 137.5, is 76.8 mW on the sustained workload at the typical corner (plan, section Release 1.3).

@@ -67,9 +67,10 @@ set_output_delay {*}$ring_edge -max [expr {0.5 * $ring_period}] [get_ports {scan
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[4]}]
 
 # RESETS
-# Both resets assert without a clock. The bound keeps an assertion within half a clk period of
-# every register that it reaches. Release is timed at the synchronizers behind the pins, and hold
-# against an unrelated clock edge means nothing here.
+# Both resets assert without a clock. The bound keeps an assertion within half a clk period of the
+# reset synchronizers and the test-mode bypass behind the pins; the timer does not follow the
+# synchronizers' clear arcs to the registers behind them. Release is timed at the synchronizers,
+# and hold against an unrelated clock edge means nothing here.
 set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -60,9 +60,10 @@ set_multicycle_path 2 -setup -from $sram_clock_pins
 set_multicycle_path 1 -hold -from $sram_clock_pins
 
 # RESETS
-# Both resets assert without a clock. The bound keeps an assertion within half a clk period of
-# every register and tile pin that it reaches. Release is timed at the synchronizers behind the
-# pins, and hold against an unrelated clock edge means nothing here.
+# Both resets assert without a clock. The bound keeps an assertion within half a clk period of the
+# tile pins, the reset synchronizers and the test-mode bypass behind the pins; the timer does not
+# follow the synchronizers' clear arcs to the registers behind them. Release is timed at the
+# synchronizers, and hold against an unrelated clock edge means nothing here.
 set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
