@@ -11,11 +11,12 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 .PHONY: checks checks-bad check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad \
 	check-scan check-scan-tile check-scan-top check-scan-bad check-scan-top-bad
 
-checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion check-reach
+checks: check-four-state check-scan check-model-tile check-flat-timing check-clock-insertion-tile check-clock-insertion check-reach \
+	check-periods
 
 checks-bad: check-four-state-bad check-scan-bad check-scan-top-bad check-flat-timing-bad check-model-tile-bad \
 	check-clock-insertion-bad check-clock-insertion-top-bad \
-	check-rtl-breaks check-model-top-bad check-reach-bad
+	check-rtl-breaks check-model-top-bad check-reach-bad check-periods-bad
 
 # Each input must exist, else the check fails before it runs.
 require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
@@ -44,7 +45,7 @@ endef
 FOUR_STATE_TB := scripts/four_state_tb.sv
 FOUR_STATE_RTL := $(xe_top_FILES)
 FOUR_STATE_NETLISTS := build/synth/xe_tile/netlist.v build/synth/xe_top/netlist.v
-CHECK_PERIOD_NS ?= 7.27
+CHECK_PERIOD_NS ?= $(call level_period,xe_top)
 four_state = poppy sim --top four_state_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
 	-nospecify +define+FUNCTIONAL +define+CLK_PERIOD_NS=$(CHECK_PERIOD_NS) $(CELL_MODELS) $(SRAM_MODELS) $(1) $(FOUR_STATE_TB)
 
@@ -343,14 +344,15 @@ check-reach-stall:
 CHECK_GRADE_TILE_SIGNOFF ?= build/signoff/xe_tile_160
 CHECK_GRADE_TOP_SIGNOFF ?= build/signoff/xe_top_160
 GRADE_CHECKS_DIR = $(CHECKS_DIR)/160
-GRADE_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_PERIOD_NS=6.25 BENCH_PERIOD_NS=6.25 \
+GRADE_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_PERIOD_NS=$(call level_period,xe_top_160) \
+	BENCH_PERIOD_NS=$(call level_period,xe_top_160) \
 	CHECK_TILE_SIGNOFF=$(CHECK_GRADE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(CHECK_GRADE_TOP_SIGNOFF) \
 	CHECK_TILE_NETLIST=$(CHECK_GRADE_TILE_SIGNOFF)/layout/final.v CHECK_TOP_NETLIST=$(CHECK_GRADE_TOP_SIGNOFF)/layout/final.v \
 	CHECK_TILE_VIEWS=build/xe_tile_160/views FLAT_SDC=constraints/xe_top_160/func.sdc \
 	CLOCK_TILE_SDC=constraints/xe_tile_160/func.sdc
 GRADE_NETLISTS := build/synth/xe_tile_160/netlist.v build/synth/xe_top_160/netlist.v
 GRADE_CHECKS := four-state-rtl four-state-netlist scan-tile scan-top model-tile flat-timing clock-insertion-tile \
-	clock-insertion reach
+	clock-insertion reach rtl-breaks
 
 .PHONY: checks-160 $(addprefix check-,$(addsuffix -160,$(GRADE_CHECKS)))
 checks-160: $(addprefix check-,$(addsuffix -160,$(GRADE_CHECKS)))
@@ -364,6 +366,12 @@ check-four-state-netlist-160:
 check-scan-tile-160 check-scan-top-160 check-model-tile-160 check-flat-timing-160 check-clock-insertion-tile-160 \
 	check-clock-insertion-160: %-160:
 	@$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+# The RTL break cases on copies of the patched RTL, with release 1.2's bench at the grade's period
+check-rtl-breaks-160:
+	$(call require,$(STALL_RTL) $(STALL_BENCH))
+	@$(MAKE) --no-print-directory check-rtl-breaks $(GRADE_SETTINGS) RTL_BREAK_DIR=$(GRADE_CHECKS_DIR)/rtl_break \
+		RTL_BREAK_SOURCE=$(ECO_DIR)/rtl RTL_BREAK_PATCH_OPTIONS=--fuzz=3 BENCH_TB="$(STALL_BENCH)"
 
 check-reach-160:
 	$(call require,$(STALL_RTL) $(STALL_BENCH) $(STALL_PROBE))

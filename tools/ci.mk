@@ -97,7 +97,7 @@ ci-function-top-stall:
 
 # Release 1.3's top runs the same bench with clk at 6.25 ns, the first clock of its design.
 ci-function-top-160:
-	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory eco-sources grade-faults
 	signoff run signoff/xe_top_160.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_160 -j $(CI_THREADS)
 
 # PLACEMENT
@@ -162,6 +162,7 @@ ci-targets:
 	$(call need,$(CI_TILE_DEF) $(CI_TOP_DEF),make ci-place-tile ci-place-top)
 	$(call tile_target_checks,$(CI_TILE_DEF))
 	$(call top_target_checks,$(CI_TOP_DEF))
+	$(MAKE) --no-print-directory check-periods check-periods-bad
 
 check-targets: build/xe_tile/place.done
 	$(call need,$(CI_TOP_DEF),make top-place)
