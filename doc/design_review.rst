@@ -11,7 +11,14 @@ the interface specification, and its cases are rows 17 to 22. Row 23 is a case o
 layout flow adds before the top's clock tree (``xe_top-clock-01``), raised in that work and not by
 a reviewer. Release 1.2's ECO plan (plan, section Release 1.2: stall flag by ECO) was reviewed on
 the same terms, with the requirements, the interface specification, the ECO plan and the RTL
-patch, against the first layout that its script made. Its cases are rows 24 to 28.
+patch, against the first layout that its script made. Its cases are rows 24 to 28. Release 1.3's
+plan for the 160 MHz grade (plan, section Release 1.3: 160 MHz grade) was reviewed on the same
+terms, with the requirements, the interface specification, the plan and the constraints, against
+the grade's first layouts. Its cases are rows 29 to 38. The cases of hold at the fast corner on the
+faster trees, the port budgets and the crossing bound at 6.25 ns, the clock insertion if the tile's
+tree grows, and scan shift on the new netlists held up, with the figures of the first layouts.
+Rows 39 to 41 are findings on release 1.2's records and make targets, raised when release 1.2 was
+read as it landed.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -257,3 +264,99 @@ check.
      - low
      - The script fills the sites again.
      - Sign-off's DRC on the ECO's GDS
+   * - 29
+     - The grade's targets left out the tile's utilization while they keep release 1.2's outline.
+       The grade tile synthesizes to 15,481 cells (release 1.1: 13,601) and holds 60.4% of its core
+       once routed, against the 58% of the requirements.
+     - medium
+     - The targets give the utilization as following from the cell area in the kept outline, to be
+       reported, and the placement target of 58 +- 3% still applies (60.8% projected).
+     - ``make check-targets-160``, and the grade's run records
+   * - 30
+     - The grade's worst setup end, ``ant_tvalid[7]`` into ``s_tready``, keeps +0.049 ns, and that
+       margin rests on the port buffers that the timing ECO restores.
+     - low
+     - No change. The flow runs with a fixed thread count, so a rebuild repeats the layout, and each
+       rebuild is judged anew.
+     - Sign-off's slack and record checks at ``xe_top_160`` in a fresh clone's ``make signoff``
+   * - 31
+     - The reset bound's comment promised an assertion within half a period of every register, but
+       the timer does not follow the synchronizers' clear arcs, so the bound ends at the
+       synchronizers, the test-mode bypass and the tile pins. Not new to the grade.
+     - low
+     - The comments of both levels' constraints say what the bound times. The assertion to the
+       registers is asynchronous and not timed.
+     - None needed
+   * - 32
+     - The tile-to-tile bus leaves 0.22 ns for the 30 um channel at any period, and the derate on
+       the top's tree between neighbouring tile clock pins takes most of it. The split closes only
+       because each tile's side is well short of its share.
+     - low
+     - The plan says so. Flat timing across the channel keeps +3.93 ns setup and +0.26 ns hold on
+       the first layouts.
+     - ``make check-flat-timing-160``
+   * - 33
+     - The power goal is the average over the workload run, not an energy per sample set, and the
+       run's ring phases are fixed in nanoseconds, so the run takes more cycles at 6.25 ns and the
+       average rises by less than 160 / 137.5.
+     - low
+     - The plan's power paragraph says so, and the run records give the workload's energy beside
+       its power.
+     - Sign-off's power and goals checks at ``xe_top_160``
+   * - 34
+     - The streaming window is fixed at 18 to 34 us. At 6.25 ns it ends 0.16 us before the last set
+       on the tile bus, and input beats stop 0.76 us before its end.
+     - low
+     - The window stays the same for both grades, so their figures compare, and it lies inside the
+       tiles' streaming at both periods.
+     - ``make power-stream-xe_tile_160``, ``make power-stream-xe_top_160``
+   * - 35
+     - The budget table gave the dump and ``dump_shift`` shares without the uncertainty, left out
+       the tile's loss on ``dump_shift`` and the clock gate enables and SRAM inputs, and did not say
+       that the near paths into tile pins were timed against release 1.1's tile views.
+     - low
+     - Corrected in the plan.
+     - None needed
+   * - 36
+     - The period was typed in several places (design files, the grade's check settings) and the
+       own checks kept 7.27 ns defaults, and the RTL break cases had no run on release 1.2's RTL.
+     - low
+     - The own checks take the period from each level's design file, ``check-periods`` compares
+       every design file with its constraints, and ``check-rtl-breaks-160`` runs the break cases on
+       the patched copies at 6.25 ns.
+     - ``make check-periods`` (in CI, with ``check-periods-bad``), ``make check-rtl-breaks-160``
+   * - 37
+     - The grade's faults check planted only release 1.2's three faults, since release 1.1's nine
+       patch ``rtl/`` and the grade is built from the copies in ``build/eco``, and
+       ``runs/signoff.csv`` had no row for the grade, so its record check could not compare.
+     - medium
+     - make moves release 1.1's nine faults onto the patched copies (``make grade-faults``), and the
+       grade's figures were recorded by a run with ``RECORD=1``.
+     - Sign-off's faults (12 of 12) and record checks at ``xe_top_160``
+   * - 38
+     - The interface specification gave ``clk`` as 137.5 MHz only.
+     - low
+     - It names release 1.3's 160 MHz.
+     - None needed
+   * - 39
+     - Release 1.2's tile gave the same slack in ``shift`` as in ``func`` at every corner. The worst
+       end is the feedthrough ``ring_update_in`` to ``ring_update_out`` on ``ring_clk``, which runs
+       at 40 ns in both modes; the ``clk`` ends differ (+1.603 ns in func, +13.058 ns in shift), so
+       the shift rows were measured, but the table did not show which clock they came from.
+     - low
+     - The run records give the worst path of each clock and path group in each mode and corner.
+     - ``make slack-by-clock``, ``make slack-before-eco``
+   * - 40
+     - The strict antenna figure on release 1.2's ECO nets (81.1) came from a comparison that was
+       not in the repository.
+     - low
+     - ``make antenna-strict-eco`` lists the nets whose DEF blocks differ from release 1.1's and
+       reports the worst ratios on them; ``make antenna-strict-160`` runs the deck on the grade's
+       top.
+     - Those two targets (``antenna-strict-03``)
+   * - 41
+     - ``make power-stream`` ran every level, so measuring release 1.2's top rewrote release 1.1's
+       stream reports.
+     - low
+     - Each level has its own target, which writes only its own configuration and reports.
+     - ``make power-stream-LEVEL``
