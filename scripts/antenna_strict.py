@@ -120,6 +120,7 @@ def cell_pins(gds, points):
     layout = db.Layout()
     layout.read(gds)
     pins = {}
+    netters = {}
     for key, cell_name, x, y in points:
         cell = layout.cell(cell_name)
         if cell is None:
@@ -127,17 +128,20 @@ def cell_pins(gds, points):
         point = db.DPoint(x, y)
         for instance in cell.each_overlapping_inst(db.DBox(point, point)):
             child = instance.cell
-            netter = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, child, []))
-            poly = netter.make_layer(layout.layer(5, 0), "poly")
-            contact = netter.make_layer(layout.layer(6, 0), "contact")
-            metal1 = netter.make_layer(layout.layer(8, 0), "metal1")
-            label = netter.make_text_layer(layout.layer(8, 25), "label")
-            netter.connect(poly)
-            netter.connect(metal1)
-            netter.connect(poly, contact)
-            netter.connect(contact, metal1)
-            netter.connect(metal1, label)
-            netter.extract_netlist()
+            if child.name not in netters:
+                netter = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, child, []))
+                poly = netter.make_layer(layout.layer(5, 0), "poly")
+                contact = netter.make_layer(layout.layer(6, 0), "contact")
+                metal1 = netter.make_layer(layout.layer(8, 0), "metal1")
+                label = netter.make_text_layer(layout.layer(8, 25), "label")
+                netter.connect(poly)
+                netter.connect(metal1)
+                netter.connect(poly, contact)
+                netter.connect(contact, metal1)
+                netter.connect(metal1, label)
+                netter.extract_netlist()
+                netters[child.name] = (netter, poly)
+            netter, poly = netters[child.name]
             net = netter.probe_net(poly, instance.dcplx_trans.inverted() * point)
             pins[key] = (child.name, net.name if net is not None and net.name else None)
             break
