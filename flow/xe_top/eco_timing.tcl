@@ -40,6 +40,32 @@ foreach net [$block getNets] {
     }
 }
 
+# SRAM CLOCK LEAVES
+# Each SRAM clock pin hangs on the nearest register leaf with room. Where that leaf is a buffer of
+# the smallest sizes more than 200 um from the pin, the wire breaks the clock slew limit at the
+# macro and at the leaf's flops, so the buffer is sized up before the repairs.
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm A_CLK]
+    if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set leaf [$iterm getInst]
+        lassign [$iterm getAvgXY] found leaf_x leaf_y
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+        set distance [ord::dbu_to_microns [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]]
+        set old_master [[$leaf getMaster] getName]
+        if {$distance > 200 && [regexp {^sg13g2_buf_[12]$} $old_master]} {
+            replace_cell [get_cells [$leaf getName]] sg13g2_buf_4
+            utl::info FLW 954 [format "eco: %s from %s to sg13g2_buf_4 for %s/A_CLK, %.0f um away" \
+                [$leaf getName] $old_master [$inst getName] $distance]
+        }
+    }
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
