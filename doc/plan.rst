@@ -1104,5 +1104,9 @@ period has more cells but the same 2,650 flops, so its tree keeps its depth: rel
 reaches its latest flop at 1.2 ns of the 2.7 ns limit, and the top's tile clock pins at 1.9 ns of
 the 4.6 ns limit, which leaves 1.5 ns for a tree that grows. Hold is repaired to the same margins
 (section Clocking, Hold margins) on the grade's own extraction, so a faster tree gets its own hold
-buffers. Scan is swapped in and stitched by location anew, so the chains of the grade differ from
+buffers. An SRAM clock pin joins the nearest register leaf with room, which at the grade's top
+was a ``sg13g2_buf_1`` 296 um from FIFO 4's macro, against 166 um at most in release 1.2. Its wire
+broke the clock slew limit of 150 ps at the typical corner (203 ps at the leaf's flops), so the
+timing ECO sizes any leaf buffer of the two smallest sizes that drives an SRAM pin more than
+200 um away to ``sg13g2_buf_4`` before its repairs. Scan is swapped in and stitched by location anew, so the chains of the grade differ from
 release 1.2's, and the scan shift check runs on the grade's netlists.
