@@ -112,7 +112,7 @@ put 271 ps on ``A_CLK`` and 203 ps on the leaf's two flops. Sizing that buffer u
 0.117 ns at the Walsh index gate's enable, from ``g_fifo[3].fill[1]``, where repair stalled at
 -0.115 ns. That change was taken back. The timing ECO now sizes such a leaf instead, on the routed
 layout, before its repairs (``flow/xe_top/eco_timing.tcl``; a smallest leaf buffer more than
-200 um from the SRAM pin it drives). The layout up to the ECO rebuilt byte for byte in its
+200 um from the SRAM pin it drives). The layout up to the ECO rebuilt with the same
 figures (-0.32 ns and TNS -0.92 ns before the ECO), and after it::
 
     PASS  electrical   19 of 19 items passed
