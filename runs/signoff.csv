@@ -14,6 +14,21 @@ xe_tile,setup_slack_ns,1.37108
 xe_tile,synth_cells,13601
 xe_tile,timed_endpoints,14013
 xe_tile,wire_length_um,643739
+xe_tile_160,bench_cycles,8669
+xe_tile_160,bench_sets_per_cycle,1
+xe_tile_160,cell_area_um2,305320
+xe_tile_160,core_area_um2,505797
+xe_tile_160,die_area_um2,519325
+xe_tile_160,excepted_endpoints,3262
+xe_tile_160,exceptions,8
+xe_tile_160,hold_slack_ns,0.068942
+xe_tile_160,max_delays_ns,69.375
+xe_tile_160,period_ns,6.25
+xe_tile_160,power_mw,13.2874
+xe_tile_160,setup_slack_ns,1.42154
+xe_tile_160,synth_cells,15481
+xe_tile_160,timed_endpoints,14013
+xe_tile_160,wire_length_um,653376
 xe_top,bench_cycles,8064
 xe_top,bench_sets_per_cycle,1
 xe_top,cell_area_um2,341626
@@ -30,6 +45,22 @@ xe_top,setup_slack_ns,0.647068
 xe_top,synth_cells,10469
 xe_top,timed_endpoints,16716
 xe_top,wire_length_um,2.01106e+06
+xe_top_160,bench_cycles,8669
+xe_top_160,bench_sets_per_cycle,1
+xe_top_160,cell_area_um2,345469
+xe_top_160,core_area_um2,4.01756e+06
+xe_top_160,die_area_um2,4.19386e+06
+xe_top_160,excepted_endpoints,3788
+xe_top_160,exceptions,13
+xe_top_160,hold_slack_ns,0.089693
+xe_top_160,max_delays_ns,69.375
+xe_top_160,multicycles,3
+xe_top_160,period_ns,6.25
+xe_top_160,power_mw,72.3954
+xe_top_160,setup_slack_ns,0.049308
+xe_top_160,synth_cells,10760
+xe_top_160,timed_endpoints,16703
+xe_top_160,wire_length_um,2.00911e+06
 xe_top_stall,bench_cycles,8064
 xe_top_stall,bench_sets_per_cycle,1
 xe_top_stall,cell_area_um2,341887
