@@ -12,6 +12,12 @@ removed, and 48 nets routed again. The tile, every port and pin, the outline, th
 clocks and the port budgets are those of release 1.1, and so is the block's footprint for the
 chip's floorplan.
 
+Release 1.3 is a speed grade of release 1.2 at 160 MHz (``clk`` at 6.25 ns). Its levels are
+``xe_tile_160`` and ``xe_top_160``, laid out anew from release 1.2's RTL, and its block keeps the
+module names ``xe_top`` and ``xe_tile``, release 1.2's outline, pins, pin order, supply pins and
+port budgets in nanoseconds, so that it drops into release 1.2's place. What differs is listed in
+section `Release 1.3: the 160 MHz grade`_; the rest of these notes holds for both.
+
 Deliverables
 ------------
 
@@ -363,6 +369,52 @@ The whole-run figures are release 1.2's power check in ``make-signoff-04``, the 
 0.01 mW to release 1.1's figures at either. The supply grid's IR drop is given above at both. The
 activity comes from a simulation without cell delays, so glitch power is left out, and the SRAMs'
 figures rest on the kit's Liberty.
+
+Release 1.3: the 160 MHz grade
+------------------------------
+
+``make handoff`` writes the grade's views in ``build/handoff-1.3``, with the same files and names
+as release 1.2's in ``build/handoff`` and a manifest of its own: the tile's LEF, GDS and Liberty at
+three corners, the top's GDS, netlists, SPEF, constraints of both modes, abstract, Liberty at three
+corners and pin order. ``make handoff`` fails if the pin order of either level differs from
+``doc/pin_order_xe_tile.rst`` and ``doc/pin_order_xe_top.rst``, which are release 1.2's, and
+``make check-model-top`` compares the grade's top views with its own timing at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` in func mode
+     - 137.5 MHz (7.27 ns)
+     - 160 MHz (6.25 ns)
+   * - Port budgets
+     - ``ant_*`` and ``dump_tready`` 2.9 ns in, ``dump_*`` and ``ant_tready`` 3.3 ns out, ring
+       20 ns
+     - the same
+   * - Outline, pins, pin order, supply pins
+     - 2,450.40 x 1,711.50 um, 326 signal pins on the west and south edges
+     - the same
+   * - Worst setup slack, slow corner, func
+     - +0.647 ns
+     - +0.049 ns (an antenna input into its FIFO's ready register)
+   * - Worst hold slack, fast corner
+     - +0.094 ns
+     - +0.090 ns
+   * - Mean clock arrival at the top's registers, slow / typical / fast
+     - 2.980 ns at the slow corner
+     - 2.765 / 1.717 / 1.129 ns
+   * - Power on the workload, typical corner
+     - 63.6 mW
+     - 72.4 mW
+   * - Static IR drop of the top's grid, whole run
+     - 0.077%
+     - 0.088%
+
+The port budgets count from the mean clock arrival at the top's registers, as before, so the chip
+times the grade's ports against that edge.
 
 Open items
 ----------

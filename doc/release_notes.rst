@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a faster speed grade of release 1.2: the same function, status bit 5 included, with
+``clk`` at 6.25 ns (160 MHz) instead of 7.27 ns, and release 1.2's pins, pin order and outlines at
+both levels, so that it takes release 1.2's place on the chip. Both levels, ``xe_tile_160`` and
+``xe_top_160``, were laid out anew from release 1.2's RTL at the new period by the same flow as
+release 1.2's levels. Releases 1.1 and 1.2 are delivered and rebuilt as before. Unless another
+run is named, the figures below come from the grade's whole sign-off runs in the build of
+``grade-160-01`` (commit e2bb062 records them).
+
+What changed:
+
+* Constraints: each grade's functional constraints create ``clk`` at 6.25 ns and source the
+  level's shared ones, which derive every share from the period (``constraints/xe_tile_160``,
+  ``constraints/xe_top_160``). The port budgets in nanoseconds are unchanged.
+* Flow: one flow for every level, set by the level's name and its clock. The grade's tile uses the
+  tile's flow scripts and design name, the grade's top the top's with ``TOP_LEVEL=xe_top_160``,
+  and every build folder, result and hand-off view is by level. The timing ECO sizes up a smallest
+  leaf buffer that drives an SRAM clock pin more than 200 um away, which the grade needed at FIFO
+  4's macro (203 ps of clock slew at the typical corner against 150 ps); no leaf of release 1.1's
+  top is that far, so its layout is unchanged.
+* No RTL change: synthesis, placement and repair at the period closed every path that lay within
+  1.1 ns of its limit at 7.27 ns (plan, section Release 1.3: 160 MHz grade). The first of the
+  three attempts that the plan allows met every limit.
+* Sign-off configurations ``signoff/xe_tile_160.toml`` and ``signoff/xe_top_160.toml`` with the
+  locked limits of the grade, a power goal of 76.8 mW, and all twelve bench faults of releases 1.1
+  and 1.2, release 1.1's moved onto the patched RTL by make.
+* Own checks on the grade's layouts (``make checks-160``, ``make check-targets-160``), the hand-off
+  of release 1.3 beside release 1.2's (``build/handoff-1.3``), the bench at 6.25 ns in CI, and a
+  check that every level's design file and constraints give the same period.
+
+.. image:: images/xe_top_160.png
+   :width: 600
+   :alt: Routed xe_top_160 with the four grade tiles along the north edge and the SRAM rows below
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Item
+     - Target
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` period
+     - 6.25 ns for the grade
+     - 7.27 ns
+     - 6.25 ns
+   * - Top setup, func, slow / typical / fast
+     - slack >= 0
+     - +0.647 / +1.907 / +2.520 ns
+     - +0.049 / +1.236 / +1.904 ns
+   * - Top hold, fast corner, func and shift
+     - slack >= 0
+     - +0.094 ns
+     - +0.090 ns
+   * - Top setup in shift, slow
+     - slack >= 0
+     - +12.423 ns
+     - +12.449 ns
+   * - Tile setup, func, slow / typical / fast
+     - slack >= 0
+     - +1.371 / +1.533 / +1.625 ns
+     - +1.422 / +1.575 / +1.646 ns
+   * - Tile hold, fast corner
+     - slack >= 0
+     - +0.055 ns
+     - +0.069 ns
+   * - Power on the workload, typical corner
+     - at most 76.8 mW
+     - 63.60 mW (tile 11.60)
+     - 72.40 mW (tile 13.29)
+   * - Energy of the workload run
+     - none set
+     - 3,729 nJ in 8,064 cycles
+     - 3,923 nJ in 8,669 cycles
+   * - Static IR drop, whole run, top / tile
+     - 2.0% / 1.0%
+     - 0.077% / 0.048%
+     - 0.088% / 0.060%
+   * - Cells synthesized, top / tile
+     - none set
+     - 10,466 / 13,601
+     - 10,760 / 15,481
+   * - Tile utilization, routed
+     - follows from the cell area
+     - 58.0%
+     - 60.4% (305,320 um2 of cells in 505,797 um2 of core)
+   * - Mutants caught, top
+     - 85% of 30, 70% of 20
+     - 28, 18
+     - 29, 18
+   * - Coverage, top lines / branches
+     - 90%
+     - 99.7% / 99.0%
+     - 99.7% / 99.0%
+   * - Bench faults caught at the top
+     - every one
+     - 3 of 3
+     - 12 of 12
+
+The workload run takes more cycles at 6.25 ns because its ring phases are fixed in nanoseconds,
+so its average power rises by less than 160 / 137.5 (plan, section Release 1.3, and review row 33).
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The worst setup end of the top, ``ant_tvalid[7]`` into ``s_tready``, keeps +0.049 ns at the
+  slow corner. An antenna input's budget is fixed at 2.9 ns, so this path took the whole 1.02 ns
+  of the shorter period, and its margin rests on the port buffer and the sizing of the timing ECO.
+* The grade tile holds 60.4% of its core, above the 58% of release 1.1, since synthesis for the
+  shorter period adds 14% of cells in the kept outline.
+* Release 1.2's known limits hold, the bench's among them.
+
+What was run for release 1.3:
+
+* The first layouts of both levels and the fix of the SRAM clock leaf (``grade-160-01``).
+* Whole sign-off runs of ``xe_tile_160`` and ``xe_top_160`` with ``RECORD=1``: SIGNOFF PASS.
+* The review of the grade's plan (review table rows 29 to 38) and the findings on release 1.2
+  (rows 39 to 41).
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out the release commit, make ``build/`` an empty folder and run ``make signoff``. It builds
+and signs off releases 1.1 and 1.2 as before, then the grade's tile and top, runs the own checks
+on every top and grade, and writes the hand-offs of releases 1.2 and 1.3.
+
 Release 1.2
 -----------
 
