@@ -122,5 +122,39 @@ figures (-0.32 ns and TNS -0.92 ns before the ECO), and after it::
 
 Release 1.1's top has no SRAM leaf over 200 um, so the rule leaves its ECO as it was.
 
+Whole runs
+----------
+
+Both levels' whole sign-off runs, with ``RECORD=1``, on the layouts above (the tile's at commit
+5b5ee5e and the top's at 058d3ac, whose design files are those of e2bb062), one at a time at
+eight threads: the tile in 21 minutes, the top in 43, of which DRC took 33::
+
+    SIGNOFF PASS xe_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS xe_top_160: 31 passed; not applicable: frozen, rebuilt, record
+
+    xe_top_160:  PASS  faults       12 of 12 items passed
+                 PASS  goals        3 of 3 items passed
+                 PASS  levels       1 of 1 items passed
+                 PASS  drc          3 of 3 items passed (862 rules)
+                 PASS  mutants      29 of 30 and 18 of 20 caught
+    figures: bench_sets_per_cycle=1 bench_cycles=8669 synth_cells=10760 power_mw=72.395
+             period_ns=6.25 setup_slack_ns=0.049308 hold_slack_ns=0.089693
+
+Each recorded 15 or 16 figures in ``runs/signoff.csv`` (commit e2bb062), against which later
+runs compare. In the same build, at commit 59f4059:
+
+* ``make checks-160``: every own check passed. Scan shift through all 2,650 flops of the tile and
+  all 13,772 of the top with its tiles; four-state reset of the RTL and the netlists; flat timing
+  against the grade tile's views 0.032, 0.017 and 0.008 ns apart (limit 0.100), the tile alone
+  against its views 0.002, 0.001 and 0.001 ns; clock insertion 3.051 ns from ``clk`` to any flop
+  and 1.157 ns within a tile at the slow corner (limits 4.6 and 2.7 ns), skew at the tile ports
+  0.286, 0.181 and 0.128 ns (limit 0.6); the deferred index search reached 3 and 4 times; the
+  three RTL break cases fire on the patched RTL at 6.25 ns.
+* ``make check-targets-160``: the floorplan and scan targets pass on the placed layouts (placed
+  tile 58.8%, 60.8% projected; channels 29.76 um; five chains at each level).
+* ``make handoff HANDOFF_RELEASE=1.3``: 26 files in ``build/handoff-1.3``, both pin orders equal
+  to release 1.2's, and ``make check-model-top HANDOFF_RELEASE=1.3``: the top's views 0.006, 0.004
+  and 0.002 ns from its own timing.
+
 Not done here: a third attempt, useful skew, and a wider ECO setup margin, since the layout met
 every limit.

@@ -140,4 +140,17 @@ make-signoff-05       all      build and  +0.647    0.000     +0.094      745 ov
 ci-08                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         e56fb7a, fresh clone, empty HOME, 4
                                                                                                           threads a step beside make-signoff-05:
                                                                                                           10 of 10 in 1,116 s
+grade-160-01          xe_tile  layout,    +1.422    0.000     +0.069      0 tracks     0      305,320     5b5ee5e; first layouts of release 1.3
+                      _160     sign-off                                                                   at 6.25 ns, no RTL change; SIGNOFF PASS
+                                                                                                          with RECORD=1, 60.4% routed
+grade-160-01          xe_top   layout,    +0.049    0.000     +0.090      850 over     0      345,469     058d3ac; before the ECO -0.32 ns; SRAM
+                      _160     ECO,                                       adjusted,                       clock leaf sized in the ECO; SIGNOFF
+                               sign-off                                   0 real                          PASS with RECORD=1, 72.40 mW, faults 12
+slack-by-clock-01     all      reports    n/a       n/a       n/a         n/a          n/a    n/a         59f4059; worst path of each clock and
+                                                                                                          group by mode and corner, the grade and
+                                                                                                          release 1.2
+power-stream-03       grade    power, IR  n/a       n/a       n/a         n/a          n/a    n/a         59f4059; tile 31.90 mW 0.122%, top
+                                                                                                          168.01 mW 0.210% while streaming
+antenna-strict-03     tops     strict     n/a       n/a       n/a         n/a          0      n/a         release 1.2 worst 199.5, 81.1 on the
+                               antenna                                                                    ECO's 48 nets; release 1.3 worst 199.3
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
