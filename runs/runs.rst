@@ -153,4 +153,7 @@ power-stream-03       grade    power, IR  n/a       n/a       n/a         n/a   
                                                                                                           168.01 mW 0.210% while streaming
 antenna-strict-03     tops     strict     n/a       n/a       n/a         n/a          0      n/a         release 1.2 worst 199.5, 81.1 on the
                                antenna                                                                    ECO's 48 nets; release 1.3 worst 199.3
+ci-09                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         f79526a, fresh clone, empty HOME, 4
+                                                                                                          threads a step, loaded machine: 10 of 10
+                                                                                                          in 1,334 s, grade bench at 6.25 ns
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
