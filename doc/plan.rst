@@ -1094,7 +1094,11 @@ Power, IR drop and the clock tree
 
 Power is mostly dynamic and scales with the clock: release 1.2's 63.60 mW on the workload becomes
 about 63.60 x 160 / 137.5 = 74.0 mW with the same cells, under the 76.8 mW goal, and the cells that
-synthesis and repair add for the shorter period spend part of the 2.8 mW between them. Static IR
+synthesis and repair add for the shorter period spend part of the 2.8 mW between them. The goal is
+the average over the workload run, whose ring phases are fixed in nanoseconds, so at 6.25 ns the
+run takes 8,669 cycles against 8,064 and its average rises by less than the clock ratio. The
+grade's whole run measured 72.40 mW (``grade-160-01``), 3,923 nJ over the run against release
+1.2's 3,729 nJ. Static IR
 drop scales with the current: release 1.2's 0.077% at the top and 0.048% in the tile become about
 0.09% and 0.06%, and the streaming window's 0.172% (at 140.3 mW) about 0.20%, far inside 2.0% and
 1.0%.
