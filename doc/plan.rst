@@ -1089,6 +1089,13 @@ periods. The clock tree is given skew only where a path report supports it. Shou
 missed after three different, well-founded attempts, the grade's setup goes onto the pending list
 with its best period and the path that limits it, and the release goes on.
 
+The first attempt closed every group with synthesis, placement and repair at the period alone
+(``grade-160-01``): no RTL patch, no floorplan change and no skew. Before the timing ECO the routed
+top missed by 0.32 ns at 18 ends (the output stage, the antenna inputs, the reader's checks of the
+SRAM read data), and after it the worst end is ``ant_tvalid[7]`` into ``s_tready`` at +0.049 ns.
+Of the 35 ends above, FIFO 4's ``rd_pointer[8]`` comes closest at 6.25 ns (+0.224 ns), and the
+reader's ``set_lane[1]`` into ``bus_data[37]`` has +2.363 ns.
+
 Power, IR drop and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
