@@ -124,6 +124,18 @@ What was run for release 1.3:
 * Whole sign-off runs of ``xe_tile_160`` and ``xe_top_160`` with ``RECORD=1``: SIGNOFF PASS.
 * The review of the grade's plan (review table rows 29 to 38) and the findings on release 1.2
   (rows 39 to 41).
+* The own checks on the grade's layouts, its hand-off and the top's model check on its views, in
+  the same build (``grade-160-01``).
+* The strict antenna deck on the grade's top GDS and on release 1.2's ECO nets
+  (``antenna-strict-03``), the power while the blocks stream (``power-stream-03``), and the worst
+  path of each clock by mode and corner (``slack-by-clock-01``).
+* CI from a fresh clone with release 1.3's bench at 6.25 ns: 10 of 10 steps in 1,334 s on a loaded
+  machine (``ci-09``).
+* ``make signoff`` from a fresh clone of commit e2bb062 (``make-signoff-06``): SIGNOFF PASS for
+  ``xe_tile``, ``xe_top``, ``xe_top_stall`` and ``xe_tile_160`` with their records compared; the
+  rest of that run is in its record.
+
+Not run: the release runs (``--release``) of the grade's two levels.
 
 Rebuilding release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
