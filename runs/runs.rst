@@ -156,7 +156,7 @@ antenna-strict-03     tops     strict     n/a       n/a       n/a         n/a   
 ci-09                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         f79526a, fresh clone, empty HOME, 4
                                                                                                           threads a step, loaded machine: 10 of 10
                                                                                                           in 1,334 s, grade bench at 6.25 ns
-make-signoff-06       all      build and  +1.422    0.000     +0.069      n/a          0      n/a         e2bb062, fresh clone, five levels:
-                               sign-off   (tile)              (tile)                                      SIGNOFF PASS xe_tile, xe_top, xe_top_stall
-                                                                                                          and xe_tile_160, records compared
+make-signoff-06       all      build and  +0.049    0.000     +0.090      n/a          0      345,469     e2bb062, fresh clone: SIGNOFF PASS at all
+                               sign-off   (grade)             (grade)                                     five levels, records compared; grade
+                                                                                                          top 72.40 mW, faults 12 of 12
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
