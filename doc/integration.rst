@@ -421,6 +421,6 @@ Open items
 
 None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
 PASS from a clean checkout, and every own check passes on both tops (make-signoff-04,
-make-signoff-06). Release 1.3's levels give SIGNOFF PASS and pass every own check in their build
-(grade-160-01); their release runs have not been made. The known limits of the hand-off are listed
+make-signoff-06). Release 1.3's levels give SIGNOFF PASS and pass every own check from a clean
+checkout too (make-signoff-06); their release runs have not been made. The known limits of the hand-off are listed
 in the release notes.

@@ -132,8 +132,8 @@ What was run for release 1.3:
 * CI from a fresh clone with release 1.3's bench at 6.25 ns: 10 of 10 steps in 1,334 s on a loaded
   machine (``ci-09``).
 * ``make signoff`` from a fresh clone of commit e2bb062 (``make-signoff-06``): SIGNOFF PASS for
-  all five levels, the grade's among them, with their records compared; the rest of that run is in
-  its record.
+  all five levels, the grade's among them, with their records compared, every own check, both
+  hand-offs and the tops' model checks, in 3 hours 12 minutes.
 
 Not run: the release runs (``--release``) of the grade's two levels.
 

@@ -39,5 +39,28 @@ came at 19:54 UTC, 3 hours 9 minutes after the start, the DRC of the grade's top
 the level, with their records compared, and release 1.3's levels rebuild from committed files to
 their recorded figures.
 
-The own checks, the hand-offs and the tops' model checks were still running when this was
-written.
+Own checks, hand-offs and model checks
+--------------------------------------
+
+Every step that followed passed, and ``make signoff`` ended with status 0 at 19:57:44 UTC, after
+3 hours 12 minutes. The clone's tree was clean afterwards. For the grade (``checks-160``,
+``check-targets-160``), the same figures as in ``grade-160-01``'s build::
+
+    PASS  chains hold 2650 flops, all 2650 scan flops of the netlist
+    PASS  chains hold 13772 flops, all 13772 scan flops of the netlist
+    PASS  slow: worst difference 0.032 ns (limit 0.100) at u_tile0/rst_n setup, flat 2.197, model 2.229
+    PASS  slow insertion from clk to any flop: 3.051 ns (limit 4.600) at u_front.g_fifo[6].u_fifo.in_index[4]$_DFF_P_, 13093 flops
+    PASS  slow skew between the top's flops at the xe_tile ports and the xe_tiles' flops: 0.286 ns (limit 0.600)
+    PASS  head_behind_fill fires on tests/cases/rtl_break_head_behind_fill.patch (+test=workload)
+    PASS  xe_tile   utilization                58.8% placed (297177 um2 of cells in 505797 um2 of core), 60.8% with 1.035 for the tree and repair, target 58 +- 3
+    PASS  xe_top    tile channels              4 tiles, channels 29.76, 29.76, 29.76 um, at most 30
+
+Releases 1.1 and 1.2 (``checks``, ``checks-stall``, ``check-targets``) gave their figures of
+``make-signoff-05``: chains of 13,769 and 13,772 flops, flat timing 0.032, 0.016 and 0.008 ns,
+insertion 3.246 and 3.247 ns, skew 0.249, 0.160 and 0.119 ns, and ``check-periods`` passed for
+all five levels. Both hand-offs wrote 26 files each, from commit e2bb062 with a clean tree
+(``build/handoff``: "Hand-off of release 1.2"; ``build/handoff-1.3``: "Hand-off of release 1.3"),
+and the tops' model checks gave 0.007, 0.005 and 0.002 ns (release 1.2) and 0.006, 0.004 and
+0.002 ns (release 1.3).
+
+Not run here: ``make checks-bad``, and the release runs of the grade's levels.
