@@ -422,5 +422,5 @@ Open items
 None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
 PASS from a clean checkout, and every own check passes on both tops (make-signoff-04,
 make-signoff-06). Release 1.3's levels give SIGNOFF PASS and pass every own check from a clean
-checkout too (make-signoff-06); their release runs have not been made. The known limits of the hand-off are listed
+checkout too (make-signoff-06), and their release runs pass (release-05). The known limits of the hand-off are listed
 in the release notes.

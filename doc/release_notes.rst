@@ -135,14 +135,16 @@ What was run for release 1.3:
   all five levels, the grade's among them, with their records compared, every own check, both
   hand-offs and the tops' model checks, in 3 hours 12 minutes.
 
-Not run: the release runs (``--release``) of the grade's two levels.
+* The release runs of the sign-off command on both grade levels (``release-05``): SIGNOFF PASS,
+  with the kit's extra DRC rules left out as for every release over 10,000 cells.
 
 Rebuilding release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Check out the release commit, make ``build/`` an empty folder and run ``make signoff``. It builds
+Check out commit e2bb062 (or a later one), make ``build/`` an empty folder and run ``make signoff``. It builds
 and signs off releases 1.1 and 1.2 as before, then the grade's tile and top, runs the own checks
-on every top and grade, and writes the hand-offs of releases 1.2 and 1.3.
+on every top and grade, and writes the hand-offs of releases 1.2 and 1.3 (``make-signoff-06``,
+3 hours 12 minutes at eight threads). Later commits add only documents and run records.
 
 Release 1.2
 -----------

@@ -159,4 +159,8 @@ ci-09                 all      CI         n/a       n/a       n/a         n/a   
 make-signoff-06       all      build and  +0.049    0.000     +0.090      n/a          0      345,469     e2bb062, fresh clone: SIGNOFF PASS at all
                                sign-off   (grade)             (grade)                                     five levels, records compared; grade
                                                                                                           top 72.40 mW, faults 12 of 12
+release-05            xe_tile  release    +0.049    0.000     +0.090      n/a          0      345,469     e2bb062, build of make-signoff-06;
+                      _160,    sign-off   (top)               (top)                                       --release SIGNOFF PASS at both grade
+                      xe_top                                                                              levels, 590 DRC rules, 11 and 29 min
+                      _160
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
