@@ -141,8 +141,8 @@ What was run for release 1.3:
 Rebuilding release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Check out commit e2bb062 (or a later one), make ``build/`` an empty folder and run ``make signoff``. It builds
-and signs off releases 1.1 and 1.2 as before, then the grade's tile and top, runs the own checks
+Check out commit e2bb062 or a later one, make ``build/`` an empty folder and run ``make signoff``.
+It builds and signs off releases 1.1 and 1.2 as before, then the grade's tile and top, runs the own checks
 on every top and grade, and writes the hand-offs of releases 1.2 and 1.3 (``make-signoff-06``,
 3 hours 12 minutes at eight threads). Later commits add only documents and run records.
 
