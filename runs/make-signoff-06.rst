@@ -63,4 +63,9 @@ all five levels. Both hand-offs wrote 26 files each, from commit e2bb062 with a 
 and the tops' model checks gave 0.007, 0.005 and 0.002 ns (release 1.2) and 0.006, 0.004 and
 0.002 ns (release 1.3).
 
-Not run here: ``make checks-bad``, and the release runs of the grade's levels.
+Afterwards, in the same clone, ``make checks-bad`` caught all 13 bad inputs in 46 s, the new one
+among them::
+
+    PASS  check-periods fails on the grade's design file against release 1.2's constraints
+
+The release runs of the grade's levels on this build are ``release-05``.
