@@ -1,0 +1,2 @@
+# Release 1.4 shifts as release 1.2 does: every clock at 40 ns.
+source constraints/xe_tile/shift.sdc

@@ -1,0 +1,87 @@
+{
+  "top": "xe_tile",
+  "files": [
+    "build/eco/rtl/xe_sync.sv",
+    "build/eco/rtl/xe_reset_sync.sv",
+    "build/eco/rtl/xe_clock_gate.sv",
+    "build/eco/rtl/xe_tile_ring.sv",
+    "build/eco/rtl/xe_baseline_unit.sv",
+    "build/eco/rtl/xe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xe_tb",
+    "files": [
+      "build/eco/rtl/xe_sram_256x32.sv",
+      "build/eco/rtl/xe_sram_256x64.sv",
+      "build/eco/rtl/xe_walsh.sv",
+      "build/eco/rtl/xe_input_fifo.sv",
+      "build/eco/rtl/xe_reader.sv",
+      "build/eco/rtl/xe_front.sv",
+      "build/eco/rtl/xe_config_sync.sv",
+      "build/eco/rtl/xe_ring_top.sv",
+      "build/eco/rtl/xe_dump_collector.sv",
+      "build/eco/rtl/xe_output_stage.sv",
+      "build/eco/rtl/xe_top.sv",
+      "build/eco/tb/xe_model.sv",
+      "build/eco/tb/xe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=odd_length +seed=2",
+      "+test=resets +seed=3",
+      "+test=updates +seed=4",
+      "+test=length_change +seed=5",
+      "+test=framing +seed=6",
+      "+test=ring_release +seed=7"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/tb/xe_model.sv",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/spare/xe_tile.mk",
+    "sdc": [
+      "constraints/xe_tile_spare/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
