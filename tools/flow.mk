@@ -27,6 +27,8 @@ FORCE:
 level_flow = $(or $($(1)_FLOW),flow/$(1))
 level_design = $(or $($(1)_DESIGN),$(1))
 level_sdc_files = $(or $($(1)_SDC_FILES),$(wildcard constraints/$(1)/*.sdc))
+# A level may give the flow a configuration of its own that includes its flow's, with more scripts.
+level_config = $(or $($(1)_CONFIG),$(call level_flow,$(1))/config.mk)
 json_list = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get(sys.argv[2], [])) if isinstance(d.get(sys.argv[2]), list) else d.get(sys.argv[2], ""))' $(1) $(2) 2>/dev/null)
 
 xe_tile_FILES ?= $(if $(wildcard designs/xe_tile.json),$(call json_list,designs/xe_tile.json,files),\
@@ -77,6 +79,30 @@ xe_top_160_FLOW ?= flow/xe_top
 xe_top_160_DESIGN ?= xe_top
 xe_top_160_SDC_FILES ?= $(wildcard constraints/xe_top_160/*.sdc) constraints/xe_top/common.sdc
 
+# Release 1.4: release 1.2's function at its clock, both levels laid out anew with spare cells. The
+# tile runs the tile's flow through a configuration that adds the spare stage after global placement.
+SPARE_FLOW_SCRIPTS := $(wildcard flow/spare/spares.tcl)
+xe_tile_spare_FILES ?= $(xe_tile_160_FILES)
+xe_tile_spare_TOP ?= $(xe_tile_TOP)
+xe_tile_spare_GOAL ?= $(xe_tile_GOAL)
+xe_tile_spare_BLACKBOXES ?=
+xe_tile_spare_MACROS ?=
+xe_tile_spare_FLOW ?= flow/xe_tile
+xe_tile_spare_DESIGN ?= xe_tile
+xe_tile_spare_CONFIG ?= flow/spare/xe_tile.mk
+xe_tile_spare_FLOW_INPUTS ?= flow/spare/xe_tile.mk flow/spare/xe_tile_place.tcl $(SPARE_FLOW_SCRIPTS)
+xe_tile_spare_SDC_FILES ?= $(wildcard constraints/xe_tile_spare/*.sdc) $(wildcard constraints/xe_tile/*.sdc)
+
+# The spare top: release 1.2's patched RTL under release 1.2's clock, around the spare tile
+xe_top_spare_FILES ?= $(xe_top_stall_FILES)
+xe_top_spare_TOP ?= $(xe_top_TOP)
+xe_top_spare_BLACKBOXES ?= $(xe_top_BLACKBOXES)
+xe_top_spare_GOAL ?= $(xe_top_GOAL)
+xe_top_spare_MACROS ?= $(xe_top_MACROS)
+xe_top_spare_FLOW ?= flow/xe_top
+xe_top_spare_DESIGN ?= xe_top
+xe_top_spare_SDC_FILES ?= $(wildcard constraints/xe_top_spare/*.sdc) $(wildcard constraints/xe_top/*.sdc)
+
 # LIBRARIES
 STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -91,6 +117,19 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg
 	sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # SYNTHESIS
+# Release 1.4 is laid out from release 1.2's netlists: the tile's, which release 1.2 keeps from 1.1,
+# and the resynthesized patched top of release 1.2's ECO. Synthesis of the same RTL under a level of
+# another name gave a different netlist (15,503 tile cells for 13,601), so the spare levels copy them.
+SYNTH_COPIED := xe_tile_spare=xe_tile xe_top_spare=xe_top_stall
+define synth_copy
+build/synth/$(1)/netlist.v: build/synth/$(2)/netlist.v
+	@mkdir -p build/synth/$(1)
+	cp build/synth/$(2)/netlist.v build/synth/$(2)/cells.txt build/synth/$(2)/counts.txt build/synth/$(1)/
+	@echo "$(1): the netlist of $(2)"; cat build/synth/$(1)/counts.txt
+
+endef
+$(foreach pair,$(SYNTH_COPIED),$(eval $(call synth_copy,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
+
 synth_env = SYNTH_LEVEL=$(1) SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=build/synth/$(1) \
 	SYNTH_FILES="$($(1)_FILES)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SYNTH_SDC=$(or $($(1)_SDC),constraints/$(1)/func.sdc) SYNTH_GOAL=$($(1)_GOAL) \
@@ -118,7 +157,7 @@ LAYOUT_FLOW_ARGS := CTS_SKEW_OPTION=-max_skew
 PICTURE_TOOL := openroad
 orfs_results = build/$(1)/results/ihp-sg13g2/$(call level_design,$(1))/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile XE_LEVEL=$(1) \
-	DESIGN_CONFIG=$(CURDIR)/$(call level_flow,$(1))/config.mk WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
+	DESIGN_CONFIG=$(CURDIR)/$(call level_config,$(1)) WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_ARGS) \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
 layout_run = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES)
@@ -126,7 +165,7 @@ layout_run = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES)
 # The views' script is no input of the layout, and a change to it redoes only the views.
 build/%/floorplan.sha: FORCE build/synth/%/netlist.v
 	$(call stamp,build/synth/$*/netlist.v $(call level_sdc_files,$*) \
-		$(filter-out $(call level_flow,$*)/views.tcl,$(wildcard $(call level_flow,$*)/*)),\
+		$(filter-out $(call level_flow,$*)/views.tcl,$(wildcard $(call level_flow,$*)/*)) $($*_FLOW_INPUTS),\
 		$* $(LAYOUT_TOOL) $(NUM_CORES) $(LAYOUT_FLOW_ARGS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1))
 
 build/%/floorplan.done: build/%/floorplan.sha build/synth/%/netlist.v

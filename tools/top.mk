@@ -1,14 +1,21 @@
 # TOP LEVEL
 # Floorplan, grid and placement of xe_top run in OpenROAD-flow-scripts with laypnr as its OpenROAD.
-# TOP_LEVEL names the level: xe_top (releases 1.1 and 1.2) or its 160 MHz grade xe_top_160 (release
-# 1.3), which has its own netlist, constraints, tile views and build folder, and the same flow.
+# TOP_LEVEL names the level: xe_top (releases 1.1 and 1.2), its 160 MHz grade xe_top_160 (release
+# 1.3) or the spare base xe_top_spare (release 1.4), which have their own netlist, constraints, tile
+# views and build folder, and the same flow. The spare base's configuration includes the top's and
+# adds the spare stage after global placement.
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_LEVEL   ?= xe_top
 top_tile_level_xe_top     := xe_tile
 top_tile_level_xe_top_160 := xe_tile_160
+top_tile_level_xe_top_spare := xe_tile_spare
+top_config_xe_top_spare := flow/spare/xe_top.mk
+top_config_inputs_xe_top_spare := $(TOP_ROOT)/flow/xe_top/config.mk
+top_sdc_inputs_xe_top_spare := $(TOP_ROOT)/constraints/xe_top/shift.sdc
+top_place_inputs_xe_top_spare := $(TOP_ROOT)/flow/spare/xe_top_place.tcl $(TOP_ROOT)/flow/spare/spares.tcl
 TOP_TILE_LEVEL := $(or $(top_tile_level_$(TOP_LEVEL)),$(error TOP_LEVEL $(TOP_LEVEL) is not a level of the top))
 TOP_BUILD   := $(TOP_ROOT)/build/$(TOP_LEVEL)
-TOP_CONFIG  := $(TOP_ROOT)/flow/xe_top/config.mk
+TOP_CONFIG  := $(TOP_ROOT)/$(or $(top_config_$(TOP_LEVEL)),flow/xe_top/config.mk)
 TOP_THREADS ?= $(or $(NUM_CORES),8)
 TOP_VARIANT ?= base
 TOP_RESULTS  = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_VARIANT)
@@ -50,7 +57,8 @@ top-placeholder: $(TOP_BUILD)/placeholder/xe_tile.lef
 TOP_SDC     ?= $(TOP_ROOT)/constraints/$(TOP_LEVEL)/func.sdc
 TOP_NETLIST ?= $(TOP_ROOT)/build/synth/$(TOP_LEVEL)/netlist.v
 # The level's constraints, with the shared ones that its modes source
-TOP_SDC_FILES = $(sort $(wildcard $(TOP_ROOT)/constraints/$(TOP_LEVEL)/*.sdc) $(TOP_ROOT)/constraints/xe_top/common.sdc)
+TOP_SDC_FILES = $(sort $(wildcard $(TOP_ROOT)/constraints/$(TOP_LEVEL)/*.sdc) $(TOP_ROOT)/constraints/xe_top/common.sdc \
+    $(top_sdc_inputs_$(TOP_LEVEL)))
 TOP_CONFIG_FILE = signoff/$(TOP_LEVEL).toml
 
 .PHONY: top-synth
@@ -75,10 +83,10 @@ TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP
 # every later one, and a new netlist or tile view restarts the layout at the floorplan.
 TOP_STAMPS = $(TOP_BUILD)/stamps/$(TOP_VARIANT)
 top_script = $(addprefix $(TOP_ROOT)/flow/xe_top/,$(1))
-top_inputs_floorplan = $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_CONFIG) \
+top_inputs_floorplan = $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_CONFIG) $(top_config_inputs_$(TOP_LEVEL)) \
     $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
     $(call top_script,floorplan.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl routing_layers.tcl scan_swap.tcl)
-top_inputs_place = $(call top_script,scan_stitch.tcl)
+top_inputs_place = $(call top_script,scan_stitch.tcl) $(top_place_inputs_$(TOP_LEVEL))
 top_inputs_cts = $(call top_script,cts_prepare.tcl cts_repair.tcl report_clock.tcl)
 top_inputs_grt = $(call top_script,global_route.tcl antennas.tcl)
 top_inputs_final = $(TOP_TILE_GDS)
