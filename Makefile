@@ -7,6 +7,8 @@ include tools/flow.mk
 -include tools/ci.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/spare.mk
+-include tools/eco_metal.mk
 
 # TILE
 .PHONY: synth-tile floorplan-tile place-tile early-tile
@@ -60,11 +62,14 @@ early-top: build/synth/xe_top/netlist.v
 # runs every level, the tiles first.
 POWER_STREAM_WINDOW_NS = 18000 34000
 POWER_STREAM_JOBS ?= 8
-POWER_STREAM_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160
+POWER_STREAM_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160 xe_tile_spare xe_top_spare
 power_stream_tile_xe_top := xe_tile
 power_stream_tile_xe_top_stall := xe_tile
 power_stream_tile_xe_top_160 := xe_tile_160
+power_stream_tile_xe_top_spare := xe_tile_spare
 power_stream_limits_xe_top_stall := xe_top
+power_stream_limits_xe_tile_spare := xe_tile
+power_stream_limits_xe_top_spare := xe_top
 power_stream_report = build/signoff/$(1).stream/report.json
 
 # A report without a power or an IR figure fails.
@@ -181,17 +186,29 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 		DEF=$(TOP_FINAL_DEF) LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout this builds the tile, the top and release 1.2's ECO of the top to GDS, and
-# release 1.3's tile and top, runs the sign-off command on each, one whole run at a time, then the
-# project's own checks on every top and grade, the hand-off views of releases 1.2 and 1.3 and the
-# top's model check on each. Every step runs even when an earlier one fails, and the target fails
-# if any did.
-.PHONY: signoff
-signoff:
+# make signoff builds the newest release from a clean checkout and signs it off: release 1.4's
+# spare tile and top to GDS, the sign-off command on each, one whole run at a time, then the
+# project's own checks and floorplan targets of both levels, the spare cells' report, the
+# hand-off with the top's model check, and the metal-only ECO's dry run on both levels. Each
+# earlier release has a target of its own: make signoff-1.2 builds release 1.1's tile and top and
+# release 1.2's ECO on that top, and make signoff-1.3 the 160 MHz grade. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+# Release 1.2's ECO stamps its inputs by their full paths, so make signoff-1.2 belongs in a fresh
+# clone: in a build that a clone at another path made, it would redo the ECO on that build's top.
+SIGNOFF_STEPS_1.2 := signoff-tile signoff-top signoff-top-stall checks checks-stall check-targets handoff-1.2 \
+	check-model-top-1.2
+SIGNOFF_STEPS_1.3 := signoff-tile-160 signoff-top-160 checks-160 check-targets-160 handoff-1.3 check-model-top-1.3
+SIGNOFF_STEPS_1.4 := signoff-tile-spare signoff-top-spare checks-spare check-targets-spare spare-report handoff-1.4 \
+	check-model-top-1.4 eco-dry-tile eco-dry-top
+SIGNOFF_RELEASES := 1.2 1.3 1.4
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_RELEASES))
+signoff: signoff-1.4
+
+$(addprefix signoff-,$(SIGNOFF_RELEASES)): signoff-%:
 	@status=0; \
-	for target in signoff-tile signoff-top signoff-top-stall signoff-tile-160 signoff-top-160 \
-		checks checks-stall checks-160 check-targets check-targets-160 handoff check-model-top; do \
-		$(MAKE) --no-print-directory $$target || { status=1; echo "make signoff: $$target failed"; }; \
+	for target in $(SIGNOFF_STEPS_$*); do \
+		$(MAKE) --no-print-directory $$target || { status=1; echo "make $@: $$target failed"; }; \
 	done; \
 	exit $$status
 
@@ -201,7 +218,7 @@ signoff:
 # four-state runs take the period from the design file.
 level_period = $(shell python3 -c 'import json, sys; \
 	print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' designs/$(1).json)
-PERIOD_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160
+PERIOD_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160 xe_tile_spare xe_top_spare
 BENCH_PERIOD_NS ?= $(call level_period,xe_top)
 
 .PHONY: check-periods check-periods-bad
@@ -359,12 +376,38 @@ place-top-160 cts-top-160 grt-top-160 final-top-160 eco-top-160 signoff-top-160:
 	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
 		TOP_LEVEL=xe_top_160
 
+# RELEASE 1.4: SPARE CELLS FOR METAL-ONLY FIXES
+# Release 1.2's function, pins and outlines at its own clock, both levels laid out anew from release
+# 1.2's RTL (the patched copies in build/eco) with spare cells that the layout flow adds after global
+# placement (flow/spare). The tile's build folder is build/xe_tile_spare and the top's
+# build/xe_top_spare.
+.PHONY: synth-tile-spare place-tile-spare cts-tile-spare route-tile-spare final-tile-spare views-tile-spare \
+	signoff-tile-spare
+synth-tile-spare: build/synth/xe_tile_spare/netlist.v
+place-tile-spare: build/xe_tile_spare/place.done
+cts-tile-spare: build/xe_tile_spare/cts.done
+route-tile-spare: build/xe_tile_spare/route.done
+final-tile-spare: build/xe_tile_spare/final.done
+views-tile-spare: build/xe_tile_spare/views.done
+
+signoff-tile-spare: build/xe_tile_spare/views.done
+	signoff run signoff/xe_tile_spare.toml --out build/signoff/xe_tile_spare -j 8 $(SIGNOFF_RECORD)
+
+# The spare top runs the top's flow of tools/top.mk with TOP_LEVEL=xe_top_spare, on the spare tile's
+# views, and plants all twelve bench faults as the grade's top does.
+.PHONY: synth-top-spare place-top-spare cts-top-spare grt-top-spare final-top-spare eco-top-spare signoff-top-spare
+synth-top-spare: build/synth/xe_top_spare/netlist.v
+signoff-top-spare: grade-faults
+place-top-spare cts-top-spare grt-top-spare final-top-spare eco-top-spare signoff-top-spare: %-top-spare:
+	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
+		TOP_LEVEL=xe_top_spare
+
 # SLACK BY CLOCK
 # The worst path of each clock and path group in each mode and corner, from the reports of each
 # level's whole sign-off run, for the run records. A top is also timed before its timing ECO, by a
 # sign-off run of the slack check alone on the layout before it (-D variant=base).
-SLACK_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160
-SLACK_BEFORE_ECO := xe_top xe_top_160
+SLACK_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160 xe_tile_spare xe_top_spare
+SLACK_BEFORE_ECO := xe_top xe_top_160 xe_top_spare
 SLACK_JOBS ?= 8
 
 .PHONY: slack-by-clock slack-before-eco

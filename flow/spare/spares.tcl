@@ -240,9 +240,7 @@ proc ::spare_centres {points count} {
     return $centres
 }
 
-# CLOCK OF EACH UNIT
-# Spare registers take the clock of most of their unit's registers, so that the ring's cluster has
-# ring_clk registers.
+# REGISTERS AND THEIR CLOCKS
 proc ::spare_clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
@@ -269,28 +267,15 @@ proc ::spare_clock_root {iterm} {
     }
     return ""
 }
-set clock_votes {}
+set registers {}
 foreach inst [$::spare_block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [::spare_clock_root $clock_pin]
-    if {$root ne ""} {
-        dict incr clock_votes [list [dict get $unit_of [$inst getName]] $root]
-    }
-}
-set unit_clock {}
-foreach unit [dict keys $cells] {
-    set best $::spare_clock
-    set best_votes 0
-    dict for {key votes} $clock_votes {
-        if {[lindex $key 0] eq $unit && $votes > $best_votes} {
-            set best [lindex $key 1]
-            set best_votes $votes
-        }
-    }
-    dict set unit_clock $unit $best
+    set box [$inst getBBox]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [dict get $unit_of [$inst getName]] [::spare_clock_root $clock_pin]]
 }
 
 # CLUSTERS
@@ -369,24 +354,142 @@ dict for {unit count} $shares {
         continue
     }
     foreach centre [::spare_centres [dict get $positions $unit] $count] {
-        lappend wanted [list $unit $centre [dict get $cells $unit]]
+        lappend wanted $centre
     }
 }
+
+# COVERAGE
+# The centres then move to cut the largest distance from any register to its nearest centre: each
+# round every centre goes to the middle of the diamond that holds the registers nearest to it,
+# which is the point of least largest distance under the Manhattan metric. The best round is kept.
+proc ::spare_nearest {x y centres} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return [list $best $best_distance]
+}
+set best_centres $wanted
+set best_worst -1
+for {set round 0} {$round < 60} {incr round} {
+    set worst 0
+    set bounds [lrepeat [llength $wanted] {}]
+    foreach register $registers {
+        lassign $register x y
+        lassign [::spare_nearest $x $y $wanted] nearest distance
+        set worst [expr {max($worst, $distance)}]
+        set u [expr {$x + $y}]
+        set v [expr {$x - $y}]
+        set bound [lindex $bounds $nearest]
+        if {$bound eq ""} {
+            lset bounds $nearest [list $u $u $v $v]
+        } else {
+            lassign $bound u1 u2 v1 v2
+            lset bounds $nearest [list [expr {min($u1, $u)}] [expr {max($u2, $u)}] [expr {min($v1, $v)}] [expr {max($v2, $v)}]]
+        }
+    }
+    if {$best_worst < 0 || $worst < $best_worst} {
+        set best_worst $worst
+        set best_centres $wanted
+    }
+    set moved {}
+    foreach centre $wanted bound $bounds {
+        if {$bound eq ""} {
+            lappend moved $centre
+            continue
+        }
+        lassign $bound u1 u2 v1 v2
+        set u [expr {($u1 + $u2) / 2.0}]
+        set v [expr {($v1 + $v2) / 2.0}]
+        lappend moved [list [expr {int(($u + $v) / 2)}] [expr {int(($u - $v) / 2)}]]
+    }
+    set wanted $moved
+}
+puts [format "Spares: largest distance from a register to a cluster's centre %.1f um before legal placement" \
+    [::spare_um $best_worst]]
+
+# Each cluster takes the unit and the clock of most of the registers nearest to it, so that the
+# ring's cluster has ring_clk registers.
+set served [lrepeat [llength $best_centres] {}]
+foreach register $registers {
+    lassign $register x y unit root
+    set nearest [lindex [::spare_nearest $x $y $best_centres] 0]
+    lset served $nearest [concat [lindex $served $nearest] [list [list $unit $root]]]
+}
+proc ::spare_most {items} {
+    set counts {}
+    foreach item $items {
+        dict incr counts $item
+    }
+    set best ""
+    set best_count 0
+    dict for {item count} $counts {
+        if {$count > $best_count} {
+            set best $item
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+set clocks {}
+foreach users $served {
+    set clock [::spare_most [lmap user $users {lindex $user 1}]]
+    lappend clocks [expr {$clock eq "" ? $::spare_clock : $clock}]
+}
+
+# A clock that no cluster took goes to the cluster nearest to most of its registers.
+set roots [lsort -unique [lmap register $registers {lindex $register 3}]]
+foreach root $roots {
+    if {$root eq "" || $root in $clocks} {
+        continue
+    }
+    set best -1
+    set best_count 0
+    set index 0
+    foreach users $served {
+        set count [llength [lsearch -all -index 1 $users $root]]
+        if {$count > $best_count} {
+            set best $index
+            set best_count $count
+        }
+        incr index
+    }
+    if {$best >= 0} {
+        lset clocks $best $root
+    }
+}
+
 set index 0
-foreach entry [lsort -integer -decreasing -index 2 $wanted] {
-    lassign $entry unit centre
+set placed {}
+foreach centre $best_centres users $served clock $clocks {
     lassign $centre cx cy
+    set unit [::spare_most [lmap user $users {lindex $user 0}]]
     set want_x [expr {$cx - $::spare_width / 2}]
     set want_y [expr {$cy - $::spare_height / 2}]
     lassign [::spare_place_near $want_x $want_y] x y
-    set clock_net [[$::spare_block findBTerm [dict get $unit_clock $unit]] getNet]
+    set clock_net [[$::spare_block findBTerm $clock] getNet]
     ::spare_make_cluster $index $unit $x $y $clock_net $scan_enable
     lappend ::spare_obstacles [list $x $y [expr {$x + $::spare_width}] [expr {$y + $::spare_height}]]
-    puts [format "Spares: cluster %02d for %s (%d cells, %s) at %.2f %.2f, %.1f um from its centre" $index $unit \
-        [dict get $cells $unit] [dict get $unit_clock $unit] [::spare_um $x] [::spare_um $y] \
+    lappend placed [list [expr {$x + $::spare_width / 2}] [expr {$y + $::spare_height / 2}]]
+    puts [format "Spares: cluster %02d for %s (%d registers nearest, %s) at %.2f %.2f, %.1f um from its centre" \
+        $index $unit [llength $users] $clock [::spare_um $x] [::spare_um $y] \
         [::spare_um [expr {abs($x - $want_x) + abs($y - $want_y)}]]]
     incr index
 }
+set worst 0
+foreach register $registers {
+    lassign $register x y
+    set worst [expr {max($worst, [lindex [::spare_nearest $x $y $placed] 1])}]
+}
+puts [format "Spares: largest distance from a register to a cluster's centre %.1f um" [::spare_um $worst]]
 global_connect
 set area 0
 foreach inst [$::spare_block getInsts] {
