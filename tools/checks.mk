@@ -377,3 +377,106 @@ check-reach-160:
 	$(call require,$(STALL_RTL) $(STALL_BENCH) $(STALL_PROBE))
 	@$(MAKE) --no-print-directory check-reach $(GRADE_SETTINGS) REACH_DIR=$(GRADE_CHECKS_DIR)/reach \
 		xe_top_FILES="$(STALL_RTL)" BENCH_TB="$(STALL_BENCH)" BENCH_PROBE=$(STALL_PROBE)
+
+# RELEASE 1.4: SPARE CELLS
+# Every check of the two levels again on the spare base: the patched RTL copies, release 1.2's
+# netlists as the spare levels copy them, sign-off's exports and extractions of the spare layouts,
+# the spare tile's views and the spare levels' constraints, with the bench and four-state clocks at
+# release 1.2's 7.27 ns. The spare registers are scan flops on the chains, so the scan checks count
+# them with the others (40 more in each tile and 46 more in the top). Logs go to build/checks/1.4.
+CHECK_SPARE_TILE_SIGNOFF ?= build/signoff/xe_tile_spare
+CHECK_SPARE_TOP_SIGNOFF ?= build/signoff/xe_top_spare
+CHECK_SPARE_TILE_VIEWS ?= build/xe_tile_spare/views
+SPARE_CHECKS_DIR = $(CHECKS_DIR)/1.4
+SPARE_SETTINGS = CHECKS_DIR=$(SPARE_CHECKS_DIR) CHECK_PERIOD_NS=$(call level_period,xe_top_spare) \
+	BENCH_PERIOD_NS=$(call level_period,xe_top_spare) \
+	CHECK_TILE_SIGNOFF=$(CHECK_SPARE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(CHECK_SPARE_TOP_SIGNOFF) \
+	CHECK_TILE_NETLIST=$(CHECK_SPARE_TILE_SIGNOFF)/layout/final.v CHECK_TOP_NETLIST=$(CHECK_SPARE_TOP_SIGNOFF)/layout/final.v \
+	CHECK_TILE_VIEWS=$(CHECK_SPARE_TILE_VIEWS) FLAT_SDC=constraints/xe_top_spare/func.sdc \
+	CLOCK_TILE_SDC=constraints/xe_tile_spare/func.sdc
+SPARE_NETLISTS ?= build/synth/xe_tile_spare/netlist.v build/synth/xe_top_spare/netlist.v
+SPARE_CHECKS := four-state-rtl four-state-netlist scan-tile scan-top model-tile flat-timing clock-insertion-tile \
+	clock-insertion reach rtl-breaks outline
+
+.PHONY: checks-spare $(addprefix check-,$(addsuffix -spare,$(SPARE_CHECKS)))
+checks-spare: $(addprefix check-,$(addsuffix -spare,$(SPARE_CHECKS)))
+
+check-four-state-rtl-spare:
+	@$(MAKE) --no-print-directory check-four-state-rtl $(SPARE_SETTINGS) FOUR_STATE_RTL="$(STALL_RTL)"
+
+check-four-state-netlist-spare:
+	@$(MAKE) --no-print-directory check-four-state-netlist $(SPARE_SETTINGS) FOUR_STATE_NETLISTS="$(SPARE_NETLISTS)"
+
+check-scan-tile-spare check-scan-top-spare check-model-tile-spare check-flat-timing-spare \
+	check-clock-insertion-tile-spare check-clock-insertion-spare: %-spare:
+	@$(MAKE) --no-print-directory $* $(SPARE_SETTINGS)
+
+check-rtl-breaks-spare:
+	$(call require,$(STALL_RTL) $(STALL_BENCH))
+	@$(MAKE) --no-print-directory check-rtl-breaks $(SPARE_SETTINGS) RTL_BREAK_DIR=$(SPARE_CHECKS_DIR)/rtl_break \
+		RTL_BREAK_SOURCE=$(ECO_DIR)/rtl RTL_BREAK_PATCH_OPTIONS=--fuzz=3 BENCH_TB="$(STALL_BENCH)"
+
+check-reach-spare:
+	$(call require,$(STALL_RTL) $(STALL_BENCH) $(STALL_PROBE))
+	@$(MAKE) --no-print-directory check-reach $(SPARE_SETTINGS) REACH_DIR=$(SPARE_CHECKS_DIR)/reach \
+		xe_top_FILES="$(STALL_RTL)" BENCH_TB="$(STALL_BENCH)" BENCH_PROBE=$(STALL_PROBE)
+
+# OUTLINES
+# Release 1.4 keeps release 1.2's outlines, so that its tile and top take the same place in the
+# chip. A DEF's die is its DIEAREA, and its core the box around its rows, each row as tall as its
+# site in the cell library. Both must equal DIE_AREA and CORE_AREA of release 1.2's flow
+# configuration, which the spare levels' configurations include, to the hundredth of a micron.
+# $(1) label, $(2) DEF, $(3) configuration
+outline_check = awk -v label=$(1) ' \
+	FILENAME == ARGV[1] { if ($$1 == "SITE" && NF == 2) site = $$2; \
+		if ($$1 == "SIZE" && site != "") { width[site] = $$2; height[site] = $$4; site = "" } next } \
+	FILENAME == ARGV[2] { if ($$1 == "export" && ($$2 == "DIE_AREA" || $$2 == "CORE_AREA")) \
+		want[$$2] = sprintf("%.2f %.2f %.2f %.2f", $$4, $$5, $$6, $$7); next } \
+	$$1 == "UNITS" && $$2 == "DISTANCE" { dbu = $$4 } \
+	$$1 == "DIEAREA" { die = NF == 10 ? sprintf("%.2f %.2f %.2f %.2f", $$3 / dbu, $$4 / dbu, $$7 / dbu, $$8 / dbu) : "not a rectangle" } \
+	$$1 == "ROW" { if (!($$3 in height)) { unknown = $$3; next } \
+		x1 = $$4 / dbu; y1 = $$5 / dbu; x2 = x1 + ($$8 - 1) * $$12 / dbu + width[$$3]; y2 = y1 + ($$10 - 1) * $$13 / dbu + height[$$3]; \
+		if (!rows || x1 < low_x) low_x = x1; if (!rows || y1 < low_y) low_y = y1; \
+		if (!rows || x2 > high_x) high_x = x2; if (!rows || y2 > high_y) high_y = y2; rows++ } \
+	END { if (!("DIE_AREA" in want) || !("CORE_AREA" in want)) { print "FAIL  " label ": no DIE_AREA or CORE_AREA in " ARGV[2]; exit 1 } \
+		core = rows ? sprintf("%.2f %.2f %.2f %.2f", low_x, low_y, high_x, high_y) : "no rows"; \
+		if (unknown != "") core = "a row of site " unknown ", which the cell library lacks"; \
+		failed = die != want["DIE_AREA"] || core != want["CORE_AREA"]; \
+		printf "%s  %s die %s, %s\n", die == want["DIE_AREA"] ? "PASS" : "FAIL", label, die == "" ? "missing" : die, want["DIE_AREA"]; \
+		printf "%s  %s core %s, %s (%d rows)\n", core == want["CORE_AREA"] ? "PASS" : "FAIL", label, core, want["CORE_AREA"], rows; \
+		exit failed }' $(CELL_LEF) $(3) $(2)
+
+# The routed layouts that sign-off judges
+OUTLINE_TILE_DEF ?= $(call orfs_results,xe_tile_spare)/6_final.def
+OUTLINE_TOP_DEF ?= build/xe_top_spare/results/ihp-sg13g2/xe_top/eco/6_final.def
+
+check-outline-spare:
+	$(call require,$(OUTLINE_TILE_DEF) $(OUTLINE_TOP_DEF) $(CELL_LEF) flow/xe_tile/config.mk flow/xe_top/config.mk)
+	@echo "die and core in um, then release 1.2's"
+	@failed=0; \
+	$(call outline_check,xe_tile_spare,$(OUTLINE_TILE_DEF),flow/xe_tile/config.mk) || failed=1; \
+	$(call outline_check,xe_top_spare,$(OUTLINE_TOP_DEF),flow/xe_top/config.mk) || failed=1; \
+	exit $$failed
+
+# Copies of the routed tile, one with its die a row taller and one without its highest row
+outline_taller_die = awk '$$1 == "DIEAREA" { $$8 += 3780 } { print }' $(1) > $(2)
+outline_lost_row = awk 'NR == FNR { if ($$1 == "ROW" && $$5 > highest) highest = $$5; next } \
+	!($$1 == "ROW" && $$5 == highest)' $(1) $(1) > $(2)
+OUTLINE_BAD_DIR := $(CHECKS_DIR)/outline_bad
+
+.PHONY: check-outline-bad
+check-outline-bad:
+	$(call require,$(OUTLINE_TILE_DEF))
+	@rm -rf $(OUTLINE_BAD_DIR) && mkdir -p $(OUTLINE_BAD_DIR)
+	$(call outline_taller_die,$(OUTLINE_TILE_DEF),$(OUTLINE_BAD_DIR)/taller_die.def)
+	$(call outline_lost_row,$(OUTLINE_TILE_DEF),$(OUTLINE_BAD_DIR)/lost_row.def)
+	@for edit in taller_die:die lost_row:core; do \
+		copy=$${edit%%:*}; item=$${edit#*:}; \
+		cmp -s $(OUTLINE_TILE_DEF) $(OUTLINE_BAD_DIR)/$$copy.def && { echo "FAIL  the $$copy edit left the DEF as it was"; exit 1; }; \
+		if $(call outline_check,xe_tile_spare,$(OUTLINE_BAD_DIR)/$$copy.def,flow/xe_tile/config.mk) \
+			> $(OUTLINE_BAD_DIR)/$$copy.log 2>&1; then \
+			cat $(OUTLINE_BAD_DIR)/$$copy.log; echo "FAIL  outline check passed on $$copy"; exit 1; fi; \
+		grep "^FAIL  xe_tile_spare $$item " $(OUTLINE_BAD_DIR)/$$copy.log || { \
+			cat $(OUTLINE_BAD_DIR)/$$copy.log; echo "FAIL  outline check failed on $$copy, but not on the $$item"; exit 1; }; \
+	done
+	@echo "PASS  outline check fails on a die a row taller and on a core a row shorter"

@@ -16,7 +16,8 @@ CI_STEPS := tools function place-tile place-top placed-checks equivalence \
 CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall ci-function-top-160 \
-	check-targets check-targets-160 \
+	ci-function-spare \
+	check-targets check-targets-160 check-targets-spare \
 	check-bad-inputs
 
 ci:
@@ -78,12 +79,14 @@ ci-tools:
 # FUNCTION
 # Both levels and release 1.2's top run side by side, each on its own threads, since the mutant runs
 # of the two levels are the longest steps. Release 1.2's top runs its bench on the patched copies,
-# without coverage or mutants.
+# without coverage or mutants. The patched copies and fault patches are made first, since the runs
+# that read them would otherwise make them at the same time.
 CI_STALL_CHECKS := lock,design,bench
 
 ci-function:
+	$(MAKE) --no-print-directory eco-sources grade-faults
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall \
-		ci-function-top-160
+		ci-function-top-160 ci-function-spare
 
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
@@ -99,6 +102,13 @@ ci-function-top-stall:
 ci-function-top-160:
 	$(MAKE) --no-print-directory eco-sources grade-faults
 	signoff run signoff/xe_top_160.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_160 -j $(CI_THREADS)
+
+# Release 1.4 runs release 1.2's bench on the same patched copies, which ci-function-top-stall
+# already runs, so its levels get only the lock and their design files.
+ci-function-spare:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/xe_tile_spare.toml --only lock,design --out $(CI_DIR)/tile_spare -j $(CI_THREADS)
+	signoff run signoff/xe_top_spare.toml --only lock,design --out $(CI_DIR)/top_spare -j $(CI_THREADS)
 
 # PLACEMENT
 # The tile runs through global placement, scan stitching and legal placement. The top is placed
@@ -158,10 +168,13 @@ ci-early-top:
 	signoff run signoff/xe_top.toml --early build/synth/xe_top/netlist.v --out $(CI_DIR)/top.early -j $(CI_THREADS)
 
 # FLOORPLAN AND SCAN TARGETS
+# With the outlines of the placed tile and top against their configurations
 ci-targets:
 	$(call need,$(CI_TILE_DEF) $(CI_TOP_DEF),make ci-place-tile ci-place-top)
 	$(call tile_target_checks,$(CI_TILE_DEF))
 	$(call top_target_checks,$(CI_TOP_DEF))
+	@$(call outline_check,xe_tile,$(CI_TILE_DEF),flow/xe_tile/config.mk)
+	@$(call outline_check,xe_top,$(CI_TOP_DEF),flow/xe_top/config.mk)
 	$(MAKE) --no-print-directory check-periods check-periods-bad
 
 check-targets: build/xe_tile/place.done
@@ -179,6 +192,20 @@ check-targets-160: build/xe_tile_160/place.done
 	$(call need,$(GRADE_TOP_DEF),make place-top-160)
 	$(call target_checks,xe_tile,$(GRADE_TILE_DEF),flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE))
 	$(call target_checks,xe_top,$(GRADE_TOP_DEF),flow/xe_top/config.mk,$(GRADE_LEF_TOP),$(GRADE_LIB_TOP))
+
+# Release 1.4's placed layouts, its top with the spare tile's views. The spare cells count in the
+# tile's utilization, and their registers must be on the chains like every other flop. The spare
+# levels' configurations include release 1.2's and add only the spare stage, so the routing
+# layers are read from release 1.2's.
+SPARE_TILE_DEF := build/xe_tile_spare/place.def
+SPARE_TOP_DEF := build/xe_top_spare/place.def
+SPARE_LEF_TOP := $(TECH_LEF) $(CELL_LEF) $(call macro_lef,$(xe_top_MACROS)) build/xe_tile_spare/views/xe_tile.lef
+SPARE_LIB_TOP := $(STDCELL_SLOW) $(call macro_slow,$(xe_top_MACROS)) build/xe_tile_spare/views/xe_tile_slow.lib
+
+check-targets-spare: build/xe_tile_spare/place.done
+	$(call need,$(SPARE_TOP_DEF),make place-top-spare)
+	$(call target_checks,xe_tile,$(SPARE_TILE_DEF),flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE))
+	$(call target_checks,xe_top,$(SPARE_TOP_DEF),flow/xe_top/config.mk,$(SPARE_LEF_TOP),$(SPARE_LIB_TOP))
 
 # BAD INPUTS
 # Each damaged input must make its check fail with the expected line.
@@ -218,6 +245,11 @@ ci-bad-inputs:
 	@$(call expect_failure,keepout_cell,$(call top_damaged,keepout_cell) && $(call top_target_checks,$(CI_BAD)/keepout_cell.def),'^FAIL .*keep-out')
 	@$(call expect_failure,turned_sram,$(call top_damaged,turned_sram) && $(call top_target_checks,$(CI_BAD)/turned_sram.def),'^FAIL .*SRAM orientation')
 	@$(call expect_failure,wide_channel,$(call top_damaged,wide_channel) && $(call top_target_checks,$(CI_BAD)/wide_channel.def),'^FAIL .*tile channels')
+
+	@$(call expect_failure,taller_die,$(call outline_taller_die,$(CI_TILE_DEF),$(CI_BAD)/taller_die.def) \
+		&& $(call outline_check,xe_tile,$(CI_BAD)/taller_die.def,flow/xe_tile/config.mk),'^FAIL  xe_tile die')
+	@$(call expect_failure,lost_row,$(call outline_lost_row,$(CI_TILE_DEF),$(CI_BAD)/lost_row.def) \
+		&& $(call outline_check,xe_tile,$(CI_BAD)/lost_row.def,flow/xe_tile/config.mk),'^FAIL  xe_tile core')
 
 	@$(call expect_failure,swapped_gate,$(MAKE) --no-print-directory ci-equivalence-bad,'^Verdict: NOT-EQUIVALENT')
 	@echo "every damaged input caught"

@@ -8,10 +8,11 @@ HANDOFF_TIMEOUT ?= 1800
 HANDOFF_CORNERS := slow typ fast
 
 # Release 1.2 is release 1.1's tile with the stall variant of the top, and only that top is
-# delivered, since both releases name it xe_top. Release 1.3 is the 160 MHz grade, whose hand-off
-# lies beside release 1.2's. make handoff builds both; HANDOFF_RELEASE=1.1 (or 1.2, 1.3) builds one,
-# release 1.1's from the top after its timing ECO, in a folder of its own.
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3)
+# delivered, since both releases name it xe_top. Release 1.3 is the 160 MHz grade and release 1.4
+# the spare base, whose hand-offs lie beside release 1.2's. make handoff builds all three;
+# HANDOFF_RELEASE=1.1 (or 1.2, 1.3, 1.4) builds one, release 1.1's from the top after its timing
+# ECO, in a folder of its own.
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3 1.4)
 HANDOFF_RELEASE ?= 1.2
 HANDOFF_TILE_LEVEL ?= xe_tile
 HANDOFF_TOP_LEVEL ?= xe_top
@@ -32,8 +33,15 @@ HANDOFF_TOP_LEVEL := xe_top_160
 HANDOFF_TOP_RESULTS ?= build/xe_top_160/results/ihp-sg13g2/xe_top/eco
 HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_160
 HANDOFF_TOP_SYNTH ?= build/synth/xe_top_160/netlist.v
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_DIR ?= build/handoff-1.4
+HANDOFF_TILE_LEVEL := xe_tile_spare
+HANDOFF_TOP_LEVEL := xe_top_spare
+HANDOFF_TOP_RESULTS ?= build/xe_top_spare/results/ihp-sg13g2/xe_top/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_spare
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top_spare/netlist.v
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1, 1.2 and 1.3 have a hand-off)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1, 1.2, 1.3 and 1.4 have a hand-off)
 endif
 handoff_level_xe_tile = $(HANDOFF_TILE_LEVEL)
 handoff_level_xe_top = $(HANDOFF_TOP_LEVEL)
@@ -68,7 +76,14 @@ HANDOFF_COPIES = \
 	xe_top/xe_top_synth.v=$(HANDOFF_TOP_SYNTH) \
 	xe_top/xe_top.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	xe_top/xe_top.pg.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
-	$(foreach c,$(HANDOFF_CORNERS),xe_top/xe_top_$(c).spef=$(call handoff_top_spef,$(c)))
+	$(foreach c,$(HANDOFF_CORNERS),xe_top/xe_top_$(c).spef=$(call handoff_top_spef,$(c))) \
+	$(HANDOFF_SPARE_LISTS)
+
+# Release 1.4 also delivers each level's spare cells (instance, kind, location) as make spare-report
+# lists them from the signed-off layouts.
+HANDOFF_SPARE_LISTS = $(if $(filter 1.4,$(HANDOFF_RELEASE)),\
+	xe_tile/xe_tile_spares.tsv=$(or $(SPARE_LIST_TILE),build/checks/spare/xe_tile_spare.spares.tsv) \
+	xe_top/xe_top_spares.tsv=$(or $(SPARE_LIST_TOP),build/checks/spare/xe_top_spare.spares.tsv))
 
 # Files written here: destination, then what writes it
 HANDOFF_WRITTEN = \
@@ -140,6 +155,12 @@ endef
 handoff:
 	@status=0; for release in $(HANDOFF_RELEASES); do \
 		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || status=1; done; exit $$status
+
+# One release's hand-off, and further down its top's model check, for the steps of make signoff
+HANDOFF_ALL := 1.1 1.2 1.3 1.4
+.PHONY: $(addprefix handoff-,$(HANDOFF_ALL))
+$(addprefix handoff-,$(HANDOFF_ALL)): handoff-%:
+	@$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$*
 
 handoff-release:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -223,10 +244,13 @@ model_top_session = timeout $(HANDOFF_TIMEOUT) env CORNER=$(1) $(3) OUT=$(MODEL_
 	|| { grep -E '^(FAIL|Error)' $(MODEL_TOP_DIR)/$(1).$(2).log | head -5; \
 	echo "FAIL  timing session ended with an error, log $(MODEL_TOP_DIR)/$(1).$(2).log"; exit 1; }
 
-.PHONY: check-model-top check-model-top-release check-model-top-bad
+.PHONY: check-model-top check-model-top-release check-model-top-bad $(addprefix check-model-top-,$(HANDOFF_ALL))
 check-model-top:
 	@status=0; for release in $(HANDOFF_RELEASES); do echo "release $$release"; \
 		$(MAKE) --no-print-directory check-model-top-release HANDOFF_RELEASE=$$release || status=1; done; exit $$status
+
+$(addprefix check-model-top-,$(HANDOFF_ALL)): check-model-top-%:
+	@$(MAKE) --no-print-directory check-model-top-release HANDOFF_RELEASE=$*
 
 check-model-top-release:
 	@missing=0; for file in $(model_top_netlist) $(MODEL_TOP_VIEWS)/xe_top_func.sdc $(foreach c,$(MODEL_TOP_CORNERS),\

@@ -334,3 +334,20 @@ top-stall-image:
 signoff-top-stall: top-stall
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) eco-sources synth-top-stall
 	cd $(TOP_ROOT) && signoff run signoff/xe_top_stall.toml --out build/signoff/xe_top_stall -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+
+# ANTENNA INPUTS TO READY
+# The worst path from each antenna's inputs to its FIFO's ready register at the slow corner, on
+# sign-off's export and extraction of the level's whole run
+TOP_READY_SIGNOFF ?= $(TOP_ROOT)/build/signoff/$(TOP_LEVEL)
+TOP_READY_OUT ?= $(TOP_ROOT)/build/records/$(TOP_LEVEL).ready.tsv
+
+.PHONY: ready-paths
+ready-paths:
+	@mkdir -p $(dir $(TOP_READY_OUT))
+	cd $(TOP_ROOT) && LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lib/$(name)_slow_1p08V_125C.lib) $(TOP_TILE_SLOW_LIB)" \
+	    NETLIST=$(TOP_READY_SIGNOFF)/layout/final.v SPEF=$(TOP_READY_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    SDC=$(TOP_SDC) OUT=$(TOP_READY_OUT) \
+	    laypnr -no_init -exit -threads $(TOP_THREADS) scripts/ready_paths.tcl > $(TOP_READY_OUT:.tsv=.log) 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(TOP_READY_OUT:.tsv=.log); exit 1; }
+	grep '^antenna [0-7]:' $(TOP_READY_OUT:.tsv=.log)
