@@ -1121,3 +1121,280 @@ broke the clock slew limit of 150 ps at the typical corner (203 ps at the leaf's
 timing ECO sizes any leaf buffer of the two smallest sizes that drives an SRAM pin more than
 200 um away to ``sg13g2_buf_4`` before its repairs. Scan is swapped in and stitched by location anew, so the chains of the grade differ from
 release 1.2's, and the scan shift check runs on the grade's netlists.
+
+
+Spare cells for metal-only changes (release 1.4)
+------------------------------------------------
+
+Release 1.4 is a new base of release 1.2's function at 137.5 MHz, for the product's next tapeout.
+Both levels carry spare cells, so that a fix found after the base masks are made changes only the
+metal and via layers. Release 1.5 will make one such fix. The levels are ``xe_tile_spare`` and
+``xe_top_spare``, laid out anew by the flow of releases 1.1 and 1.2 from release 1.2's netlists,
+with release 1.2's clocks, constraints, limits, pins, pin order and outlines, so that the base
+drops into release 1.2's place on the chip. The RTL and bench are release 1.2's and do not change.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Function
+     - Release 1.2's, by its bench (release 1.1's with ``eco/tb.patch``) and all twelve bench
+       faults at the new top
+   * - Clocks, budgets, limits
+     - Release 1.2's: ``clk`` 7.27 ns, ``ring_clk`` and shift 40 ns, the locked limits of
+       ``xe_tile`` and ``xe_top``
+   * - Outlines, pins, pin order
+     - Release 1.2's: tile 512.64 x 1,013.04 um, top 2,450.40 x 1,711.50 um, channels at most 30 um,
+       the 250 x 250 um keep-out
+   * - Tile utilization
+     - 58 +- 3% with the spares counted, in the kept outline
+   * - Clock insertion and skew
+     - 2.7 ns within a tile, 4.6 ns from ``clk`` to any flop, skew 0.6 ns
+   * - Static IR drop
+     - 1.0% in the tile, 2.0% in the top, on the workload and while the blocks stream
+   * - Power
+     - At most 66.0 mW on the workload at the typical corner, release 1.1's goal, a goal of
+       ``signoff/xe_top_spare.toml``
+   * - Spares
+     - About 2% of each level's standard-cell area, every register within the distance bound
+       below of a complete cluster
+
+Netlists
+~~~~~~~~
+
+The spare levels take release 1.2's synthesized netlists as they are: the tile's
+(``build/synth/xe_tile``, unchanged since release 1.1) and the top's resynthesized patched RTL
+(``build/synth/xe_top_stall``). Synthesis of the same tile RTL under another level name gave
+15,503 cells in place of 13,601 (9% more area), which would have pushed the tile out of its
+utilization target, so the netlists are copied and not synthesized again. Equivalence and the
+``rtl`` check of sign-off compare each layout with that netlist and with release 1.2's RTL.
+
+Kinds of fix
+~~~~~~~~~~~~
+
+Release 1.2's ECO is the one fix this design has had. It took nine cells: three registers (one on
+``clk``, a two-flop synchronizer on ``ring_clk``), two ``nor4``, an ``and4``, an ``and3`` and an
+``a21o`` for a set term, and a ``mux2`` in place of an ``and2``. The places where a fault is most
+likely are those with the most control:
+
+* The reader's framing, header and block-room conditions: an inverted or missing term, which needs
+  an inverter, a two-input gate of either polarity, or an and-or-invert.
+* The Walsh generators: a wrong sign or sequence bit, which needs an exclusive-or or an inverter.
+* The ring: a status bit or a configuration field, which needs a ``ring_clk`` register pair and a
+  multiplexer, as in release 1.2.
+* The output stage: a missing pipeline register or a wrong select, which needs a register with
+  reset and a multiplexer.
+* The baseline unit's bank select and dump: a wrong select or enable, which needs a multiplexer,
+  a two-input gate or an inverter, and a register where a condition must wait a cycle.
+
+Clusters
+~~~~~~~~
+
+Each cluster holds one of every kind above, in three abutting rows 27.84 um wide (11.34 um tall),
+297 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - Register with reset
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - A new register or a synchronizer pair
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Two-input terms of both polarities
+   * - AND, OR
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - Terms without an inverter
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - An inverted condition, or a pair as delay for hold
+   * - Exclusive-or
+     - ``sg13g2_xor2_1``
+     - 1
+     - A sign or parity fix
+   * - Multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - A select, or a hold loop for a register with an enable
+   * - And-or-invert, or-and-invert
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - A term added to a condition
+   * - Buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - A net across a unit (a tile's baseline unit is about 150 um across)
+   * - Tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - Every spare input, at most eight loads each, the library's fanout limit
+
+Every gate input is tied low and every gate output is left open. The registers are scan flops
+with their data tied low and their reset tied high. Twenty clusters in the tile are 5,951 um2,
+2.0% of the 293,330 um2 of cells in release 1.2's routed tile; 24 in the top are 7,142 um2, 2.1%
+of the top's 341,887 um2. The top has one cluster more than its 2.0% share, since with 23 the
+largest distance on its first placement came to 188 um, close to the bound below.
+
+Placement
+~~~~~~~~~
+
+The spares are added by the layout flow after global placement (``flow/spare/spares.tcl``), ahead
+of the scan stitching, and not by the RTL, so no coverage or mutant figure counts them. The
+clusters are first shared out over the level's units in proportion to their cells (largest
+remainders) and put at the centres of each unit's placed cells (k-means). A register's unit is the
+first level of its name in the tile (``g_unit[4]``, ``u_ring``) and the first two in the top
+(``u_front.g_fifo[3]``, ``u_front.u_reader``). An unnamed cell belongs to the unit of the registers
+that it feeds, found by a search backward from every register.
+
+Unit centres alone leave the corners of a level far from any cluster: on the tile's first layout
+a register in ``g_unit[8]`` at the north-west corner was 250 um from the nearest one, and in the
+top the output stage, the ring and the Walsh generators got no cluster. The centres therefore
+move, in 60 rounds, to cut the largest distance from any register to its nearest centre: each goes
+to the middle of the diamond that holds the registers nearest to it, which is the point of least
+largest distance under the Manhattan metric, and the best round is kept. The rounds run from two
+starts, the unit centres and centres taken one by one at the register farthest from those already
+taken, and the better cover is kept. On the tile's global placement this took the largest
+distance from 250 to 141 um, and on the top's to 174 um. Each cluster then takes the unit of most
+of the registers nearest to it, for its name in the reports.
+
+Each cluster goes to the nearest place where three rows exist under the whole cluster and no fixed
+cell, blockage or other cluster lies within 5 um. Cut rows and blockages keep them out of the
+keep-out, the SRAM halos and the channels between tiles. The band between the tile row and the
+dump buffers (587.48 to 676.62 um) is where the top's own logic under the tiles sits: the ring's
+registers, the Walsh generators' active masks and the tile bus registers. Keeping clusters out
+of all of it left those registers 216 um from the nearest one. On release 1.2's global route the
+band has 6.3 free tracks a gcell on Metal2, 5.0 on Metal3 and 11 on Metal4, like the dump
+collector strip below it, while the 30 um right under the tile row, where the tiles' pins escape,
+holds most of its full gcells (Metal2 and Metal4 full in the last gcell row, 29 full Metal3 gcells
+in the one below). Only those 30 um (646.62 to 676.62 um) are kept free of clusters.
+
+The clusters are placed FIRM, so that the legalizer and every later step place other cells around
+them. Gates, ties and the tie nets are don't-touch, so that repair neither sizes nor removes them.
+The registers are not, since a don't-touch register stops the clock tree builder.
+
+Fill goes round the clusters in the base and stays there. A metal-only fix moves no cell.
+
+Registers and scan
+~~~~~~~~~~~~~~~~~~
+
+The spare registers sit on clock leaves. A cluster's registers take the clock of most of the
+registers nearest to it, found by tracing their clock pins back through buffers and clock gates,
+and a clock that no cluster took goes to the cluster nearest to most of its registers. So one
+cluster by the ring in the tile and one by ``u_ring_top`` in the top have ``ring_clk`` registers
+and every other cluster ``clk``. The clock tree builder then balances them with the rest. A register with a tied clock would need a new wire from
+a leaf, which no tree balances and which could break the skew limit or a leaf's fanout of eight.
+
+The spare registers are scan flops with their test enable on ``scan_en``, and the stitching takes
+them into the chains by location like every other flop: 40 more flops in each tile's chains and
+48 in the top's. A fix that uses a spare register rewires its data input and its reset, and its
+scan input and output stay in the chain, so full scan is kept without an entry. A register whose
+function needs a clock enable uses the cluster's multiplexer as a hold loop, since a clock gate
+cannot be added. A register on the other clock than its cluster's (a ``ring_clk`` fix outside the
+ring unit) has its clock pin moved to the nearest leaf of that clock with room; it then sits in a
+chain of the other clock, which mixes clocks, so it is taken out of the chain by joining its
+neighbours and listed as unscanned.
+
+The two registers of a cluster need not be neighbours in their chain. A fix that makes a
+synchronizer of them rewires the chain by metal so that the first stage's output feeds only the
+second stage, as release 1.2's ECO did, since the crossing check fails a chain that taps a first
+stage.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A fix puts spare cells into a path whose ends stay where they are, so the wire to the cluster and
+back is what distance costs. At the slow corner, without on-chip variation, a pair of spare
+inverters inserted in a net driven by a ``sg13g2_nand2_2`` adds 0.10 ns with the cluster at the
+net, and each micron of distance adds 2.2 ps more: two legs of wire at 0.173 fF/um, driven by the
+net's own driver and by the weak spare. Their resistance adds 14 ps at 200 um. With the cluster's
+``sg13g2_buf_4`` driving the way back, a spare gate and the buffer add 0.23 ns at the net and
+1.55 ps a micron.
+
+Every endpoint of the tile has at least 1.3 ns at the slow corner (release 1.2: +1.371 ns), and
+all but 35 of the top's have at least 1.1 ns (section Paths near the limit at 7.27 ns). We let a
+fix cost 0.55 ns, half of those 1.1 ns, and keep the other half for the new parasitics, the fix's
+own logic and margin. A pair of inverters 200 um away costs 0.54 ns, so the bound is **200 um**
+from any register of either level to the centre of the nearest complete cluster. The spare report
+measures it on each routed layout. A fix on one of the top's 35 paths near the limit (the
+reader's lane select into the bus register above all, +0.647 ns) must use the nearest cluster and
+time its own path.
+
+Hold is not at risk from the detour, which only adds delay. A new short path (a spare register
+next to its source) is judged at the fast corner, and a spare inverter pair or buffer gives the
+delay that a hold miss needs, since no delay cell can be added.
+
+Routing room
+~~~~~~~~~~~~
+
+A cluster is only useful if wires can reach it. The spare report counts the free tracks per
+direction (capacity less usage of the global router, summed over the level's signal layers) in each
+gcell under a cluster and one gcell all round, and fails where their mean is below two in either
+direction. It also gives the least single gcell. The tile routes on Metal1 to Metal4 at about 60%
+utilization, and the top's clusters keep out of the strip under the tile row.
+
+What a metal-only fix must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` check with ``keep = ["base_layers", "ports", "pins", "outline"]`` compares the
+fixed layout with the base: the same cells in the same places, fill included, and the same pins
+and outline. A fix therefore:
+
+* uses spares and tie cells only, and changes connections by metal and via;
+* repairs hold with spare inverter pairs or buffers, not with new delay cells;
+* cannot add an antenna diode, so a long new net must be routed with the router's layer changes,
+  and the spare report's distance keeps new nets short;
+* lifts the don't-touch of the tie nets and spares it uses in its own session, and leaves the
+  rest as they are;
+* is proved by equivalence against the changed RTL's netlist, and by slack on the new parasitics.
+
+Limits of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A change that needs more registers than the clusters near it hold is beyond the spares. A missing
+  pipeline stage on the 64-bit dump stream needs 61 registers, each with a hold loop, against 48
+  spare registers and 24 multiplexers in the whole top. Such a fix needs a new base.
+* A fix inside the tile changes all four copies and the tile's views. The top is then signed off
+  again on the new views, flat timing and the model check included, even when the top's own
+  layout does not change.
+* The dry run below proves an inverter pair. A fix that uses a spare register also lifts the
+  don't-touch of its tie nets (the database refuses to disconnect a pin from a don't-touch net),
+  joins its reset to the unit's reset tree, and may rewire the chain. Those steps are described
+  here and are not exercised before release 1.5.
+
+A dry run on each level proves that the spares serve before release: the project's metal-only ECO
+script (``flow/spare/eco_metal.tcl``) finds a pair of spare inverters by query and inserts it into
+one net of a unit's logic, which keeps the function, and sign-off's ``frozen``, ``equiv``,
+``routing`` and ``slack`` checks must pass against the base. That script is release 1.5's ECO stage.
+
+Antenna inputs and ready
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FIFO's input side sits by its deskew SRAM, not by the antenna pins on the west edge: the input
+register (``in_data``, ``in_index``, ``in_valid``), the ``s_tready`` register with the accept term
+and the ready logic, the fill counter and the write pointer. The ready term is computed from
+``fill - rd_pointer`` and the packet position, nine-bit values that the write side keeps, and the
+input register feeds the SRAM's write port, so the whole input side belongs with the SRAM. All 26
+input nets of an antenna (``ant_tdata``, ``ant_tuser``, ``ant_tvalid``, ``ant_tlast``) therefore
+cross from the west edge to the FIFO, each with its port buffer and the repeaters that repair
+puts in. The input budget of 2.9 ns leaves 7.27 - 2.9 - 0.22 = 4.15 ns for that crossing and the
+ready logic. The ready logic is the longer part: at 6.25 ns FIFO 7's ``ant_tvalid`` to
+``s_tready`` path set the grade's worst margin (+0.049 ns) with about 0.75 ns of repeaters and
+1.7 ns of gates. In release 1.2 at 7.27 ns every antenna's worst input path ends at its ready
+register, with 0.88 to 1.36 ns to spare. The inputs cannot be registered by the pins first, since ``ant_tready`` must count
+every beat taken up to and including the edge that sets it (interface specification, section
+Deskew FIFOs). The record of the base gives the worst path
+from each antenna's inputs to its ready register at 7.27 ns (``make ready-paths``).

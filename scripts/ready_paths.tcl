@@ -1,5 +1,6 @@
-# The worst path from each antenna's inputs to its FIFO's ready register, on sign-off's export of
-# the routed top and its extraction of one corner, under the functional constraints
+# The worst path from each antenna's inputs to its FIFO's ready register and to any register, on
+# sign-off's export of the routed top and its extraction of one corner, under the functional
+# constraints
 foreach name {LIBERTY NETLIST SPEF SDC OUT} {
     if {![info exists ::env($name)]} { puts "FAIL  $name is not set"; exit 1 }
 }
@@ -15,7 +16,7 @@ read_sdc $::env(SDC)
 
 # PATHS BY ANTENNA
 set out [open $::env(OUT) w]
-puts $out "antenna\tslack_ns\tarrival_ns\tcells\tstart\tend"
+puts $out "antenna\tslack_ns\tarrival_ns\tcells\tstart\tend\tany_slack_ns\tany_start\tany_end"
 set failed 0
 for {set antenna 0} {$antenna < 8} {incr antenna} {
     set ports [get_ports [list "ant_tvalid\[$antenna\]" "ant_tlast\[$antenna\]"]]
@@ -47,10 +48,15 @@ for {set antenna 0} {$antenna < 8} {incr antenna} {
         }
     }
     set slack [expr {[$path slack] * 1e9}]
-    set line [format "%d\t%.3f\t%.3f\t%d\t%s\t%s" $antenna $slack [expr {[get_property $path arrival] * 1}] $cells \
-        [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
+    set any [lindex [sta::find_timing_paths -from $ports -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    set any_slack [expr {[$any slack] * 1e9}]
+    set line [format "%d\t%.3f\t%.3f\t%d\t%s\t%s\t%.3f\t%s\t%s" $antenna $slack [get_property $path arrival] $cells \
+        [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]] \
+        $any_slack [get_full_name [get_property $any startpoint]] [get_full_name [$any pin]]]
     puts $out $line
-    puts "antenna $antenna: slack [format %.3f $slack] ns, $cells cells, from [get_full_name [get_property $path startpoint]]"
+    puts [format "antenna %d: to ready %.3f ns (%d cells, from %s), to any register %.3f ns (%s to %s)" $antenna $slack \
+        $cells [get_full_name [get_property $path startpoint]] $any_slack [get_full_name [get_property $any startpoint]] \
+        [get_full_name [$any pin]]]
 }
 close $out
 if {$failed} { exit 1 }

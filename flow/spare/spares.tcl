@@ -376,41 +376,69 @@ proc ::spare_nearest {x y centres} {
     }
     return [list $best $best_distance]
 }
-set best_centres $wanted
-set best_worst -1
-for {set round 0} {$round < 60} {incr round} {
-    set worst 0
-    set bounds [lrepeat [llength $wanted] {}]
+proc ::spare_cover {start registers} {
+    set centres $start
+    set best_centres $start
+    set best_worst -1
+    for {set round 0} {$round < 60} {incr round} {
+        set worst 0
+        set bounds [lrepeat [llength $centres] {}]
+        foreach register $registers {
+            lassign $register x y
+            lassign [::spare_nearest $x $y $centres] nearest distance
+            set worst [expr {max($worst, $distance)}]
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            set bound [lindex $bounds $nearest]
+            if {$bound eq ""} {
+                lset bounds $nearest [list $u $u $v $v]
+            } else {
+                lassign $bound u1 u2 v1 v2
+                lset bounds $nearest [list [expr {min($u1, $u)}] [expr {max($u2, $u)}] [expr {min($v1, $v)}] [expr {max($v2, $v)}]]
+            }
+        }
+        if {$best_worst < 0 || $worst < $best_worst} {
+            set best_worst $worst
+            set best_centres $centres
+        }
+        set moved {}
+        foreach centre $centres bound $bounds {
+            if {$bound eq ""} {
+                lappend moved $centre
+                continue
+            }
+            lassign $bound u1 u2 v1 v2
+            set u [expr {($u1 + $u2) / 2.0}]
+            set v [expr {($v1 + $v2) / 2.0}]
+            lappend moved [list [expr {int(($u + $v) / 2)}] [expr {int(($u - $v) / 2)}]]
+        }
+        set centres $moved
+    }
+    return [list $best_worst $best_centres]
+}
+
+# Two starts: the unit centres, and centres taken one by one at the register farthest from those
+# already taken. The better cover is kept.
+set farthest [list [lindex $wanted 0]]
+while {[llength $farthest] < [llength $wanted]} {
+    set far_distance -1
     foreach register $registers {
         lassign $register x y
-        lassign [::spare_nearest $x $y $wanted] nearest distance
-        set worst [expr {max($worst, $distance)}]
-        set u [expr {$x + $y}]
-        set v [expr {$x - $y}]
-        set bound [lindex $bounds $nearest]
-        if {$bound eq ""} {
-            lset bounds $nearest [list $u $u $v $v]
-        } else {
-            lassign $bound u1 u2 v1 v2
-            lset bounds $nearest [list [expr {min($u1, $u)}] [expr {max($u2, $u)}] [expr {min($v1, $v)}] [expr {max($v2, $v)}]]
+        set distance [lindex [::spare_nearest $x $y $farthest] 1]
+        if {$distance > $far_distance} {
+            set far_distance $distance
+            set far_point [list $x $y]
         }
     }
-    if {$best_worst < 0 || $worst < $best_worst} {
-        set best_worst $worst
-        set best_centres $wanted
-    }
-    set moved {}
-    foreach centre $wanted bound $bounds {
-        if {$bound eq ""} {
-            lappend moved $centre
-            continue
-        }
-        lassign $bound u1 u2 v1 v2
-        set u [expr {($u1 + $u2) / 2.0}]
-        set v [expr {($v1 + $v2) / 2.0}]
-        lappend moved [list [expr {int(($u + $v) / 2)}] [expr {int(($u - $v) / 2)}]]
-    }
-    set wanted $moved
+    lappend farthest $far_point
+}
+lassign [::spare_cover $wanted $registers] best_worst best_centres
+lassign [::spare_cover $farthest $registers] other_worst other_centres
+puts [format "Spares: cover from unit centres %.1f um, from farthest registers %.1f um" \
+    [::spare_um $best_worst] [::spare_um $other_worst]]
+if {$other_worst < $best_worst} {
+    set best_worst $other_worst
+    set best_centres $other_centres
 }
 puts [format "Spares: largest distance from a register to a cluster's centre %.1f um before legal placement" \
     [::spare_um $best_worst]]
