@@ -33,7 +33,7 @@ SPARE_MAX_DISTANCE_TOP ?= 200
 SPARE_LAYERS_TILE := Metal1 Metal2 Metal3 Metal4
 SPARE_LAYERS_TOP := Metal2 Metal3 Metal4 Metal5
 SPARE_CLUSTERS_TILE := 20
-SPARE_CLUSTERS_TOP := 23
+SPARE_CLUSTERS_TOP := 24
 
 # $(1) routed database, $(2) global route database, $(3) spare list, $(4) distance limit, $(5) layers,
 # $(6) clusters

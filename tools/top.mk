@@ -174,7 +174,9 @@ TOP_ECO_VARIANT      = eco
 TOP_ECO_RESULTS      = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS      = $(TOP_BUILD)/reports/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SIGNOFF      = $(TOP_ROOT)/build/signoff/$(TOP_LEVEL).$(TOP_VARIANT)
-TOP_ECO_SETUP_MARGIN ?= 0.1
+# The spare base keeps more setup in hand, for the detours of later metal-only fixes.
+top_eco_setup_margin_xe_top_spare := 0.4
+TOP_ECO_SETUP_MARGIN ?= $(or $(top_eco_setup_margin_$(TOP_LEVEL)),0.1)
 TOP_ECO_HOLD_MARGIN  ?= 0.05
 TOP_ECO_STAMP        = $(TOP_STAMPS)/eco.sha
 STDCELL_LIB_DIR      = $(PLATFORM_DIR_IHP)/lib
@@ -351,3 +353,19 @@ ready-paths:
 	    laypnr -no_init -exit -threads $(TOP_THREADS) scripts/ready_paths.tcl > $(TOP_READY_OUT:.tsv=.log) 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(TOP_READY_OUT:.tsv=.log); exit 1; }
 	grep '^antenna [0-7]:' $(TOP_READY_OUT:.tsv=.log)
+
+# The routed spare top with its spare cells marked, drawn into the build only
+TOP_SPARE_CELLS = spare_*
+TOP_SPARE_AREA  = 0 0 2450.40 1711.50
+
+.PHONY: top-spare-image
+top-spare-image:
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def \
+	    ECO_PNG=$(TOP_BUILD)/spare_cells.png ECO_MARKS=$(TOP_BUILD)/spare_cells.marks \
+	    ECO_CELLS="$(TOP_SPARE_CELLS)" ECO_AREA="$(TOP_SPARE_AREA)" \
+	    TOP_LEFS="$(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+	    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(name).lef) $(TOP_TILE_LEF)" \
+	    openroad -no_init -exit $(TOP_ROOT)/flow/xe_top/image_eco.tcl > $(TOP_BUILD)/spare-image.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/spare-image.log; exit 1; }
+	convert $(TOP_BUILD)/spare_cells.png -fill none -stroke yellow -strokewidth 6 \
+	    -draw "$$(cat $(TOP_BUILD)/spare_cells.marks)" $(TOP_BUILD)/spare_cells_marked.png
