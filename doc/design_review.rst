@@ -18,7 +18,12 @@ the grade's first layouts. Its cases are rows 29 to 38. The cases of hold at the
 faster trees, the port budgets and the crossing bound at 6.25 ns, the clock insertion if the tile's
 tree grows, and scan shift on the new netlists held up, with the figures of the first layouts.
 Rows 39 to 41 are findings on release 1.2's records and make targets, raised when release 1.2 was
-read as it landed.
+read as it landed. Release 1.4's plan for spare cells (plan, section Spare cells for metal-only
+changes) was reviewed on the same terms, with the requirements, the interface specification and
+the plan, against the spare tile's first routed layout and the spare stage run on release 1.3's
+top placement. Its cases are rows 42 to 52. Utilization with the spares, tie fanouts, the tile's
+baseline-unit fixes and their routing room, hold at the fast corner and the don't-touch steps held
+up.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -360,3 +365,84 @@ check.
      - low
      - Each level has its own target, which writes only its own configuration and reports.
      - ``make power-stream-LEVEL``
+   * - 42
+     - Spare clusters at the centres of their units left the tile's corners uncovered: on the first
+       routed spare tile 91 of 2,650 registers lay over the 160 um bound, the worst 230 um away in
+       ``g_unit[8]``, and the three ``g_group`` units got no cluster.
+     - high
+     - The cluster centres move to cut the largest distance from any register, from two starts
+       (unit centres and farthest registers), before legal placement.
+     - Spare report on the routed tile: worst 139.4 um (``make spare-report-tile``)
+   * - 43
+     - Shared by cell count, the top's clusters missed the output stage, the ring and the Walsh
+       generators (tie cells at the SRAM and tile pins counted with the macros), and no cluster had
+       ``ring_clk`` registers, so a ring fix like release 1.2's would have taken ``clk`` spares from
+       up to 450 um away.
+     - high
+     - Placement for coverage as in row 42; a cluster's registers take the clock of most registers
+       near it, and a clock that no cluster took goes to the cluster nearest to most of its
+       registers.
+     - Spare report on the routed top (worst 188.0 um); the placement log names the ``ring_clk``
+       cluster by ``u_ring_top``
+   * - 44
+     - The band kept free of clusters (587 to 677 um) holds about 28% of the top's registers,
+       among them both ends of release 1.2's worst path.
+     - high
+     - Only the 30 um under the tile row, where the global route has most of its full gcells, stays
+       free of clusters.
+     - Spare report on the routed top, routing room item (least 3.5 free tracks a gcell)
+   * - 45
+     - Twenty-three clusters cannot meet 160 um in the top even placed for coverage.
+     - medium
+     - The bound was derived again (row 46) at 200 um, and the top has 24 clusters (2.0% of its
+       cells).
+     - Spare report on the routed top
+   * - 46
+     - The bound's derivation did not reproduce: the inverter pair adds about 0.1 ns at the net,
+       not 0.28 ns, and the budget should come from the base's own slack.
+     - medium
+     - Measured again (0.10 ns and 2.2 ps/um without variation, 1.55 ps/um with the cluster's
+       buffer on the way back); the bound is set from a fix budget of 0.55 ns, half the 1.1 ns that
+       all but 35 top endpoints have. The spare top's timing ECO keeps 0.4 ns of setup.
+     - Plan, section Distance bound; slack of the spare top's whole run
+   * - 47
+     - A missing pipeline stage on the 64-bit dump stream needs 61 registers, more than the top's
+       spares.
+     - medium
+     - The plan lists it as beyond a metal-only fix.
+     - None needed
+   * - 48
+     - The dry run proves an inverter pair only. A spare register (tie nets don't-touch, reset,
+       chain) or a moved clock pin is not exercised before release 1.5.
+     - medium
+     - The plan lists the steps and says they are not exercised; the ECO script lifts don't-touch
+       marks on the nets it changes.
+     - Dry runs ``eco-dry-tile`` and ``eco-dry-top`` (inverter pair only)
+   * - 49
+     - A tile fix changes all four copies and the tile's views, so the top must be signed off
+       again, flat timing and the model check included.
+     - low
+     - Stated in the plan.
+     - None needed
+   * - 50
+     - The two registers of a cluster are not always neighbours in the scan chain, so a
+       synchronizer made of them would have a first stage feeding another flop.
+     - low
+     - The plan says such a fix rewires the chain by metal so that the first stage feeds only the
+       second.
+     - None needed
+   * - 51
+     - The FIFO input-side argument assumed the inputs were registered at the west edge; in the
+       layout every FIFO's input registers sit by its SRAM and all 26 input nets of an antenna
+       cross the die.
+     - low
+     - The plan's section was rewritten, and the record gives each antenna's worst input path and
+       its worst path to the ready register.
+     - ``make ready-paths TOP_LEVEL=xe_top_spare``
+   * - 52
+     - The routing-room figure was loosely defined, and two tile clusters had a single gcell with
+       one free vertical track in the ring around them.
+     - low
+     - The report gives the mean free tracks a gcell per direction over the gcells under a cluster
+       and one gcell all round, with the least single gcell, and fails below two.
+     - Spare report, routing room item

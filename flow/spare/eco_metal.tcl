@@ -1,0 +1,610 @@
+proc ::eco_fail {message} {
+    utl::error FLW 970 "eco_metal: $message"
+}
+
+proc ::eco_env {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        ::eco_fail "$name is not set"
+    }
+    return $default
+}
+
+set ::eco_step [::eco_env ECO_STEP]
+set ::eco_work [::eco_env ECO_WORK]
+file mkdir $::eco_work
+
+# CELL KINDS
+# Registers, latches and clock gates keep state or clocks; tie cells, diodes and fill take no part
+# in the logic.
+proc ::is_sequential {inst} {
+    return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]
+}
+
+proc ::is_logic {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore] || [::is_sequential $inst]} {
+        return 0
+    }
+    return [expr {![regexp {^sg13g2_(tie|antenna|fill|decap|clk)} [$master getName]]}]
+}
+
+proc ::driver_of {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    return $drivers
+}
+
+proc ::loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc ::pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::distance_um {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+# A spare inverter is unused while its input hangs on a tie cell and its output is open.
+proc ::spare_unused {inst} {
+    if {$inst eq "NULL" || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [$inst findITerm Y]
+    set input [[$inst findITerm A] getNet]
+    if {[$output getNet] ne "NULL" || $input eq "NULL"} {
+        return 0
+    }
+    foreach driver [::driver_of $input] {
+        if {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Each signal net's pins, so that every net whose pins change is known after the edit
+proc ::net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [::pin_name $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc ::cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        lappend places "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return [lsort $places]
+}
+
+proc ::read_net_list {file} {
+    set channel [open $file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return $names
+}
+
+# QUERY
+# Picks a net for a dry run: one load, driver and load both plain logic of the same unit and near a
+# cluster whose two inverters are unused, at least ECO_MIN_SLACK of setup slack at the slow corner,
+# no clock, scan, reset or tie pin. Of those the one with the shortest detour through the cluster
+# is taken, and its choice is written as shell settings for the edit.
+proc ::eco_query {} {
+    foreach lib [::eco_env ECO_LIBS] {
+        read_liberty $lib
+    }
+    read_db [::eco_env ECO_DB_IN]
+    read_sdc [::eco_env ECO_SDC]
+    read_spef [::eco_env ECO_SPEF]
+    set block [ord::get_db_block]
+    set reach [::eco_env ECO_REACH 60]
+    set min_slack [::eco_env ECO_MIN_SLACK 1.0]
+    set depth [::eco_env ECO_UNIT_DEPTH 1]
+
+    set clusters {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(spare_\d+)_inv0$} $name -> prefix]} {
+            continue
+        }
+        set partner [$block findInst ${prefix}_inv1]
+        if {[::spare_unused $inst] && [::spare_unused $partner]} {
+            lassign [::centre $inst] x0 y0
+            lassign [::centre $partner] x1 y1
+            lappend clusters [list $prefix [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    utl::info FLW 971 "eco_metal: [llength $clusters] clusters with both inverters unused"
+    if {![llength $clusters]} {
+        ::eco_fail "no cluster has two unused inverters"
+    }
+
+    # Units as the spare placement counts them: a register's unit is the first levels of its
+    # name, and other cells take the unit of the first register that a search backward reaches.
+    set unit_of {}
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[::is_sequential $inst]} {
+            set parts [split [$inst getName] .]
+            set unit [expr {[llength $parts] > 1 ? [join [lrange $parts 0 [expr {min($depth, [llength $parts] - 1) - 1}]] .] : "(top)"}]
+            dict set unit_of [$inst getName] $unit
+            lappend queue $inst
+        }
+    }
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+        set inst [lindex $queue $head]
+        set unit [dict get $unit_of [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach driver [::driver_of $net] {
+                set source [$driver getInst]
+                if {![dict exists $unit_of [$source getName]] && [::is_logic $source]} {
+                    dict set unit_of [$source getName] $unit
+                    lappend queue $source
+                }
+            }
+        }
+    }
+
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+            || [llength [$net getBTerms]] || [$net getNonDefaultRule] ne "NULL"
+            || [string match spare_* [$net getName]]} {
+            continue
+        }
+        set drivers [::driver_of $net]
+        set loads [::loads_of $net]
+        if {[llength $drivers] != 1 || [llength $loads] != 1} {
+            continue
+        }
+        set driver [lindex $drivers 0]
+        set load [lindex $loads 0]
+        set source [$driver getInst]
+        set sink [$load getInst]
+        if {![::is_logic $source] || ![::is_logic $sink] || [$source isDoNotTouch] || [$sink isDoNotTouch]
+            || [string match spare_* [$source getName]] || [string match spare_* [$sink getName]]} {
+            continue
+        }
+        if {![dict exists $unit_of [$source getName]] || ![dict exists $unit_of [$sink getName]]} {
+            continue
+        }
+        set unit [dict get $unit_of [$source getName]]
+        if {$unit ne [dict get $unit_of [$sink getName]]} {
+            continue
+        }
+        set slack [get_property [get_pins [::pin_name $driver]] slack_max]
+        if {![string is double -strict $slack] || $slack < $min_slack || $slack > 1e20} {
+            continue
+        }
+        set from [::centre $source]
+        set to [::centre $sink]
+        foreach cluster $clusters {
+            lassign $cluster prefix cx cy
+            set near_driver [::distance_um $from [list $cx $cy]]
+            set near_load [::distance_um $to [list $cx $cy]]
+            if {$near_driver > $reach || $near_load > $reach} {
+                continue
+            }
+            set detour [expr {max(0.0, $near_driver + $near_load - [::distance_um $from $to])}]
+            lappend candidates [list $detour $slack [$net getName] $prefix $unit \
+                [::pin_name $driver] [::pin_name $load] $near_driver $near_load]
+        }
+    }
+    utl::info FLW 972 "eco_metal: [llength $candidates] candidate pairs of net and cluster"
+    if {![llength $candidates]} {
+        ::eco_fail "no net within $reach um of a free cluster has $min_slack ns of setup slack"
+    }
+    set best [lindex [lsort -real -index 0 [lsort -real -decreasing -index 1 $candidates]] 0]
+    lassign $best detour slack net_name prefix unit driver load near_driver near_load
+    utl::info FLW 973 [format "eco_metal: net %s of %s, %s -> %s, setup slack %.3f ns" \
+        $net_name $unit $driver $load $slack]
+    utl::info FLW 974 [format "eco_metal: spares %s_inv0 and %s_inv1, %.1f um from the driver and %.1f um from the load, %.1f um of detour" \
+        $prefix $prefix $near_driver $near_load $detour]
+    set channel [open [::eco_env ECO_PICK] w]
+    puts $channel "export ECO_NET='$net_name'"
+    puts $channel "export ECO_SPARES='${prefix}_inv0 ${prefix}_inv1'"
+    close $channel
+}
+
+# EDIT
+# Driver -> net -> first inverter; first inverter -> new net -> second inverter; second inverter ->
+# new net -> the loads that are cut (ECO_LOADS, by default every load). Every net whose pins change
+# loses its wires, and the cells stay exactly as they are.
+proc ::eco_edit {} {
+    read_db [::eco_env ECO_DB_IN]
+    set block [ord::get_db_block]
+    set prefix [::eco_env ECO_NAME eco_metal]
+
+    set net [$block findNet [::eco_env ECO_NET]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        ::eco_fail "[::eco_env ECO_NET] is not a signal net of the design"
+    }
+    if {[llength [::driver_of $net]] != 1} {
+        ::eco_fail "[$net getName] has [llength [::driver_of $net]] driving cells, not one"
+    }
+    set spares {}
+    foreach name [::eco_env ECO_SPARES] {
+        set inst [$block findInst $name]
+        if {![::spare_unused $inst]} {
+            ::eco_fail "$name is no unused spare inverter"
+        }
+        lappend spares $inst
+    }
+    if {[llength $spares] != 2} {
+        ::eco_fail "ECO_SPARES names [llength $spares] inverters, not two"
+    }
+    set cut {}
+    if {[info exists ::env(ECO_LOADS)] && $::env(ECO_LOADS) ne ""} {
+        foreach name $::env(ECO_LOADS) {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] ne $net || [$iterm isOutputSignal]} {
+                ::eco_fail "$name is no load of [$net getName]"
+            }
+            lappend cut $iterm
+        }
+    } else {
+        set cut [::loads_of $net]
+    }
+    if {![llength $cut]} {
+        ::eco_fail "[$net getName] has no load to cut"
+    }
+
+    set before {}
+    foreach other [$block getNets] {
+        if {![$other isSpecial]} {
+            dict set before [$other getName] [::net_pins $other]
+        }
+    }
+    set places [::cell_places $block]
+
+    # The spares and their tie net are don't-touch, which refuses any new connection, so the mark
+    # is lifted for the edit and put back after it.
+    lassign $spares first second
+    set tie [[$first findITerm A] getNet]
+    set marked {}
+    foreach object [list $first $second $tie [[$second findITerm A] getNet]] {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend marked $object
+        }
+    }
+    foreach iterm [concat [list [$first findITerm A] [$second findITerm A]] $cut] {
+        $iterm disconnect
+    }
+    set middle [odb::dbNet_create $block ${prefix}_inverted]
+    set restored [odb::dbNet_create $block ${prefix}_restored]
+    if {$middle eq "NULL" || $restored eq "NULL"} {
+        ::eco_fail "nets ${prefix}_inverted or ${prefix}_restored exist already"
+    }
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $restored
+    foreach iterm $cut {
+        $iterm connect $restored
+    }
+    foreach object $marked {
+        $object setDoNotTouch 1
+    }
+
+    if {[::cell_places $block] ne $places} {
+        ::eco_fail "the edit changed cells or their places"
+    }
+    set touched {}
+    foreach other [$block getNets] {
+        if {[$other isSpecial]} {
+            continue
+        }
+        set name [$other getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [::net_pins $other]} {
+            continue
+        }
+        if {[$other getNonDefaultRule] ne "NULL"} {
+            ::eco_fail "$name has a non-default rule, which this ECO does not route"
+        }
+        set wire [$other getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend touched $name
+        utl::info FLW 975 "eco_metal: $name to route, pins [::net_pins $other]"
+    }
+
+    set channel [open $::eco_work/nets.txt w]
+    puts $channel [join $touched \n]
+    close $channel
+    write_db $::eco_work/edited.odb
+    write_def $::eco_work/edited.def
+}
+
+# ROUTE
+# A scratch session from the edited DEF, in which the other nets keep their wires as special
+# wiring. The router treats special wiring as fixed, so only the touched nets are routed and no
+# neighbour or clock trunk moves; routing a database in place moves both. A plain signal net with
+# wire within ECO_PIN_REACH um of a pin that the ECO connects stays a net that may give way,
+# because fixed wire over a spare's output can shut it in where Metal1 is not routed (DRT-0073).
+# Clock nets and nets with a non-default rule are always held, and ECO_PIN_REACH=none holds all.
+proc ::eco_route {} {
+    foreach lef [::eco_env ECO_LEFS] {
+        read_lef $lef
+    }
+    read_def $::eco_work/edited.def
+    set block [ord::get_db_block]
+    set touched [::read_net_list $::eco_work/nets.txt]
+
+    set reach [::eco_env ECO_PIN_REACH 0]
+    set pins {}
+    foreach name [expr {$reach eq "none" ? {} : $touched}] {
+        set grow [ord::microns_to_dbu $reach]
+        foreach iterm [[$block findNet $name] getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+    }
+
+    set held 0
+    set released {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0 || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        set boxes {}
+        set near 0
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                lappend boxes [list via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] \
+                    {*}[$shape getViaXY]]
+            } else {
+                lappend boxes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            foreach pin $pins {
+                lassign $pin x1 y1 x2 y2
+                if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                    set near 1
+                }
+            }
+        }
+        if {$near && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" && ![$net isDoNotTouch]} {
+            lappend released [$net getName]
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        foreach box $boxes {
+            odb::dbSBox_create $special {*}[lrange $box 1 end] NONE
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr held
+    }
+    utl::info FLW 976 "eco_metal: $held nets held as special wiring, [llength $touched] to route,\
+        [llength $released] near their pins free to give way ([join $released {, }])"
+
+    set bottom [::eco_env ECO_MIN_LAYER]
+    set top [::eco_env ECO_MAX_LAYER]
+    set_routing_layers -signal $bottom-$top
+    global_route -allow_congestion
+    file delete $::eco_work/route_drc.rpt
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 0 \
+        -output_drc $::eco_work/route_drc.rpt
+    if {![file exists $::eco_work/route_drc.rpt]} {
+        ::eco_fail "the router wrote no violation report"
+    }
+    if {[file size $::eco_work/route_drc.rpt] > 0} {
+        ::eco_fail "the router left violations, see $::eco_work/route_drc.rpt"
+    }
+
+    # The wire of each net that the router saw as its own, as the decoder reads it, to be rebuilt
+    # in the edited database
+    set decoder [odb::dbWireDecoder]
+    set channel [open $::eco_work/wires.tcl w]
+    foreach name [concat $touched $released] {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            ::eco_fail "$name was not routed"
+        }
+        $decoder begin [$net getWire]
+        set ops {}
+        while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            switch -- $op \
+                $::odb::dbWireDecoder_PATH {
+                    lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+                } $::odb::dbWireDecoder_JUNCTION {
+                    lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+                } $::odb::dbWireDecoder_SHORT {
+                    lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+                } $::odb::dbWireDecoder_VWIRE {
+                    lappend ops [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+                } $::odb::dbWireDecoder_POINT {
+                    lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+                } $::odb::dbWireDecoder_POINT_EXT {
+                    lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+                } $::odb::dbWireDecoder_TECH_VIA {
+                    lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+                } $::odb::dbWireDecoder_VIA {
+                    lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+                } $::odb::dbWireDecoder_RECT {
+                    lappend ops [list rect {*}[$decoder getRect]]
+                } $::odb::dbWireDecoder_ITERM {
+                    lappend ops [list iterm [::pin_name [$decoder getITerm]]]
+                } $::odb::dbWireDecoder_BTERM {
+                    lappend ops [list bterm [[$decoder getBTerm] getName]]
+                } default {
+                    ::eco_fail "$name: wire opcode $op is not carried over"
+                }
+        }
+        puts $channel [list $name $ops [::wire_shapes [$net getWire]]]
+    }
+    close $channel
+}
+
+# Layer and box of every shape, to compare a rebuilt wire with the routed one
+proc ::wire_shapes {wire} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set result {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set layer [[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        lappend result [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $result]
+}
+
+# MERGE
+# The routed wires are rebuilt in the edited database, which holds every other wire as the start
+# had it.
+proc ::eco_merge {} {
+    read_db $::eco_work/edited.odb
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+
+    set channel [open $::eco_work/wires.tcl]
+    set entries [split [string trim [read $channel]] \n]
+    close $channel
+    set touched [::read_net_list $::eco_work/nets.txt]
+    set moved {}
+    foreach entry $entries {
+        lassign $entry name ops routed
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            ::eco_fail "$name is no signal net of the edited database"
+        }
+        if {[lsearch -exact $touched $name] < 0} {
+            if {[$net getWire] eq "NULL"} {
+                ::eco_fail "$name was routed before the edit and has no wire"
+            }
+            if {[::wire_shapes [$net getWire]] eq $routed} {
+                continue
+            }
+            utl::info FLW 978 "eco_metal: $name gave way to the routed nets"
+            odb::dbWire_destroy [$net getWire]
+            lappend moved $name
+        } elseif {[$net getWire] ne "NULL"} {
+            ::eco_fail "$name kept wires through the edit"
+        }
+        $encoder begin [odb::dbWire_create $net]
+        set junctions {}
+        foreach op $ops {
+            set args [lassign $op kind]
+            switch -- $kind {
+                path {
+                    lassign $args layer type
+                    $encoder newPath [$tech findLayer $layer] $type
+                }
+                junction {
+                    lassign $args junction type
+                    $encoder newPath [dict get $junctions $junction] $type
+                }
+                short {
+                    lassign $args junction layer type
+                    $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
+                }
+                virtual {
+                    lassign $args junction layer type
+                    $encoder newPathVirtualWire [dict get $junctions $junction] [$tech findLayer $layer] $type
+                }
+                point {
+                    lassign $args junction x y
+                    dict set junctions $junction [$encoder addPoint $x $y]
+                }
+                point_ext {
+                    lassign $args junction x y extension
+                    dict set junctions $junction [$encoder addPoint $x $y $extension]
+                }
+                tech_via {
+                    lassign $args junction via
+                    dict set junctions $junction [$encoder addTechVia [$tech findVia $via]]
+                }
+                via {
+                    lassign $args junction via
+                    set block_via [$block findVia $via]
+                    if {$block_via eq "NULL"} {
+                        ::eco_fail "$name uses via $via, which the database lacks"
+                    }
+                    dict set junctions $junction [$encoder addVia $block_via]
+                }
+                rect {
+                    $encoder addRect {*}$args
+                }
+                iterm {
+                    $encoder addITerm [$block findITerm [lindex $args 0]]
+                }
+                bterm {
+                    $encoder addBTerm [$block findBTerm [lindex $args 0]]
+                }
+            }
+        }
+        $encoder end
+        if {[::wire_shapes [$net getWire]] ne $routed} {
+            ::eco_fail "the rebuilt wire of $name differs from the routed one"
+        }
+        utl::info FLW 977 [format "eco_metal: %s routed, %.1f um" $name [ord::dbu_to_microns [[$net getWire] getLength]]]
+    }
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            ::eco_fail "$name has no wire"
+        }
+    }
+
+    foreach name [concat $touched $moved] {
+        if {[check_antennas -net $name]} {
+            ::eco_fail "$name breaks the antenna rules"
+        }
+    }
+    write_db [::eco_env ECO_DB_OUT]
+}
+
+switch -- $::eco_step {
+    query { ::eco_query }
+    edit { ::eco_edit }
+    route { ::eco_route }
+    merge { ::eco_merge }
+    default { ::eco_fail "ECO_STEP $::eco_step is none of query, edit, route and merge" }
+}
