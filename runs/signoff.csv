@@ -29,6 +29,21 @@ xe_tile_160,setup_slack_ns,1.42154
 xe_tile_160,synth_cells,15481
 xe_tile_160,timed_endpoints,14013
 xe_tile_160,wire_length_um,653376
+xe_tile_spare,bench_cycles,8064
+xe_tile_spare,bench_sets_per_cycle,1
+xe_tile_spare,cell_area_um2,299068
+xe_tile_spare,core_area_um2,505797
+xe_tile_spare,die_area_um2,519325
+xe_tile_spare,excepted_endpoints,3262
+xe_tile_spare,exceptions,8
+xe_tile_spare,hold_slack_ns,0.062287
+xe_tile_spare,max_delays_ns,70.905
+xe_tile_spare,period_ns,7.27
+xe_tile_spare,power_mw,12.0242
+xe_tile_spare,setup_slack_ns,1.35774
+xe_tile_spare,synth_cells,13601
+xe_tile_spare,timed_endpoints,14093
+xe_tile_spare,wire_length_um,659684
 xe_top,bench_cycles,8064
 xe_top,bench_sets_per_cycle,1
 xe_top,cell_area_um2,341626
@@ -61,6 +76,22 @@ xe_top_160,setup_slack_ns,0.049308
 xe_top_160,synth_cells,10760
 xe_top_160,timed_endpoints,16703
 xe_top_160,wire_length_um,2.00911e+06
+xe_top_spare,bench_cycles,8064
+xe_top_spare,bench_sets_per_cycle,1
+xe_top_spare,cell_area_um2,353939
+xe_top_spare,core_area_um2,4.01756e+06
+xe_top_spare,die_area_um2,4.19386e+06
+xe_top_spare,excepted_endpoints,3798
+xe_top_spare,exceptions,13
+xe_top_spare,hold_slack_ns,0.097978
+xe_top_spare,max_delays_ns,70.905
+xe_top_spare,multicycles,3
+xe_top_spare,period_ns,7.27
+xe_top_spare,power_mw,65.9828
+xe_top_spare,setup_slack_ns,0.613247
+xe_top_spare,synth_cells,10466
+xe_top_spare,timed_endpoints,16814
+xe_top_spare,wire_length_um,2.01907e+06
 xe_top_stall,bench_cycles,8064
 xe_top_stall,bench_sets_per_cycle,1
 xe_top_stall,cell_area_um2,341887
