@@ -390,7 +390,8 @@ route-tile-spare: build/xe_tile_spare/route.done
 final-tile-spare: build/xe_tile_spare/final.done
 views-tile-spare: build/xe_tile_spare/views.done
 
-signoff-tile-spare: build/xe_tile_spare/views.done
+# The tile's netlist is copied, so the patched RTL and bench that its design file names are made here.
+signoff-tile-spare: build/xe_tile_spare/views.done $(ECO_DIR)/sources.done
 	signoff run signoff/xe_tile_spare.toml --out build/signoff/xe_tile_spare -j 8 $(SIGNOFF_RECORD)
 
 # The spare top runs the top's flow of tools/top.mk with TOP_LEVEL=xe_top_spare, on the spare tile's
