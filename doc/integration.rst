@@ -12,6 +12,13 @@ removed, and 48 nets routed again. The tile, every port and pin, the outline, th
 clocks and the port budgets are those of release 1.1, and so is the block's footprint for the
 chip's floorplan.
 
+Release 1.4 is a new base of release 1.2's function at 137.5 MHz with spare cells in both levels,
+for fixes that change only the metal and via layers. Its levels are ``xe_tile_spare`` and
+``xe_top_spare``, and its block keeps the module names ``xe_top`` and ``xe_tile``, release 1.2's
+outline, pins, pin order, supply pins, clocks and port budgets, so that it drops into release 1.2's
+place on the chip. Section `Release 1.4: the spare base`_ lists what differs and where the spares
+are.
+
 Release 1.3 is a speed grade of release 1.2 at 160 MHz (``clk`` at 6.25 ns). Its levels are
 ``xe_tile_160`` and ``xe_top_160``, laid out anew from release 1.2's RTL, and its block keeps the
 module names ``xe_top`` and ``xe_tile``, release 1.2's outline, pins, pin order, supply pins and
@@ -416,10 +423,66 @@ corners and pin order. ``make handoff`` fails if the pin order of either level d
 The port budgets count from the mean clock arrival at the top's registers, as before, so the chip
 times the grade's ports against that edge.
 
+Release 1.4: the spare base
+---------------------------
+
+``make handoff`` writes release 1.4's views in ``build/handoff-1.4``, with the same files and names
+as release 1.2's and two more, ``xe_tile/xe_tile_spares.tsv`` and ``xe_top/xe_top_spares.tsv``,
+which list every spare cell of each level (instance, cell, kind, cluster, lower-left corner in um,
+and whether it is used). ``make handoff`` fails if either level's pin order differs from release
+1.2's (``doc/pin_order_xe_tile.rst``, ``doc/pin_order_xe_top.rst``), and the own checks compare
+both outlines with release 1.2's. For the chip, the base is release 1.2's block: the same
+footprint, pins, supply pins, port budgets and timing arcs by name, so it drops into release 1.2's
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 1.4
+   * - ``clk`` in func mode
+     - 137.5 MHz (7.27 ns)
+     - the same
+   * - Outline, pins, pin order, supply pins, port budgets
+     - 2,450.40 x 1,711.50 um, 326 signal pins on the west and south edges
+     - the same
+   * - Worst setup slack, slow corner, func
+     - +0.647 ns
+     - +0.613 ns
+   * - Worst hold slack, fast corner
+     - +0.094 ns
+     - +0.098 ns
+   * - Mean clock arrival at the top's registers, slow / typical / fast
+     - 2.980 ns at the slow corner
+     - 3.019 / 1.895 / 1.268 ns
+   * - Power on the workload, typical corner
+     - 63.6 mW
+     - 66.0 mW
+   * - Static IR drop of the top's grid, whole run
+     - 0.077%
+     - 0.079%
+   * - Spare cells
+     - none
+     - 24 clusters in the top and 20 in each tile, 2.0% of each level's cell area
+
+Each cluster holds two scan registers with reset (``sg13g2_sdfrbp_1``), two ``nand2`` and two
+``nor2``, an ``and2``, an ``or2``, two inverters, an ``xor2``, a ``mux2``, an ``a21oi``, an
+``o21ai``, a ``buf_4``, four low ties and one high tie, in three rows 27.84 um wide. Every gate
+input is tied and every gate output is open, so the spares draw only leakage. The spare registers
+are clocked by the tree and sit in the scan chains, so they draw clock power and count in the
+chain lengths: the chains of the top with its tiles hold 13,980 flops (release 1.2: 13,772). A
+spare register's output feeds only the next flop's scan input, so in functional mode it is not
+observable. The clusters are:
+
+.. include:: spare_clusters.rst
+
 Open items
 ----------
 
-None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
+None at sign-off for release 1.4: its levels give SIGNOFF PASS, with the spare report, the dry
+runs of the metal-only ECO and every own check (``spare-base-01``). None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
 PASS from a clean checkout, and every own check passes on both tops (make-signoff-04,
 make-signoff-06). Release 1.3's levels give SIGNOFF PASS and pass every own check from a clean
 checkout too (make-signoff-06), and their release runs pass (release-05). The known limits of the hand-off are listed

@@ -1308,6 +1308,12 @@ ring unit) has its clock pin moved to the nearest leaf of that clock with room; 
 chain of the other clock, which mixes clocks, so it is taken out of the chain by joining its
 neighbours and listed as unscanned.
 
+Clocked spares cost power. On the workload at the typical corner the 40 spare registers and
+their leaves add 0.43 mW to each tile (11.60 to 12.02 mW) and the 48 in the top, with the top's
+own tree, 0.67 mW to the top's logic. With four tiles that is 2.4 mW, and the base's 65.98 mW
+meets the 66.0 mW goal with 0.02 mW to spare (``spare-base-01``). Tied clocks would save most of
+it, at the cost of a new leaf wire for every fix that uses a register.
+
 The two registers of a cluster need not be neighbours in their chain. A fix that makes a
 synchronizer of them rewires the chain by metal so that the first stage's output feeds only the
 second stage, as release 1.2's ECO did, since the crossing check fails a chain that taps a first
@@ -1345,6 +1351,16 @@ direction (capacity less usage of the global router, summed over the level's sig
 gcell under a cluster and one gcell all round, and fails where their mean is below two in either
 direction. It also gives the least single gcell. The tile routes on Metal1 to Metal4 at about 60%
 utilization, and the top's clusters keep out of the strip under the tile row.
+
+Setup in hand
+~~~~~~~~~~~~~
+
+The budget above needs slack in the base. The first spare top came out of routing with +0.102 ns
+at sign-off's extraction, on a path from the reader's ``next_length`` to FIFO 4's read pointer
+through a gate that drove the wire across the die in 1.75 ns, and the timing ECO, which repairs
+setup below 0.1 ns, left it. The spare top's timing ECO therefore repairs setup below 0.4 ns, which
+buffered that net, and the whole run measured +0.613 ns (release 1.2: +0.647 ns). The tile needs
+no ECO (+1.358 ns).
 
 What a metal-only fix must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

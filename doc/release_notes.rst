@@ -1,6 +1,133 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base of release 1.2's function at 137.5 MHz, with spare cells in both levels
+for fixes that change only the metal and via layers. Its levels ``xe_tile_spare`` and
+``xe_top_spare`` were laid out anew from release 1.2's netlists, with release 1.2's clocks,
+constraints, locked limits, pins, pin order and outlines, so that the base drops into release
+1.2's place on the chip. Releases 1.1 to 1.3 are delivered and rebuilt as before. Unless another
+run is named, the figures below come from the whole sign-off runs of ``spare-base-01`` (commit
+e7b979c records them).
+
+What changed:
+
+* Spare stage: after global placement the layout flow adds spare clusters, 20 in the tile and 24
+  in the top, each with two scan registers with reset, two NAND and two NOR gates, an AND, an OR,
+  two inverters, an exclusive-or, a multiplexer, an and-or-invert, an or-and-invert, a
+  ``sg13g2_buf_4`` and their tie cells (``flow/spare/spares.tcl``). Gate inputs are tied and
+  outputs open. The spare registers sit on clock leaves of the clock that most registers near them
+  are on and join the scan chains, so a fix that uses one keeps full scan. The clusters are placed
+  to cover every register within 200 um and held in place, outside the keep-out, the SRAM halos,
+  the channels between tiles and the strip under the tile row.
+* Netlists: the spare levels take release 1.2's synthesized netlists unchanged.
+* Timing ECO: the spare top's repairs keep 0.4 ns of setup in hand (0.1 ns for the other tops), so
+  that a later fix's detour has room.
+* Metal-only ECO script (``flow/spare/eco_metal.tcl``): finds a net and spare cells by query,
+  rewires them, routes only the changed nets with every other net held as special wiring, and
+  writes a new variant of the level. Its dry runs pass sign-off's ``frozen`` (base layers, ports,
+  pins, outline), ``equiv``, ``routing`` and ``slack`` checks at both levels. It is release 1.5's
+  ECO stage.
+* Spare report (``make spare-report``): clusters, the largest distance from any register to a
+  complete cluster, the share of cell area, ties, the routing room at global route, and the list of
+  every spare, which the hand-off delivers.
+* ``make signoff`` builds and signs off release 1.4; ``make signoff-1.2`` and ``make signoff-1.3``
+  the earlier releases.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Item
+     - Target
+     - Release 1.2
+     - Release 1.4
+   * - Top setup, func, slow / typical / fast
+     - slack >= 0
+     - +0.647 / +1.907 / +2.520 ns
+     - +0.613 / +2.128 / +2.627 ns
+   * - Top hold, fast corner, func and shift
+     - slack >= 0
+     - +0.094 ns
+     - +0.098 ns
+   * - Top setup in shift, slow
+     - slack >= 0
+     - +12.423 ns
+     - +12.790 ns
+   * - Tile setup, func, slow / typical / fast
+     - slack >= 0
+     - +1.371 / +1.533 / +1.625 ns
+     - +1.358 / +1.525 / +1.621 ns
+   * - Tile hold, fast corner
+     - slack >= 0
+     - +0.055 ns
+     - +0.062 ns
+   * - Power on the workload, typical corner
+     - at most 66.0 mW
+     - 63.60 mW (tile 11.60)
+     - 65.98 mW (tile 12.02)
+   * - Static IR drop, whole run, top / tile
+     - 2.0% / 1.0%
+     - 0.077% / 0.048%
+     - 0.079% / 0.052%
+   * - Placed cells, top / tile
+     - none set
+     - 17,954 / 15,916
+     - 18,850 / 16,283, of which 480 / 400 spares
+   * - Spare cell area, top / tile
+     - about 2%
+     - none
+     - 7,141 um2 (2.03%) / 5,951 um2 (1.99%)
+   * - Largest distance from a register to a complete cluster, top / tile
+     - 200 um
+     - none
+     - 188.0 / 139.4 um
+   * - Tile utilization
+     - 58 +- 3%
+     - 58.0% routed
+     - 57.2% placed, 59.1% routed
+   * - Scan flops in the chains, top with tiles / tile
+     - every flop
+     - 13,772 / 2,650
+     - 13,980 / 2,690
+   * - Mutants caught, top
+     - 85% of 30, 70% of 20
+     - 28, 18
+     - 28, 18
+   * - Bench faults caught at the top
+     - every one
+     - 3 of 3
+     - 12 of 12
+
+Known limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clocked spare registers and their leaves cost 2.4 mW on the workload, and the top meets its
+  66.0 mW goal with 0.02 mW to spare.
+* The top's worst register lies 188.0 um from a complete cluster, 12 um inside the bound. A fix on
+  one of the paths that have less than 1.1 ns must time its own detour.
+* A fix that needs more registers than the spares near it, such as a pipeline stage on the 64-bit
+  dump stream, is beyond a metal-only change.
+* The dry runs prove a pair of spare inverters. A fix that uses a spare register (reset from the
+  unit's tree, don't-touch tie nets lifted, a chain rejoined) or moves a clock pin is described in
+  the plan and not exercised before release 1.5. On the top the router moved two neighbouring nets
+  a few um to reach a spare's pin, since the top does not route on Metal1.
+* A fix inside the tile changes all four copies and the tile's views, and the top must then be
+  signed off again on them.
+* Release 1.2's known limits hold, the bench's among them.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit e7b979c or a later one, make ``build/`` an empty folder and run ``make signoff``.
+It builds release 1.4's tile and top, signs them off with their records compared, runs their own
+checks, the spare report and the dry runs, and writes the hand-off of release 1.4.
+
 Release 1.3
 -----------
 
@@ -141,10 +268,11 @@ What was run for release 1.3:
 Rebuilding release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Check out commit e2bb062 or a later one, make ``build/`` an empty folder and run ``make signoff``.
-It builds and signs off releases 1.1 and 1.2 as before, then the grade's tile and top, runs the own checks
-on every top and grade, and writes the hand-offs of releases 1.2 and 1.3 (``make-signoff-06``,
-3 hours 12 minutes at eight threads). Later commits add only documents and run records.
+Check out commit e2bb062, make ``build/`` an empty folder and run ``make signoff``. It builds and
+signs off releases 1.1 and 1.2 as before, then the grade's tile and top, runs the own checks on
+every top and grade, and writes the hand-offs of releases 1.2 and 1.3 (``make-signoff-06``,
+3 hours 12 minutes at eight threads). From a later commit on which ``make signoff`` builds release
+1.4, ``make signoff-1.3`` builds the grade alone.
 
 Release 1.2
 -----------
@@ -259,7 +387,9 @@ Rebuilding release 1.2
 
 Check out commit 5bc739c, make ``build/`` an empty folder and run ``make signoff``. It
 builds release 1.1's tile and top, makes the ECO on the top, runs the sign-off command on all three
-and writes the hand-off of release 1.2 (``make-signoff-04``).
+and writes the hand-off of release 1.2 (``make-signoff-04``). From a later commit on which ``make
+signoff`` builds release 1.4, ``make signoff-1.2`` in a fresh clone builds releases 1.1 and 1.2
+alone.
 
 Release 1.1
 -----------
