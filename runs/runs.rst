@@ -163,4 +163,11 @@ release-05            xe_tile  release    +0.049    0.000     +0.090      n/a   
                       _160,    sign-off   (top)               (top)                                       --release SIGNOFF PASS at both grade
                       xe_top                                                                              levels, 590 DRC rules, 11 and 29 min
                       _160
+spare-base-01         xe_tile  layout,    +1.358    0.000     +0.062      0 real       0      299,068     e7b979c; release 1.4 with 20 spare
+                      _spare   sign-off                                                                   clusters, 139.4 um worst distance;
+                                                                                                          SIGNOFF PASS with RECORD=1, 59.1% routed
+spare-base-01         xe_top   layout,    +0.613    0.000     +0.098      345 over     0      353,939     e7b979c; 24 clusters, 188.0 um; ECO
+                      _spare   ECO,                                       adjusted,                       setup margin 0.4 ns (+0.103 before);
+                               sign-off                                   0 real                          SIGNOFF PASS with RECORD=1, 65.98 mW,
+                                                                                                          faults 12; dry runs pass at both levels
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
