@@ -170,4 +170,8 @@ spare-base-01         xe_top   layout,    +0.613    0.000     +0.098      345 ov
                       _spare   ECO,                                       adjusted,                       setup margin 0.4 ns (+0.103 before);
                                sign-off                                   0 real                          SIGNOFF PASS with RECORD=1, 65.98 mW,
                                                                                                           faults 12; dry runs pass at both levels
+make-signoff-07       1.1,     build and  +0.647    0.000     +0.094      n/a          0      341,887     033532d, fresh clone, make signoff-1.2:
+                      1.2      sign-off   (tops)              (tops)                                      SIGNOFF PASS xe_tile, xe_top,
+                                                                                                          xe_top_stall, records compared, own
+                                                                                                          checks, hand-off; 115 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
