@@ -1335,9 +1335,11 @@ all but 35 of the top's have at least 1.1 ns (section Paths near the limit at 7.
 fix cost 0.55 ns, half of those 1.1 ns, and keep the other half for the new parasitics, the fix's
 own logic and margin. A pair of inverters 200 um away costs 0.54 ns, so the bound is **200 um**
 from any register of either level to the centre of the nearest complete cluster. The spare report
-measures it on each routed layout. A fix on one of the top's 35 paths near the limit (the
-reader's lane select into the bus register above all, +0.647 ns) must use the nearest cluster and
-time its own path.
+measures it on each routed layout. The base keeps to the budget: at the slow corner 42 of the spare
+top's endpoints have less than 1.1 ns and none less than 0.55 ns (``spare-base-01``), and the
+spare tile's worst is +1.358 ns. A fix on one of those 42 paths (the reader's length and lane
+select into the FIFOs' read pointers and the bus register above all, +0.613 ns) must use the
+nearest cluster and time its own path.
 
 Hold is not at risk from the detour, which only adds delay. A new short path (a spare register
 next to its source) is judged at the fast corner, and a spare inverter pair or buffer gives the

@@ -54,7 +54,10 @@ the whole run measured +0.613 ns::
     after the ECO   func slow setup clk  next_length[1] -> g_fifo[7].rd_pointer[8]   +0.613
                     func fast hold  clk  spare_12_dff0 -> g_fifo[2].address_q[3] SCD +0.100
 
-The full tables are ``make slack-before-eco`` and ``make slack-by-clock`` for the two levels.
+The full tables are ``make slack-before-eco`` and ``make slack-by-clock`` for the two levels. On
+sign-off's export and extraction at the slow corner, 42 endpoints of the spare top have less than
+1.1 ns and none less than 0.55 ns (release 1.2's top, timed the same way: 36 and none), the figures
+that the plan's distance bound rests on.
 
 Verdicts
 --------
