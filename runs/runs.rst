@@ -174,4 +174,12 @@ make-signoff-07       1.1,     build and  +0.647    0.000     +0.094      n/a   
                       1.2      sign-off   (tops)              (tops)                                      SIGNOFF PASS xe_tile, xe_top,
                                                                                                           xe_top_stall, records compared, own
                                                                                                           checks, hand-off; 115 min
+make-signoff-08       1.4      build and  +0.613    0.000     +0.098      n/a          0      353,939     ee72ff6, fresh clone, make signoff:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at both spare levels,
+                                                                                                          records compared, own checks, spare
+                                                                                                          report, hand-off, dry runs; 81 min
+release-06            xe_tile  release    +0.613    0.000     +0.098      n/a          0      353,939     build of spare-base-01, layouts equal
+                      _spare,  sign-off   (top)               (top)                                       to make-signoff-08's: --release SIGNOFF
+                      xe_top                                                                              PASS at both levels, 22 and 41 min
+                      _spare
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
