@@ -182,4 +182,8 @@ release-06            xe_tile  release    +0.613    0.000     +0.098      n/a   
                       _spare,  sign-off   (top)               (top)                                       to make-signoff-08's: --release SIGNOFF
                       xe_top                                                                              PASS at both levels, 22 and 41 min
                       _spare
+make-signoff-09       1.3      build and  +0.049    0.000     +0.090      n/a          0      345,469     ee72ff6, fresh clone, make signoff-1.3:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at both grade levels,
+                                                                                                          records compared, own checks, hand-off;
+                                                                                                          77 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
