@@ -481,8 +481,9 @@ observable. The clusters are:
 Open items
 ----------
 
-None at sign-off for release 1.4: its levels give SIGNOFF PASS, with the spare report, the dry
-runs of the metal-only ECO and every own check (``spare-base-01``). None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
+None at sign-off for release 1.4: its levels give SIGNOFF PASS from a clean checkout, with the
+spare report, the dry runs of the metal-only ECO, every own check and the hand-off
+(``make-signoff-08``), and their release runs pass (``release-06``). None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
 PASS from a clean checkout, and every own check passes on both tops (make-signoff-04,
 make-signoff-06). Release 1.3's levels give SIGNOFF PASS and pass every own check from a clean
 checkout too (make-signoff-06), and their release runs pass (release-05). The known limits of the hand-off are listed

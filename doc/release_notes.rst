@@ -121,6 +121,19 @@ Known limits of release 1.4
   signed off again on them.
 * Release 1.2's known limits hold, the bench's among them.
 
+What was run for release 1.4:
+
+* The layouts of both levels, their whole sign-off runs with ``RECORD=1``, the spare report and
+  its bad inputs, the dry runs of the metal-only ECO, the own checks, the hand-off, the power while
+  the blocks stream and each antenna's worst input path (``spare-base-01``).
+* The review of the spare plan (review table rows 42 to 52), whose first finding moved the spare
+  clusters from unit centres to a cover of every register.
+* ``make signoff`` from a fresh clone of ee72ff6 (``make-signoff-08``): every step passed in 81
+  minutes, with both records compared, and layouts byte for byte those of ``spare-base-01``.
+* ``make signoff-1.2`` and ``make signoff-1.3`` from fresh clones (``make-signoff-07``,
+  ``make-signoff-09``): releases 1.1, 1.2 and 1.3 rebuild to their recorded figures.
+* The release runs of the sign-off command on both spare levels (``release-06``): SIGNOFF PASS.
+
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
