@@ -133,6 +133,8 @@ What was run for release 1.4:
 * ``make signoff-1.2`` and ``make signoff-1.3`` from fresh clones (``make-signoff-07``,
   ``make-signoff-09``): releases 1.1, 1.2 and 1.3 rebuild to their recorded figures.
 * The release runs of the sign-off command on both spare levels (``release-06``): SIGNOFF PASS.
+* CI from a fresh clone with release 1.4's steps: 10 of 10 in 1,052 s on an idle machine
+  (``ci-10``).
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

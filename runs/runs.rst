@@ -186,4 +186,8 @@ make-signoff-09       1.3      build and  +0.049    0.000     +0.090      n/a   
                                sign-off   (top)               (top)                                       SIGNOFF PASS at both grade levels,
                                                                                                           records compared, own checks, hand-off;
                                                                                                           77 min
+ci-10                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         0575388, fresh clone, empty HOME, 4
+                                                                                                          threads a step, idle machine: 10 of 10
+                                                                                                          in 1,052 s, spare configurations and
+                                                                                                          outlines added
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
