@@ -83,6 +83,8 @@ ci-tools:
 # that read them would otherwise make them at the same time.
 CI_STALL_CHECKS := lock,design,bench
 
+# The patched copies are prerequisites within one make, never made again by a make of each run: three
+# makes that rewrote the copies at once while other runs read them failed CI once.
 ci-function:
 	$(MAKE) --no-print-directory eco-sources grade-faults
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall \
@@ -94,19 +96,16 @@ ci-function-tile:
 ci-function-top:
 	signoff run signoff/xe_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/top -j $(CI_THREADS)
 
-ci-function-top-stall:
-	$(MAKE) --no-print-directory eco-sources
+ci-function-top-stall: eco-sources
 	signoff run signoff/xe_top_stall.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_stall -j $(CI_THREADS)
 
 # Release 1.3's top runs the same bench with clk at 6.25 ns, the first clock of its design.
-ci-function-top-160:
-	$(MAKE) --no-print-directory eco-sources grade-faults
+ci-function-top-160: eco-sources grade-faults
 	signoff run signoff/xe_top_160.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_160 -j $(CI_THREADS)
 
 # Release 1.4 runs release 1.2's bench on the same patched copies, which ci-function-top-stall
 # already runs, so its levels get only the lock and their design files.
-ci-function-spare:
-	$(MAKE) --no-print-directory eco-sources
+ci-function-spare: eco-sources
 	signoff run signoff/xe_tile_spare.toml --only lock,design --out $(CI_DIR)/tile_spare -j $(CI_THREADS)
 	signoff run signoff/xe_top_spare.toml --only lock,design --out $(CI_DIR)/top_spare -j $(CI_THREADS)
 

@@ -8,11 +8,13 @@ SHA := sha256sum
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and its settings, and is rewritten only when they
-# change, so a stage reruns on new content and never on a new date alone.
+# change, so a stage reruns on new content and never on a new date alone. Each make writes its sums
+# to a file of its own, so that two makes that check one stamp at once never read each other's half
+# written file.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ $(SHA) $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { $(SHA) $(1); printf '%s\n' $(2); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 .PHONY: FORCE
