@@ -134,7 +134,9 @@ What was run for release 1.4:
   ``make-signoff-09``): releases 1.1, 1.2 and 1.3 rebuild to their recorded figures.
 * The release runs of the sign-off command on both spare levels (``release-06``): SIGNOFF PASS.
 * CI from a fresh clone with release 1.4's steps: 10 of 10 in 1,052 s on an idle machine
-  (``ci-10``).
+  (``ci-10``). CI later failed once on b34a107, when three makes rewrote the patched RTL copies at
+  once; commit 9708584 fixed the make files (no design file changed) and CI passed 10 of 10 in
+  1,106 s (``ci-11``).
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -33,6 +33,8 @@ a row taller and one with its top row removed::
     lost_row             FAIL  xe_tile core 4.80 3.78 507.84 1005.48, 4.80 3.78 507.84 1009.26 (265 rows)
 
 The function step also makes the patched RTL copies and the grade's faults once before its runs
-side by side, so that two runs no longer make them at the same time in a fresh clone. CI does not
+side by side, so that two runs no longer make them at the same time in a fresh clone. (That was
+not enough: three runs still called a make of the copies of their own, which failed CI once on a
+later commit; see ``ci-11``.) CI does not
 build the spare stage, which runs after global placement in the layout of the spare levels; the
 spare report and the dry runs run in ``make signoff``.

@@ -190,4 +190,8 @@ ci-10                 all      CI         n/a       n/a       n/a         n/a   
                                                                                                           threads a step, idle machine: 10 of 10
                                                                                                           in 1,052 s, spare configurations and
                                                                                                           outlines added
+ci-11                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         9708584, fresh clone, empty HOME, 4
+                                                                                                          threads a step: 10 of 10 in 1,106 s
+                                                                                                          after the stamp race that failed CI
+                                                                                                          once on b34a107 was fixed
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
