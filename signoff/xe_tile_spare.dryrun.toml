@@ -5,6 +5,12 @@ design = "designs/xe_tile_spare.json"
 # cluster are put in series into a net of a unit's logic, on a copy of the routed tile. This is the
 # spare tile's configuration with the ECO's layout. It repeats that file's modes and files rather
 # than including it, because an included file's [files] cannot be set anew.
+
+# The dry run's layout: eco_dry, two spare inverters in one net (make eco-dry-tile);
+# -D variant=eco_dry_reg, a spare register that copies a register (make eco-dry-tile-register).
+[vars]
+variant = "eco_dry"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xe_tile_spare/func.sdc"]
@@ -15,8 +21,8 @@ sdc = ["constraints/xe_tile_spare/shift.sdc"]
 
 [files]
 synth = "build/synth/xe_tile_spare/netlist.v"
-def = "build/xe_tile_spare/results/ihp-sg13g2/xe_tile/eco_dry/6_final.def"
-gds = "build/xe_tile_spare/results/ihp-sg13g2/xe_tile/eco_dry/6_final.gds"
+def = "build/xe_tile_spare/results/ihp-sg13g2/xe_tile/$variant/6_final.def"
+gds = "build/xe_tile_spare/results/ihp-sg13g2/xe_tile/$variant/6_final.gds"
 
 # ECO
 # The routed tile is the start. A fix may change only the routing layers Metal1 to Metal4 and the

@@ -7,6 +7,12 @@ patience = 4
 # timing ECO. This is the spare top's configuration with the ECO's layout. It repeats that file's
 # views, modes and files rather than including it, because an included file's variables and
 # [files] cannot be set anew. Its bench faults and power goal are left to the spare top's own runs.
+
+# The dry run's layout: eco_dry, two spare inverters in one net (make eco-dry-top);
+# -D variant=eco_dry_reg, a spare register that copies a register (make eco-dry-top-register).
+[vars]
+variant = "eco_dry"
+
 [[macro]]
 name = "xe_tile"
 lef = "build/xe_tile_spare/views/xe_tile.lef"
@@ -23,8 +29,8 @@ sdc = ["constraints/xe_top_spare/shift.sdc"]
 
 [files]
 synth = "build/synth/xe_top_spare/netlist.v"
-def = "build/xe_top_spare/results/ihp-sg13g2/xe_top/eco_dry/6_final.def"
-gds = "build/xe_top_spare/results/ihp-sg13g2/xe_top/eco_dry/6_final.gds"
+def = "build/xe_top_spare/results/ihp-sg13g2/xe_top/$variant/6_final.def"
+gds = "build/xe_top_spare/results/ihp-sg13g2/xe_top/$variant/6_final.gds"
 
 # ECO
 # The routed top after its timing ECO is the start. A fix may change only the routing layers Metal1

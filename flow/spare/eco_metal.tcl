@@ -84,6 +84,38 @@ proc ::spare_unused {inst} {
     return 1
 }
 
+# A spare register is unused while its data input hangs on a tie cell and its output feeds only the
+# scan input of the next register in its chain, or a scan-out port.
+proc ::tied {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set drivers [::driver_of $net]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        return 0
+    }
+    return [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]
+}
+
+proc ::spare_register_unused {inst} {
+    if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    if {![::tied [[$inst findITerm D] getNet]] || ![::tied [[$inst findITerm RESET_B] getNet]]} {
+        return 0
+    }
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+        return 0
+    }
+    foreach load [::loads_of $q] {
+        if {[[$load getMTerm] getName] ne "SCD"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Each signal net's pins, so that every net whose pins change is known after the edit
 proc ::net_pins {net} {
     set pins {}
@@ -123,6 +155,9 @@ proc ::eco_query {} {
     read_db [::eco_env ECO_DB_IN]
     read_sdc [::eco_env ECO_SDC]
     read_spef [::eco_env ECO_SPEF]
+    if {[::eco_env ECO_KIND inverters] eq "register"} {
+        return [::eco_query_register]
+    }
     set block [ord::get_db_block]
     set reach [::eco_env ECO_REACH 60]
     set min_slack [::eco_env ECO_MIN_SLACK 1.0]
@@ -237,12 +272,119 @@ proc ::eco_query {} {
     close $channel
 }
 
+# QUERY, REGISTER
+# Picks a register to copy into a spare register for a dry run of a register fix: a register
+# without a reset, of a unit (ECO_UNIT, a pattern of register names; any unit if unset), with a
+# load that is plain logic. The spare takes the register's data input and drives that load, so the
+# function stays as it was, and a copy of a register is what a fix that adds a pipeline stage or a
+# retimed flag wires up. Register, spare and load lie within the reach of the cluster, data input
+# and output keep ECO_MIN_SLACK of setup slack. A spare on the register's own clock net is taken
+# first; otherwise, with ECO_CLOCK_MOVE=1, the spare's clock pin moves to the register's clock net
+# (a leaf of the tree, perhaps behind a clock gate), which must drive fewer than the library's
+# fanout of 8. Of those the copy with the shortest wire through the spare is taken.
+proc ::eco_query_register {} {
+    set block [ord::get_db_block]
+    set reach [::eco_env ECO_REACH 60]
+    set min_slack [::eco_env ECO_MIN_SLACK 1.0]
+    set want_unit [expr {[info exists ::env(ECO_UNIT)] ? $::env(ECO_UNIT) : ""}]
+    set move [::eco_env ECO_CLOCK_MOVE 0]
+
+    set spares {}
+    set clocks {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_dff\d+$} [$inst getName]] && [::spare_register_unused $inst]} {
+            lappend spares $inst
+            dict set clocks [[$inst findITerm CLK] getNet] 1
+        }
+    }
+    utl::info FLW 971 "eco_metal: [llength $spares] unused spare registers on [dict size $clocks] clock nets"
+    if {![llength $spares]} {
+        ::eco_fail "no spare register is unused"
+    }
+
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+            || [$inst isDoNotTouch]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} {
+            continue
+        }
+        set same [dict exists $clocks $clock]
+        set clock_loads [llength [::loads_of $clock]]
+        if {!$same && (!$move || $clock_loads >= 8)} {
+            continue
+        }
+        if {$want_unit ne "" && ![string match $want_unit [$inst getName]]} {
+            continue
+        }
+        if {![::tied [[$inst findITerm RESET_B] getNet]]} {
+            continue
+        }
+        set d [[$inst findITerm D] getNet]
+        set q [[$inst findITerm Q] getNet]
+        if {$d eq "NULL" || $q eq "NULL" || [$d getSigType] ne "SIGNAL" || [$d isDoNotTouch]
+            || [$q isDoNotTouch] || [llength [$d getBTerms]] || [::tied $d]} {
+            continue
+        }
+        set d_slack [get_property [get_pins [$inst getName]/D] slack_max]
+        set q_slack [get_property [get_pins [$inst getName]/Q] slack_max]
+        if {![string is double -strict $d_slack] || ![string is double -strict $q_slack]
+            || $d_slack < $min_slack || $q_slack < $min_slack || $d_slack > 1e20 || $q_slack > 1e20} {
+            continue
+        }
+        set from [::centre $inst]
+        foreach load [::loads_of $q] {
+            set sink [$load getInst]
+            if {![::is_logic $sink] || [$sink isDoNotTouch] || [string match spare_* [$sink getName]]} {
+                continue
+            }
+            set to [::centre $sink]
+            foreach spare $spares {
+                set moved [expr {[[$spare findITerm CLK] getNet] ne $clock}]
+                if {$moved && !$move} {
+                    continue
+                }
+                set at [::centre $spare]
+                set near_register [::distance_um $from $at]
+                set near_load [::distance_um $to $at]
+                if {$near_register > $reach || $near_load > $reach} {
+                    continue
+                }
+                lappend candidates [list $moved [expr {$near_register + $near_load}] [expr {min($d_slack, $q_slack)}] \
+                    [$inst getName] [$spare getName] [::pin_name $load] $near_register $near_load $d_slack $q_slack \
+                    [$clock getName] $clock_loads]
+            }
+        }
+    }
+    utl::info FLW 972 "eco_metal: [llength $candidates] candidates of register, load and spare register"
+    if {![llength $candidates]} {
+        ::eco_fail "no register without reset within reach of an unused spare register has $min_slack ns of setup slack"
+    }
+    set best [lindex [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -decreasing -index 2 $candidates]]] 0]
+    lassign $best moved length slack register spare load near_register near_load d_slack q_slack clock clock_loads
+    utl::info FLW 973 [format "eco_metal: register %s copied into %s for load %s, setup slack %.3f ns at D and %.3f ns at Q" \
+        $register $spare $load $d_slack $q_slack]
+    utl::info FLW 974 [format "eco_metal: spare register %s %.1f um from the register and %.1f um from the load, clock %s (%d loads)%s" \
+        $spare $near_register $near_load $clock $clock_loads [expr {$moved ? ", to which its clock pin moves" : ""}]]
+    set channel [open [::eco_env ECO_PICK] w]
+    puts $channel "export ECO_REGISTER='$register'"
+    puts $channel "export ECO_SPARES='$spare'"
+    puts $channel "export ECO_LOADS='$load'"
+    close $channel
+}
+
 # EDIT
 # Driver -> net -> first inverter; first inverter -> new net -> second inverter; second inverter ->
 # new net -> the loads that are cut (ECO_LOADS, by default every load). Every net whose pins change
 # loses its wires, and the cells stay exactly as they are.
 proc ::eco_edit {} {
     read_db [::eco_env ECO_DB_IN]
+    if {[::eco_env ECO_KIND inverters] eq "register"} {
+        return [::eco_edit_register]
+    }
     set block [ord::get_db_block]
     set prefix [::eco_env ECO_NAME eco_metal]
 
@@ -280,13 +422,7 @@ proc ::eco_edit {} {
         ::eco_fail "[$net getName] has no load to cut"
     }
 
-    set before {}
-    foreach other [$block getNets] {
-        if {![$other isSpecial]} {
-            dict set before [$other getName] [::net_pins $other]
-        }
-    }
-    set places [::cell_places $block]
+    lassign [::edit_start $block] before places
 
     # The spares and their tie net are don't-touch, which refuses any new connection, so the mark
     # is lifted for the edit and put back after it.
@@ -317,7 +453,22 @@ proc ::eco_edit {} {
     foreach object $marked {
         $object setDoNotTouch 1
     }
+    ::edit_finish $block $before $places
+}
 
+# What an edit starts from: each net's pins and each cell's place
+proc ::edit_start {block} {
+    set before {}
+    foreach other [$block getNets] {
+        if {![$other isSpecial]} {
+            dict set before [$other getName] [::net_pins $other]
+        }
+    }
+    return [list $before [::cell_places $block]]
+}
+
+# Every net whose pins changed loses its wires and is listed for the route; a changed cell fails.
+proc ::edit_finish {block before places} {
     if {[::cell_places $block] ne $places} {
         ::eco_fail "the edit changed cells or their places"
     }
@@ -346,6 +497,66 @@ proc ::eco_edit {} {
     close $channel
     write_db $::eco_work/edited.odb
     write_def $::eco_work/edited.def
+}
+
+# EDIT, REGISTER
+# The spare register's data input leaves its tie for the register's data net, and the load that is
+# cut (ECO_LOADS) leaves the register's output for the spare's, which keeps its scan input and the
+# scan input that it drives. Clock, reset, scan enable and every cell stay as they are.
+proc ::eco_edit_register {} {
+    set block [ord::get_db_block]
+    set register [$block findInst [::eco_env ECO_REGISTER]]
+    set spare [$block findInst [::eco_env ECO_SPARES]]
+    if {$register eq "NULL" || ![::is_sequential $register]} {
+        ::eco_fail "[::eco_env ECO_REGISTER] is no register of the design"
+    }
+    if {![::spare_register_unused $spare]} {
+        ::eco_fail "[::eco_env ECO_SPARES] is no unused spare register"
+    }
+    set clock [[$register findITerm CLK] getNet]
+    set move [expr {[[$spare findITerm CLK] getNet] ne $clock}]
+    if {$move && ![::eco_env ECO_CLOCK_MOVE 0]} {
+        ::eco_fail "register and spare register are on different clock nets, and ECO_CLOCK_MOVE is not 1"
+    }
+    if {![::tied [[$register findITerm RESET_B] getNet]]} {
+        ::eco_fail "[$register getName] has a reset, which its copy would need as well"
+    }
+    set d [[$register findITerm D] getNet]
+    set q [[$register findITerm Q] getNet]
+    set spare_q [[$spare findITerm Q] getNet]
+    set cut {}
+    foreach name [::eco_env ECO_LOADS] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $q || [$iterm isOutputSignal]} {
+            ::eco_fail "$name is no load of [$q getName]"
+        }
+        lappend cut $iterm
+    }
+    lassign [::edit_start $block] before places
+
+    set tie [[$spare findITerm D] getNet]
+    set marked {}
+    foreach object [list $spare $tie $d $q $spare_q] {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend marked $object
+        }
+    }
+    [$spare findITerm D] disconnect
+    [$spare findITerm D] connect $d
+    if {$move} {
+        [$spare findITerm CLK] disconnect
+        [$spare findITerm CLK] connect $clock
+    }
+    foreach iterm $cut {
+        $iterm disconnect
+        $iterm connect $spare_q
+    }
+    foreach object $marked {
+        $object setDoNotTouch 1
+    }
+    utl::info FLW 979 "eco_metal: [$spare getName] copies [$register getName] and drives [::eco_env ECO_LOADS]"
+    ::edit_finish $block $before $places
 }
 
 # ROUTE
