@@ -17,6 +17,13 @@ endif
 # cluster.
 ECO_DRY_MIN_SLACK ?= 1.0
 ECO_DRY_REACH ?= 60
+# What the dry run puts in: inverters, a pair into one net; or register, a spare register that
+# copies a register of the units that ECO_DRY_UNIT matches and drives one of its loads, its clock pin
+# moved to that register's clock net when ECO_DRY_CLOCK_MOVE is 1.
+ECO_DRY_KIND ?= inverters
+ECO_DRY_UNIT ?=
+ECO_DRY_CLOCK_MOVE ?= 0
+eco_kind_settings = ECO_KIND=$(ECO_DRY_KIND) ECO_UNIT='$(ECO_DRY_UNIT)' ECO_CLOCK_MOVE=$(ECO_DRY_CLOCK_MOVE)
 
 eco_require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
 
@@ -39,14 +46,14 @@ define eco_dry_layout
 	cp $(addprefix $(1)/,6_final.odb 6_final.sdc 6_final.spef) $(3)/start/
 	$(call eco_session,$(3),query,ECO_DB_IN=$(3)/start/6_final.odb ECO_LIBS="$(5)" \
 		ECO_SDC=$(3)/start/6_final.sdc ECO_SPEF=$(3)/start/6_final.spef ECO_PICK=$(3)/pick.sh \
-		ECO_MIN_SLACK=$(ECO_DRY_MIN_SLACK) ECO_REACH=$(ECO_DRY_REACH) ECO_UNIT_DEPTH=$(7))
+		ECO_MIN_SLACK=$(ECO_DRY_MIN_SLACK) ECO_REACH=$(ECO_DRY_REACH) ECO_UNIT_DEPTH=$(7) $(eco_kind_settings))
 	grep -h 'FLW-097[1-4]' $(3)/query.log
-	. $(3)/pick.sh && $(call eco_session,$(3),edit,ECO_DB_IN=$(3)/start/6_final.odb)
+	. $(3)/pick.sh && $(call eco_session,$(3),edit,ECO_DB_IN=$(3)/start/6_final.odb $(eco_kind_settings))
 	$(call eco_run,$(3),route,ECO_PIN_REACH=none $(call eco_route_settings,$(4),$(6)),route_held) || { \
 		grep -h '^\[ERROR' $(3)/route_held.log; echo "eco route: again, nets at the connected pins may give way"; \
 		$(call eco_session,$(3),route,ECO_PIN_REACH=$(ECO_PIN_REACH) $(call eco_route_settings,$(4),$(6))); }
 	$(call eco_session,$(3),merge,ECO_DB_OUT=$(2)/6_1_fill.odb)
-	grep -h 'FLW-097[5-8]\|DRT-0199' $(3)/edit.log $(3)/route*.log $(3)/merge.log
+	grep -h 'FLW-097[5-9]\|DRT-0199' $(3)/edit.log $(3)/route*.log $(3)/merge.log
 	cp $(addprefix $(1)/,6_1_fill.sdc 5_route.sdc) $(2)/
 endef
 
@@ -55,11 +62,40 @@ eco_route_settings = ECO_LEFS="$(1)" ECO_MIN_LAYER=$(word 1,$(2)) ECO_MAX_LAYER=
 
 # $(1) configuration, $(2) output folder
 define eco_dry_signoff
-	signoff run $(1) --only $(ECO_DRY_CHECKS) --out $(2) -j $(ECO_DRY_THREADS) > $(2).log 2>&1; status=$$?; \
+	signoff run $(1) -D variant=$(ECO_DRY_VARIANT) --only $(ECO_DRY_CHECKS) --out $(2) -j $(ECO_DRY_THREADS) \
+		> $(2).log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures)|^ +(error|note|fail)' $(2).log; exit $$status
 endef
 
-.PHONY: eco-dry-tile eco-dry-tile-layout eco-dry-top eco-dry-top-layout eco-dry-top-report
+# The paths through the spares that the dry run used (and the register it copied), at the slow and
+# the fast corner, on sign-off's export and extraction. $(1) sign-off folder, $(2) design,
+# $(3) functional constraints, $(4) the ECO's work folder, $(5) slow Liberty, $(6) fast Liberty
+define eco_dry_paths
+	. $(4)/pick.sh && cells="$$ECO_SPARES $${ECO_REGISTER:-}" && \
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(5)"; spef=slow_1p08V_125C; else libs="$(6)"; spef=fast_1p32V_m40C; fi; \
+		LIBERTY="$$libs" NETLIST=$(1)/layout/final.v SPEF=$(1)/parasitics/$$spef.spef SDC=$(3) DESIGN=$(2) \
+			CELLS="$$cells" CORNER=$$corner laypnr -no_init -exit -threads $(ECO_DRY_THREADS) scripts/spare_paths.tcl \
+			> $(1)/spare_paths_$$corner.log 2>&1 || { grep -E '^(FAIL|Error)' $(1)/spare_paths_$$corner.log; exit 1; }; \
+		grep -E '^(slow|fast) ' $(1)/spare_paths_$$corner.log; \
+	done
+endef
+
+.PHONY: eco-dry-tile eco-dry-tile-layout eco-dry-top eco-dry-top-layout eco-dry-top-report \
+	eco-dry-tile-register eco-dry-top-register eco-dry-tile-paths eco-dry-top-paths eco-dry-paths-bad
+
+# The sign-off folder of a dry run: .dryrun for the inverters, .dryrun_reg for the register
+ECO_DRY_OUT_SUFFIX := $(if $(filter register,$(ECO_DRY_KIND)),dryrun_reg,dryrun)
+
+# The register fix of the plan's review: in the top, a copy of a register of the output stage; in
+# the tile, one of a baseline unit. Each takes a variant of its own beside the inverters' dry run.
+ECO_DRY_REGISTER := ECO_DRY_KIND=register ECO_DRY_VARIANT=eco_dry_reg ECO_DRY_CLOCK_MOVE=1
+eco-dry-tile-register:
+	$(MAKE) --no-print-directory eco-dry-tile $(ECO_DRY_REGISTER) ECO_DRY_UNIT='g_unit*'
+	$(MAKE) --no-print-directory eco-dry-tile-paths $(ECO_DRY_REGISTER)
+eco-dry-top-register:
+	$(MAKE) --no-print-directory eco-dry-top $(ECO_DRY_REGISTER) ECO_DRY_UNIT='u_output_stage.*'
+	$(MAKE) --no-print-directory eco-dry-top-paths $(ECO_DRY_REGISTER)
 
 # TILE
 ECO_DRY_TILE_BUILD := build/xe_tile_spare
@@ -80,7 +116,11 @@ eco-dry-tile-layout:
 	ls -l $(addprefix $(ECO_DRY_TILE_RESULTS)/6_final.,odb def v sdc gds)
 
 eco-dry-tile: eco-dry-tile-layout
-	$(call eco_dry_signoff,signoff/xe_tile_spare.dryrun.toml,build/signoff/xe_tile_spare.dryrun)
+	$(call eco_dry_signoff,signoff/xe_tile_spare.dryrun.toml,build/signoff/xe_tile_spare.$(ECO_DRY_OUT_SUFFIX))
+
+eco-dry-tile-paths:
+	$(call eco_dry_paths,build/signoff/xe_tile_spare.$(ECO_DRY_OUT_SUFFIX),xe_tile,constraints/xe_tile_spare/func.sdc,\
+		$(ECO_DRY_TILE_WORK),$(STDCELL_SLOW),$(STDCELL_FAST))
 
 # TOP
 # The top's routed layout after its timing ECO, with the spare tile's views. The flow's report and
@@ -105,4 +145,20 @@ eco-dry-top-report:
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 
 eco-dry-top: eco-dry-top-layout
-	$(call eco_dry_signoff,signoff/xe_top_spare.dryrun.toml,build/signoff/xe_top_spare.dryrun)
+	$(call eco_dry_signoff,signoff/xe_top_spare.dryrun.toml,build/signoff/xe_top_spare.$(ECO_DRY_OUT_SUFFIX))
+
+# Bad input: an unused spare of the same cluster has no timed path, and the report must fail on it.
+eco-dry-paths-bad:
+	@out=build/signoff/xe_tile_spare.$(ECO_DRY_OUT_SUFFIX); \
+	LIBERTY="$(STDCELL_SLOW)" NETLIST=$$out/layout/final.v SPEF=$$out/parasitics/slow_1p08V_125C.spef \
+		SDC=constraints/xe_tile_spare/func.sdc DESIGN=xe_tile CELLS=spare_13_nand0 CORNER=slow \
+		laypnr -no_init -exit -threads $(ECO_DRY_THREADS) scripts/spare_paths.tcl > $$out/spare_paths_bad.log 2>&1 \
+		&& { echo "FAIL  spare paths passed on an unused spare"; exit 1; }; \
+	grep -E '^FAIL' $$out/spare_paths_bad.log | tail -1 | grep -q 'paths missing' \
+		|| { echo "FAIL  spare paths failed for another reason: $$out/spare_paths_bad.log"; exit 1; }; \
+	echo "PASS  spare paths fail on an unused spare: $$(grep -c '^FAIL' $$out/spare_paths_bad.log) lines"
+
+eco-dry-top-paths:
+	$(call eco_dry_paths,build/signoff/xe_top_spare.$(ECO_DRY_OUT_SUFFIX),xe_top,constraints/xe_top_spare/func.sdc,\
+		$(ECO_DRY_TOP_WORK),$(ECO_DRY_TOP_LIBS),\
+		$(STDCELL_FAST) $(call macro_fast,$(xe_top_MACROS)) $(ECO_DRY_TOP_VIEWS)/xe_tile_fast.lib)
