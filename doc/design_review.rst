@@ -415,9 +415,12 @@ check.
      - The dry run proves an inverter pair only. A spare register (tie nets don't-touch, reset,
        chain) or a moved clock pin is not exercised before release 1.5.
      - medium
-     - The plan lists the steps and says they are not exercised; the ECO script lifts don't-touch
-       marks on the nets it changes.
-     - Dry runs ``eco-dry-tile`` and ``eco-dry-top`` (inverter pair only)
+     - The plan lists the steps; the ECO script lifts don't-touch marks on the nets it changes.
+       A register kind of the script copies a register without a reset into a spare register and
+       moves the spare's clock pin to the register's gated leaf. A reset from the unit's tree, a
+       spare on the other clock and a chain rejoined stay described only.
+     - Dry runs ``eco-dry-tile`` and ``eco-dry-top`` (inverter pair), ``eco-dry-tile-register``
+       and ``eco-dry-top-register`` (``spare-register-01``)
    * - 49
      - A tile fix changes all four copies and the tile's views, so the top must be signed off
        again, flat timing and the model check included.

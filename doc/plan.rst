@@ -1303,7 +1303,9 @@ them into the chains by location like every other flop: 40 more flops in each ti
 48 in the top's. A fix that uses a spare register rewires its data input and its reset, and its
 scan input and output stay in the chain, so full scan is kept without an entry. A register whose
 function needs a clock enable uses the cluster's multiplexer as a hold loop, since a clock gate
-cannot be added. A register on the other clock than its cluster's (a ``ring_clk`` fix outside the
+cannot be added, or, where the unit already has a gate for that enable, moves its clock pin to a
+leaf of that gate that drives fewer than eight registers: the spare then takes the same gated clock
+as the registers beside it, and sign-off's equivalence proves it so. A register on the other clock than its cluster's (a ``ring_clk`` fix outside the
 ring unit) has its clock pin moved to the nearest leaf of that clock with room; it then sits in a
 chain of the other clock, which mixes clocks, so it is taken out of the chain by joining its
 neighbours and listed as unscanned.
@@ -1388,15 +1390,26 @@ Limits of a metal-only fix
 * A fix inside the tile changes all four copies and the tile's views. The top is then signed off
   again on the new views, flat timing and the model check included, even when the top's own
   layout does not change.
-* The dry run below proves an inverter pair. A fix that uses a spare register also lifts the
-  don't-touch of its tie nets (the database refuses to disconnect a pin from a don't-touch net),
-  joins its reset to the unit's reset tree, and may rewire the chain. Those steps are described
-  here and are not exercised before release 1.5.
+* The dry runs below prove an inverter pair and a spare register that copies a register of a
+  unit with its clock pin moved to that register's gated leaf. A fix that needs a register with a
+  reset also joins the spare's reset to the unit's reset tree, a net of hundreds of pins that is
+  then routed again whole, and one that makes a synchronizer may rewire the chain. Those steps are
+  described here and are not exercised before release 1.5.
 
 A dry run on each level proves that the spares serve before release: the project's metal-only ECO
 script (``flow/spare/eco_metal.tcl``) finds a pair of spare inverters by query and inserts it into
 one net of a unit's logic, which keeps the function, and sign-off's ``frozen``, ``equiv``,
 ``routing`` and ``slack`` checks must pass against the base. That script is release 1.5's ECO stage.
+
+A second dry run on each level proves a spare register (``make eco-dry-tile-register``,
+``make eco-dry-top-register``), the register fix of the review's first case. The script finds by
+query a register without a reset in a baseline unit of the tile or in the top's output stage, with
+a spare register within reach, and the spare copies it: its data input leaves its tie for the
+register's data net, one of the register's loads moves to the spare's output, and the spare's
+clock pin moves to the register's leaf, behind the unit's clock gate. The spare keeps its scan
+input and the scan input it drives, so the chains are unchanged, and the function is the same, so
+the same four checks must pass. A report then gives the setup and hold of the paths into and out
+of the spare and the register at the slow and fast corners (``scripts/spare_paths.tcl``).
 
 Antenna inputs and ready
 ~~~~~~~~~~~~~~~~~~~~~~~~

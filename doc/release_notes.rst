@@ -113,10 +113,12 @@ Known limits of release 1.4
   one of the paths that have less than 1.1 ns must time its own detour.
 * A fix that needs more registers than the spares near it, such as a pipeline stage on the 64-bit
   dump stream, is beyond a metal-only change.
-* The dry runs prove a pair of spare inverters. A fix that uses a spare register (reset from the
-  unit's tree, don't-touch tie nets lifted, a chain rejoined) or moves a clock pin is described in
-  the plan and not exercised before release 1.5. On the top the router moved two neighbouring nets
-  a few um to reach a spare's pin, since the top does not route on Metal1.
+* The dry runs prove a pair of spare inverters and, since ``spare-register-01``, a spare
+  register that copies a register without a reset, its clock pin moved to that register's gated
+  leaf. A fix that needs a reset from the unit's tree, a spare on the other clock or a chain
+  rejoined is described in the plan and not exercised before release 1.5. On the top the router
+  moved two neighbouring nets a few um to reach a spare's pin in the inverter dry run, since the
+  top does not route on Metal1.
 * A fix inside the tile changes all four copies and the tile's views, and the top must then be
   signed off again on them.
 * Release 1.2's known limits hold, the bench's among them.
