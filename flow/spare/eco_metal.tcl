@@ -273,21 +273,24 @@ proc ::eco_query {} {
 }
 
 # QUERY, REGISTER
-# Picks a register to copy into a spare register for a dry run of a register fix: a register
-# without a reset, of a unit (ECO_UNIT, a pattern of register names; any unit if unset), with a
-# load that is plain logic. The spare takes the register's data input and drives that load, so the
+# Picks a register to copy into a spare register for a dry run of a register fix: a register of a
+# unit (ECO_UNIT, a pattern of register names; any unit if unset), without a reset unless
+# ECO_RESET_JOIN=1, with a load that is plain logic. The spare takes the register's data input and drives that load, so the
 # function stays as it was, and a copy of a register is what a fix that adds a pipeline stage or a
 # retimed flag wires up. Register, spare and load lie within the reach of the cluster, data input
 # and output keep ECO_MIN_SLACK of setup slack. A spare on the register's own clock net is taken
 # first; otherwise, with ECO_CLOCK_MOVE=1, the spare's clock pin moves to the register's clock net
 # (a leaf of the tree, perhaps behind a clock gate), which must drive fewer than the library's
-# fanout of 8. Of those the copy with the shortest wire through the spare is taken.
+# fanout of 8. With ECO_RESET_JOIN=1 a register with a reset is taken first: the spare's reset then
+# leaves its tie for the register's reset net, which must also drive fewer than 8. Of those the copy
+# with the shortest wire through the spare is taken.
 proc ::eco_query_register {} {
     set block [ord::get_db_block]
     set reach [::eco_env ECO_REACH 60]
     set min_slack [::eco_env ECO_MIN_SLACK 1.0]
     set want_unit [expr {[info exists ::env(ECO_UNIT)] ? $::env(ECO_UNIT) : ""}]
     set move [::eco_env ECO_CLOCK_MOVE 0]
+    set join [::eco_env ECO_RESET_JOIN 0]
 
     set spares {}
     set clocks {}
@@ -312,15 +315,17 @@ proc ::eco_query_register {} {
         if {$clock eq "NULL"} {
             continue
         }
-        set same [dict exists $clocks $clock]
         set clock_loads [llength [::loads_of $clock]]
-        if {!$same && (!$move || $clock_loads >= 8)} {
+        if {![dict exists $clocks $clock] && (!$move || $clock_loads >= 8)} {
             continue
         }
         if {$want_unit ne "" && ![string match $want_unit [$inst getName]]} {
             continue
         }
-        if {![::tied [[$inst findITerm RESET_B] getNet]]} {
+        set reset [[$inst findITerm RESET_B] getNet]
+        set with_reset [expr {![::tied $reset]}]
+        if {$with_reset && (!$join || $reset eq "NULL" || [$reset getSigType] ne "SIGNAL" || [$reset isDoNotTouch]
+            || [llength [$reset getBTerms]] || [llength [::loads_of $reset]] >= 8)} {
             continue
         }
         set d [[$inst findITerm D] getNet]
@@ -344,7 +349,7 @@ proc ::eco_query_register {} {
             set to [::centre $sink]
             foreach spare $spares {
                 set moved [expr {[[$spare findITerm CLK] getNet] ne $clock}]
-                if {$moved && !$move} {
+                if {$moved && (!$move || $clock_loads >= 8)} {
                     continue
                 }
                 set at [::centre $spare]
@@ -355,7 +360,7 @@ proc ::eco_query_register {} {
                 }
                 lappend candidates [list $moved [expr {$near_register + $near_load}] [expr {min($d_slack, $q_slack)}] \
                     [$inst getName] [$spare getName] [::pin_name $load] $near_register $near_load $d_slack $q_slack \
-                    [$clock getName] $clock_loads]
+                    [$clock getName] $clock_loads [expr {1 - $with_reset}]]
             }
         }
     }
@@ -363,12 +368,17 @@ proc ::eco_query_register {} {
     if {![llength $candidates]} {
         ::eco_fail "no register without reset within reach of an unused spare register has $min_slack ns of setup slack"
     }
-    set best [lindex [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -decreasing -index 2 $candidates]]] 0]
-    lassign $best moved length slack register spare load near_register near_load d_slack q_slack clock clock_loads
+    set ranked [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -decreasing -index 2 $candidates]]]
+    if {$join} {
+        set ranked [lsort -integer -index 12 $ranked]
+    }
+    lassign [lindex $ranked 0] moved length slack register spare load near_register near_load d_slack q_slack clock \
+        clock_loads without_reset
     utl::info FLW 973 [format "eco_metal: register %s copied into %s for load %s, setup slack %.3f ns at D and %.3f ns at Q" \
         $register $spare $load $d_slack $q_slack]
-    utl::info FLW 974 [format "eco_metal: spare register %s %.1f um from the register and %.1f um from the load, clock %s (%d loads)%s" \
-        $spare $near_register $near_load $clock $clock_loads [expr {$moved ? ", to which its clock pin moves" : ""}]]
+    utl::info FLW 974 [format "eco_metal: spare register %s %.1f um from the register and %.1f um from the load, clock %s (%d loads)%s%s" \
+        $spare $near_register $near_load $clock $clock_loads [expr {$moved ? ", to which its clock pin moves" : ""}] \
+        [expr {$without_reset ? "" : ", reset joined to the register's"}]]
     set channel [open [::eco_env ECO_PICK] w]
     puts $channel "export ECO_REGISTER='$register'"
     puts $channel "export ECO_SPARES='$spare'"
@@ -502,7 +512,9 @@ proc ::edit_finish {block before places} {
 # EDIT, REGISTER
 # The spare register's data input leaves its tie for the register's data net, and the load that is
 # cut (ECO_LOADS) leaves the register's output for the spare's, which keeps its scan input and the
-# scan input that it drives. Clock, reset, scan enable and every cell stay as they are.
+# scan input that it drives. The spare's clock pin moves to the register's clock net where they
+# differ (ECO_CLOCK_MOVE=1), and its reset leaves its tie for the register's reset net where the
+# register has one (ECO_RESET_JOIN=1). Scan enable and every cell stay as they are.
 proc ::eco_edit_register {} {
     set block [ord::get_db_block]
     set register [$block findInst [::eco_env ECO_REGISTER]]
@@ -518,8 +530,10 @@ proc ::eco_edit_register {} {
     if {$move && ![::eco_env ECO_CLOCK_MOVE 0]} {
         ::eco_fail "register and spare register are on different clock nets, and ECO_CLOCK_MOVE is not 1"
     }
-    if {![::tied [[$register findITerm RESET_B] getNet]]} {
-        ::eco_fail "[$register getName] has a reset, which its copy would need as well"
+    set reset [[$register findITerm RESET_B] getNet]
+    set join [expr {![::tied $reset]}]
+    if {$join && ![::eco_env ECO_RESET_JOIN 0]} {
+        ::eco_fail "[$register getName] has a reset, which its copy would need as well, and ECO_RESET_JOIN is not 1"
     }
     set d [[$register findITerm D] getNet]
     set q [[$register findITerm Q] getNet]
@@ -535,8 +549,9 @@ proc ::eco_edit_register {} {
     lassign [::edit_start $block] before places
 
     set tie [[$spare findITerm D] getNet]
+    set high [[$spare findITerm RESET_B] getNet]
     set marked {}
-    foreach object [list $spare $tie $d $q $spare_q] {
+    foreach object [list $spare $tie $high $d $q $spare_q $reset] {
         if {[$object isDoNotTouch]} {
             $object setDoNotTouch 0
             lappend marked $object
@@ -547,6 +562,10 @@ proc ::eco_edit_register {} {
     if {$move} {
         [$spare findITerm CLK] disconnect
         [$spare findITerm CLK] connect $clock
+    }
+    if {$join} {
+        [$spare findITerm RESET_B] disconnect
+        [$spare findITerm RESET_B] connect $reset
     }
     foreach iterm $cut {
         $iterm disconnect
