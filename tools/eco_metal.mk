@@ -19,11 +19,14 @@ ECO_DRY_MIN_SLACK ?= 1.0
 ECO_DRY_REACH ?= 60
 # What the dry run puts in: inverters, a pair into one net; or register, a spare register that
 # copies a register of the units that ECO_DRY_UNIT matches and drives one of its loads, its clock pin
-# moved to that register's clock net when ECO_DRY_CLOCK_MOVE is 1.
+# moved to that register's clock net when ECO_DRY_CLOCK_MOVE is 1, and its reset joined to the
+# register's, which is then taken first, when ECO_DRY_RESET_JOIN is 1.
 ECO_DRY_KIND ?= inverters
 ECO_DRY_UNIT ?=
 ECO_DRY_CLOCK_MOVE ?= 0
-eco_kind_settings = ECO_KIND=$(ECO_DRY_KIND) ECO_UNIT='$(ECO_DRY_UNIT)' ECO_CLOCK_MOVE=$(ECO_DRY_CLOCK_MOVE)
+ECO_DRY_RESET_JOIN ?= 0
+eco_kind_settings = ECO_KIND=$(ECO_DRY_KIND) ECO_UNIT='$(ECO_DRY_UNIT)' ECO_CLOCK_MOVE=$(ECO_DRY_CLOCK_MOVE) \
+	ECO_RESET_JOIN=$(ECO_DRY_RESET_JOIN)
 
 eco_require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
 
@@ -88,10 +91,11 @@ endef
 ECO_DRY_OUT_SUFFIX := $(if $(filter register,$(ECO_DRY_KIND)),dryrun_reg,dryrun)
 
 # The register fix of the plan's review: in the top, a copy of a register of the output stage; in
-# the tile, one of a baseline unit. Each takes a variant of its own beside the inverters' dry run.
+# the tile, a copy of a register with a reset of a baseline unit. Each takes a variant of its own
+# beside the inverters' dry run.
 ECO_DRY_REGISTER := ECO_DRY_KIND=register ECO_DRY_VARIANT=eco_dry_reg ECO_DRY_CLOCK_MOVE=1
 eco-dry-tile-register:
-	$(MAKE) --no-print-directory eco-dry-tile $(ECO_DRY_REGISTER) ECO_DRY_UNIT='g_unit*'
+	$(MAKE) --no-print-directory eco-dry-tile $(ECO_DRY_REGISTER) ECO_DRY_UNIT='g_unit*' ECO_DRY_RESET_JOIN=1
 	$(MAKE) --no-print-directory eco-dry-tile-paths $(ECO_DRY_REGISTER)
 eco-dry-top-register:
 	$(MAKE) --no-print-directory eco-dry-top $(ECO_DRY_REGISTER) ECO_DRY_UNIT='u_output_stage.*'
