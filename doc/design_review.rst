@@ -416,9 +416,9 @@ check.
        chain) or a moved clock pin is not exercised before release 1.5.
      - medium
      - The plan lists the steps; the ECO script lifts don't-touch marks on the nets it changes.
-       A register kind of the script copies a register without a reset into a spare register and
-       moves the spare's clock pin to the register's gated leaf. A reset from the unit's tree, a
-       spare on the other clock and a chain rejoined stay described only.
+       A register kind of the script copies a register into a spare register, moves the spare's
+       clock pin to the register's gated leaf and joins its reset to the register's reset leaf. A
+       full reset leaf, a spare on the other clock and a chain rejoined stay described only.
      - Dry runs ``eco-dry-tile`` and ``eco-dry-top`` (inverter pair), ``eco-dry-tile-register``
        and ``eco-dry-top-register`` (``spare-register-01``)
    * - 49

@@ -1391,10 +1391,10 @@ Limits of a metal-only fix
   again on the new views, flat timing and the model check included, even when the top's own
   layout does not change.
 * The dry runs below prove an inverter pair and a spare register that copies a register of a
-  unit with its clock pin moved to that register's gated leaf. A fix that needs a register with a
-  reset also joins the spare's reset to the unit's reset tree, a net of hundreds of pins that is
-  then routed again whole, and one that makes a synchronizer may rewire the chain. Those steps are
-  described here and are not exercised before release 1.5.
+  unit, with its clock pin moved to that register's gated leaf and, in the tile, its reset joined
+  to a leaf of the unit's reset tree. A reset leaf that already drives eight needs a spare buffer
+  as a new branch, a spare on the other clock leaves its chain, and a synchronizer may rewire the
+  chain. Those steps are described here and are not exercised before release 1.5.
 
 A dry run on each level proves that the spares serve before release: the project's metal-only ECO
 script (``flow/spare/eco_metal.tcl``) finds a pair of spare inverters by query and inserts it into
@@ -1403,10 +1403,11 @@ one net of a unit's logic, which keeps the function, and sign-off's ``frozen``, 
 
 A second dry run on each level proves a spare register (``make eco-dry-tile-register``,
 ``make eco-dry-top-register``), the register fix of the review's first case. The script finds by
-query a register without a reset in a baseline unit of the tile or in the top's output stage, with
-a spare register within reach, and the spare copies it: its data input leaves its tie for the
-register's data net, one of the register's loads moves to the spare's output, and the spare's
-clock pin moves to the register's leaf, behind the unit's clock gate. The spare keeps its scan
+query a register with a reset in a baseline unit of the tile, or one without in the top's output
+stage, with a spare register within reach, and the spare copies it: its data input leaves its tie
+for the register's data net, one of the register's loads moves to the spare's output, the spare's
+clock pin moves to the register's leaf, behind the unit's clock gate, and in the tile its reset
+leaves its tie for the register's reset net, a leaf of the reset tree. The spare keeps its scan
 input and the scan input it drives, so the chains are unchanged, and the function is the same, so
 the same four checks must pass. A report then gives the setup and hold of the paths into and out
 of the spare and the register at the slow and fast corners (``scripts/spare_paths.tcl``).

@@ -114,9 +114,9 @@ Known limits of release 1.4
 * A fix that needs more registers than the spares near it, such as a pipeline stage on the 64-bit
   dump stream, is beyond a metal-only change.
 * The dry runs prove a pair of spare inverters and, since ``spare-register-01``, a spare
-  register that copies a register without a reset, its clock pin moved to that register's gated
-  leaf. A fix that needs a reset from the unit's tree, a spare on the other clock or a chain
-  rejoined is described in the plan and not exercised before release 1.5. On the top the router
+  register that copies a register, its clock pin moved to that register's gated leaf and, in the
+  tile, its reset joined to the register's reset leaf. A full reset leaf, a spare on the other
+  clock or a chain rejoined is described in the plan and not exercised before release 1.5. On the top the router
   moved two neighbouring nets a few um to reach a spare's pin in the inverter dry run, since the
   top does not route on Metal1.
 * A fix inside the tile changes all four copies and the tile's views, and the top must then be

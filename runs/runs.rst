@@ -194,9 +194,9 @@ ci-11                 all      CI         n/a       n/a       n/a         n/a   
                                                                                                           threads a step: 10 of 10 in 1,106 s
                                                                                                           after the stamp race that failed CI
                                                                                                           once on b34a107 was fixed
-spare-register-01     xe_tile  metal-     +1.358    0.000     +0.062      n/a          0      n/a         6d343f8, dev build of spare-base-01: a
+spare-register-01     xe_tile  metal-     +1.358    0.000     +0.062      n/a          0      n/a         6032b0c, dev build of spare-base-01: a
                       _spare,  only ECO   (tile)              (tile)                                      spare register copies a baseline unit's
-                      xe_top   dry run    +0.613              +0.098                                      and an output-stage register, clock pin
-                      _spare              (top)               (top)                                       moved; frozen, equiv, routing, slack
-                                                                                                          PASS at both levels
+                      xe_top   dry run    +0.613              +0.098                                      (reset joined) and an output-stage
+                      _spare              (top)               (top)                                       register, clock pin moved; frozen,
+                                                                                                          equiv, routing, slack PASS
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
