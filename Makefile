@@ -199,7 +199,8 @@ SIGNOFF_STEPS_1.2 := signoff-tile signoff-top signoff-top-stall checks checks-st
 	check-model-top-1.2
 SIGNOFF_STEPS_1.3 := signoff-tile-160 signoff-top-160 checks-160 check-targets-160 handoff-1.3 check-model-top-1.3
 SIGNOFF_STEPS_1.4 := signoff-tile-spare signoff-top-spare checks-spare check-targets-spare spare-report spare-report-bad-far handoff-1.4 \
-	check-model-top-1.4 eco-dry-tile eco-dry-top
+	check-model-top-1.4 eco-dry-tile eco-dry-top eco-dry-tile-paths eco-dry-top-paths eco-dry-tile-register \
+	eco-dry-top-register eco-dry-paths-bad
 SIGNOFF_RELEASES := 1.2 1.3 1.4
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_RELEASES))
