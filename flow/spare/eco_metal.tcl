@@ -84,8 +84,7 @@ proc ::spare_unused {inst} {
     return 1
 }
 
-# A spare register is unused while its data input hangs on a tie cell and its output feeds only the
-# scan input of the next register in its chain, or a scan-out port.
+# A net is tied while a tie cell is its only driver.
 proc ::tied {net} {
     if {$net eq "NULL"} {
         return 0
@@ -97,6 +96,8 @@ proc ::tied {net} {
     return [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]
 }
 
+# A spare register is unused while its data input and reset hang on tie cells and its output feeds
+# only the scan input of the next register in its chain.
 proc ::spare_register_unused {inst} {
     if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         return 0
@@ -275,15 +276,15 @@ proc ::eco_query {} {
 # QUERY, REGISTER
 # Picks a register to copy into a spare register for a dry run of a register fix: a register of a
 # unit (ECO_UNIT, a pattern of register names; any unit if unset), without a reset unless
-# ECO_RESET_JOIN=1, with a load that is plain logic. The spare takes the register's data input and drives that load, so the
-# function stays as it was, and a copy of a register is what a fix that adds a pipeline stage or a
-# retimed flag wires up. Register, spare and load lie within the reach of the cluster, data input
-# and output keep ECO_MIN_SLACK of setup slack. A spare on the register's own clock net is taken
-# first; otherwise, with ECO_CLOCK_MOVE=1, the spare's clock pin moves to the register's clock net
-# (a leaf of the tree, perhaps behind a clock gate), which must drive fewer than the library's
-# fanout of 8. With ECO_RESET_JOIN=1 a register with a reset is taken first: the spare's reset then
-# leaves its tie for the register's reset net, which must also drive fewer than 8. Of those the copy
-# with the shortest wire through the spare is taken.
+# ECO_RESET_JOIN=1, with a load that is plain logic. The spare takes the register's data input and
+# drives that load, so the function stays as it was, and a copy of a register is what a fix that
+# adds a pipeline stage or a retimed flag wires up. Register, spare and load lie within the reach of
+# the cluster, data input and output keep ECO_MIN_SLACK of setup slack. A spare on the register's
+# own clock net is taken first; otherwise, with ECO_CLOCK_MOVE=1, the spare's clock pin moves to the
+# register's clock net (a leaf of the tree, perhaps behind a clock gate), which must drive fewer
+# than the library's fanout of 8. With ECO_RESET_JOIN=1 a register with a reset is taken first: the
+# spare's reset then leaves its tie for the register's reset net, which must also drive fewer than
+# 8. Of those the copy with the shortest wire through the spare is taken.
 proc ::eco_query_register {} {
     set block [ord::get_db_block]
     set reach [::eco_env ECO_REACH 60]
