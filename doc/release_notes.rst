@@ -116,9 +116,9 @@ Known limits of release 1.4
 * The dry runs prove a pair of spare inverters and, since ``spare-register-01``, a spare
   register that copies a register, its clock pin moved to that register's gated leaf and, in the
   tile, its reset joined to the register's reset leaf. A full reset leaf, a spare on the other
-  clock or a chain rejoined is described in the plan and not exercised before release 1.5. On the top the router
-  moved two neighbouring nets a few um to reach a spare's pin in the inverter dry run, since the
-  top does not route on Metal1.
+  clock or a chain rejoined is described in the plan and not exercised before release 1.5. On the
+  top the router moved two neighbouring nets a few um to reach a spare's pin in the inverter dry
+  run, since the top does not route on Metal1.
 * A fix inside the tile changes all four copies and the tile's views, and the top must then be
   signed off again on them.
 * Release 1.2's known limits hold, the bench's among them.
@@ -138,7 +138,10 @@ What was run for release 1.4:
 * CI from a fresh clone with release 1.4's steps: 10 of 10 in 1,052 s on an idle machine
   (``ci-10``). CI later failed once on b34a107, when three makes rewrote the patched RTL copies at
   once; commit 9708584 fixed the make files (no design file changed) and CI passed 10 of 10 in
-  1,106 s (``ci-11``).
+  1,106 s (``ci-11``), and in 1,102 s on e95833e (``ci-12``).
+* ``make signoff`` from a fresh clone of 58d185d, with the register dry runs and the reports of
+  paths through the used spares among its steps: every step passed in 77 minutes, layouts byte for
+  byte those of the dev build (``make-signoff-10``).
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

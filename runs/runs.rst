@@ -199,4 +199,10 @@ spare-register-01     xe_tile  metal-     +1.358    0.000     +0.062      n/a   
                       xe_top   dry run    +0.613              +0.098                                      (reset joined) and an output-stage
                       _spare              (top)               (top)                                       register, clock pin moved; frozen,
                                                                                                           equiv, routing, slack PASS
+ci-12                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         e95833e, fresh clone, empty HOME, 4
+                                                                                                          threads a step: 10 of 10 in 1,102 s
+make-signoff-10       1.4      build and  +0.613    0.000     +0.098      n/a          0      353,939     58d185d, fresh clone, make signoff:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at both spare levels,
+                                                                                                          records compared, inverter and register
+                                                                                                          dry runs, own checks, hand-off; 77 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
