@@ -94,6 +94,10 @@ xe_tile_spare_DESIGN ?= xe_tile
 xe_tile_spare_CONFIG ?= flow/spare/xe_tile.mk
 xe_tile_spare_FLOW_INPUTS ?= flow/spare/xe_tile.mk flow/spare/xe_tile_place.tcl $(SPARE_FLOW_SCRIPTS)
 xe_tile_spare_SDC_FILES ?= $(wildcard constraints/xe_tile_spare/*.sdc) $(wildcard constraints/xe_tile/*.sdc)
+# gatesyn lets an SDC read files in its own folder only, so under the level's own func.sdc it skips
+# the tile's common.sdc (SDC-002) and builds without port delays or margins. Synthesis reads the
+# tile's func.sdc, which gives the same clocks, and the layout keeps the level's own.
+xe_tile_spare_SDC ?= constraints/xe_tile/func.sdc
 
 # The spare top: release 1.2's patched RTL under release 1.2's clock, around the spare tile
 xe_top_spare_FILES ?= $(xe_top_stall_FILES)
@@ -104,6 +108,19 @@ xe_top_spare_MACROS ?= $(xe_top_MACROS)
 xe_top_spare_FLOW ?= flow/xe_top
 xe_top_spare_DESIGN ?= xe_top
 xe_top_spare_SDC_FILES ?= $(wildcard constraints/xe_top_spare/*.sdc) $(wildcard constraints/xe_top/*.sdc)
+# As for the spare tile, synthesis reads the top's func.sdc, so that it follows the top's common.sdc.
+xe_top_spare_SDC ?= constraints/xe_top/func.sdc
+
+# Release 1.5: release 1.2's patched RTL with the flags' clear, from the copies in build/clear. Its
+# netlist is the reference of the metal-only fix's equivalence and is never laid out. Synthesis reads
+# the top's func.sdc, as for the spare top.
+xe_top_clear_FILES ?= $(addprefix build/clear/,$(xe_top_FILES))
+xe_top_clear_TOP ?= $(xe_top_TOP)
+xe_top_clear_BLACKBOXES ?= $(xe_top_BLACKBOXES)
+xe_top_clear_GOAL ?= $(xe_top_GOAL)
+xe_top_clear_MACROS ?= $(xe_top_MACROS)
+xe_top_clear_SDC ?= constraints/xe_top/func.sdc
+xe_top_clear_SDC_FILES ?= $(xe_top_spare_SDC_FILES)
 
 # LIBRARIES
 STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -120,8 +137,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg
 
 # SYNTHESIS
 # Release 1.4 is laid out from release 1.2's netlists: the tile's, which release 1.2 keeps from 1.1,
-# and the resynthesized patched top of release 1.2's ECO. Synthesis of the same RTL under a level of
-# another name gave a different netlist (15,503 tile cells for 13,601), so the spare levels copy them.
+# and the resynthesized patched top of release 1.2's ECO, so the spare levels copy them.
 SYNTH_COPIED := xe_tile_spare=xe_tile xe_top_spare=xe_top_stall
 define synth_copy
 build/synth/$(1)/netlist.v: build/synth/$(2)/netlist.v
