@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/spare.mk
 -include tools/eco_metal.mk
+-include tools/clear.mk
 
 # TILE
 .PHONY: synth-tile floorplan-tile place-tile early-tile
@@ -187,11 +188,13 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
 # make signoff builds the newest release from a clean checkout and signs it off: release 1.4's
-# spare tile and top to GDS, the sign-off command on each, one whole run at a time, then the
-# project's own checks and floorplan targets of both levels, the spare cells' report, the
-# hand-off with the top's model check, and the metal-only ECO's dry run on both levels. Each
-# earlier release has a target of its own: make signoff-1.2 builds release 1.1's tile and top and
-# release 1.2's ECO on that top, and make signoff-1.3 the 160 MHz grade. Every step runs even when
+# spare tile and top to GDS, then release 1.5's metal-only fix of that top, the sign-off command on
+# the spare tile and on the fixed top, one whole run at a time, then the project's own checks and
+# floorplan targets of the fixed top, the spare report with the used spares, the mask comparison,
+# the paths through the used spares, the strict antenna deck on the fix's nets, the power by group,
+# and the hand-off with the top's model check. Each earlier release has a target of its own: make
+# signoff-1.2 builds release 1.1's tile and top and release 1.2's ECO on that top, make signoff-1.3
+# the 160 MHz grade, and make signoff-1.4 the spare base with its dry runs. Every step runs even when
 # an earlier one fails, and the target fails if any did.
 # Release 1.2's ECO stamps its inputs by their full paths, so make signoff-1.2 belongs in a fresh
 # clone: in a build that a clone at another path made, it would redo the ECO on that build's top.
@@ -201,10 +204,12 @@ SIGNOFF_STEPS_1.3 := signoff-tile-160 signoff-top-160 checks-160 check-targets-1
 SIGNOFF_STEPS_1.4 := signoff-tile-spare signoff-top-spare checks-spare check-targets-spare spare-report spare-report-bad-far handoff-1.4 \
 	check-model-top-1.4 eco-dry-tile eco-dry-top eco-dry-tile-paths eco-dry-top-paths eco-dry-tile-register \
 	eco-dry-top-register eco-dry-paths-bad
-SIGNOFF_RELEASES := 1.2 1.3 1.4
+SIGNOFF_STEPS_1.5 := signoff-tile-spare signoff-top-clear checks-clear check-targets-clear spare-report-clear masks-1.5 \
+	masks-bad clear-paths antenna-strict-clear power-groups handoff-1.5 check-model-top-1.5
+SIGNOFF_RELEASES := 1.2 1.3 1.4 1.5
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_RELEASES))
-signoff: signoff-1.4
+signoff: signoff-1.5
 
 $(addprefix signoff-,$(SIGNOFF_RELEASES)): signoff-%:
 	@status=0; \
@@ -421,6 +426,29 @@ spare-table:
 		xe_tile_spare build/xe_tile_spare/logs/ihp-sg13g2/xe_tile/base/3_3_place_gp.log build/checks/spare/xe_tile_spare.spares.tsv \
 		xe_top_spare build/xe_top_spare/logs/ihp-sg13g2/xe_top/base/3_3_place_gp.log build/checks/spare/xe_top_spare.spares.tsv \
 		> doc/spare_clusters.rst.new && mv doc/spare_clusters.rst.new doc/spare_clusters.rst
+
+# RELEASE 1.5: FLAGS THAT CLEAR AT AN APPLY
+# Release 1.2's patched RTL and bench stay as they are. Release 1.5's change is a patch to each of
+# them, applied to copies of the patched copies in build/clear, from which the reference synthesis,
+# the bench and the sign-off of the metal-only fix read.
+CLEAR_DIR := build/clear
+CLEAR_PATCHES := clear/rtl.patch clear/tb.patch
+
+$(CLEAR_DIR)/sources.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(CLEAR_PATCHES))
+
+$(CLEAR_DIR)/sources.done: $(CLEAR_DIR)/sources.sha $(ECO_DIR)/sources.done
+	rm -rf $(CLEAR_DIR)/rtl $(CLEAR_DIR)/tb
+	mkdir -p $(CLEAR_DIR)
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(CLEAR_DIR)/
+	for patch in $(CLEAR_PATCHES); do \
+		patch -s -d $(CLEAR_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: clear-sources synth-top-clear
+clear-sources: $(CLEAR_DIR)/sources.done
+build/synth/xe_top_clear/inputs.sha: $(CLEAR_DIR)/sources.done
+synth-top-clear: build/synth/xe_top_clear/netlist.v
 
 # SLACK BY CLOCK
 # The worst path of each clock and path group in each mode and corner, from the reports of each

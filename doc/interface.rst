@@ -383,17 +383,17 @@ accepting edge itself and 1 at every later update edge until the acknowledge has
      - align
      - ``clk``
      - A head packet is skipped because its index is older than another head's (rule 2)
-     - ``rst_n``
+     - ``rst_n``, and from release 1.5 an apply
    * - 1
      - length
      - ``clk``
      - A head packet is skipped for its length (rules 1 and 3)
-     - ``rst_n``
+     - ``rst_n``, and from release 1.5 an apply
    * - 2
      - overflow
      - ``clk``
      - A head packet that had more than 256 samples is skipped (rule 1)
-     - ``rst_n``
+     - ``rst_n``, and from release 1.5 an apply
    * - 3
      - refused
      - ``ring_clk``
@@ -409,7 +409,7 @@ accepting edge itself and 1 at every later update edge until the acknowledge has
      - ``clk``
      - At a ``clk`` edge the reader holds a block's last set because all seven dump slots are taken
        (see `Dump stream`_)
-     - ``rst_n``
+     - ``rst_n``, and from release 1.5 an apply
    * - 7:6
      -
      -
@@ -419,6 +419,18 @@ accepting edge itself and 1 at every later update edge until the acknowledge has
 Bits 0 to 3 and bit 5 are sticky. Bit 5 shows that backpressure on the dump stream has held a
 block back, before it reaches the inputs as a low ``ant_tready``. It stays 0 while every block finds
 a free slot, as in a sustained stream that takes every dump word at once.
+
+From release 1.5, bits 0, 1, 2 and 5 are also cleared when an accepted update applies, so that they
+report what happened under the configuration in force. The clear takes effect at the ``clk`` edge at
+which the active L changes (see `Apply`_), and it clears all four bits at that one edge. An event of
+the same cycle sets its bit at that edge, so the set wins over the clear. A skip never falls in the
+cycle of an apply, because a head check either starts a block or skips heads, so only bit 5 can set
+in the cycle of an apply. A refused update clears nothing, and bits 3 and 4 are not affected by an
+apply.
+
+A clear reaches the status through the same synchronizers as a set. At an update edge, a flag shows
+its value as it was three ``ring_clk`` periods before the edge; a set or a clear within those three
+periods may or may not show. Releases 1.1 to 1.4 clear the four bits by ``rst_n`` only.
 
 
 Apply
@@ -457,6 +469,9 @@ packets is taken, with the reader idle.
 * An apply on a bubble is on ``bus_in`` of ``u_tile0`` two cycles after the update is ready.
 * The compute side acknowledges at the edge that ends the fifth cycle after the one in which the
   apply set or bubble is on ``bus_in`` of ``u_tile0``, when the last tile has loaded its pair map.
+* From release 1.5, status bits 0, 1, 2 and 5 clear at the edge at which the active L changes: the
+  edge that ends cycle 8 for an applying block, and for an apply on a bubble the edge that ends the
+  first cycle in which the update is ready and the bubble's conditions hold.
   Status bit 4 reads 0 from the third ``ring_clk`` edge after that, or the fourth where the
   synchronizer resolves late.
 

@@ -156,8 +156,9 @@ proc ::eco_query {} {
     read_db [::eco_env ECO_DB_IN]
     read_sdc [::eco_env ECO_SDC]
     read_spef [::eco_env ECO_SPEF]
-    if {[::eco_env ECO_KIND inverters] eq "register"} {
-        return [::eco_query_register]
+    switch -- [::eco_env ECO_KIND inverters] {
+        register { return [::eco_query_register] }
+        clear { return [::eco_query_clear] }
     }
     set block [ord::get_db_block]
     set reach [::eco_env ECO_REACH 60]
@@ -393,8 +394,9 @@ proc ::eco_query_register {} {
 # loses its wires, and the cells stay exactly as they are.
 proc ::eco_edit {} {
     read_db [::eco_env ECO_DB_IN]
-    if {[::eco_env ECO_KIND inverters] eq "register"} {
-        return [::eco_edit_register]
+    switch -- [::eco_env ECO_KIND inverters] {
+        register { return [::eco_edit_register] }
+        clear { return [::eco_edit_clear] }
     }
     set block [ord::get_db_block]
     set prefix [::eco_env ECO_NAME eco_metal]
@@ -576,6 +578,399 @@ proc ::eco_edit_register {} {
         $object setDoNotTouch 1
     }
     utl::info FLW 979 "eco_metal: [$spare getName] copies [$register getName] and drives [::eco_env ECO_LOADS]"
+    ::edit_finish $block $before $places
+}
+
+# A spare gate is unused while every input hangs on a tie cell and every output is open.
+proc ::spare_gate_unused {inst} {
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[$iterm getNet] ne "NULL"} {
+                return 0
+            }
+        } elseif {![::tied [$iterm getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A pin is shut in where a clock net or a net with a non-default rule, which the route always holds,
+# has wire on the lowest routing layer or its via over the pin. The top routes no Metal1, so such a
+# pin has no access point.
+proc ::pin_shut {iterm} {
+    set pin [$iterm getBBox]
+    set grow [ord::microns_to_dbu 0.3]
+    set x1 [expr {[$pin xMin] - $grow}]
+    set y1 [expr {[$pin yMin] - $grow}]
+    set x2 [expr {[$pin xMax] + $grow}]
+    set y2 [expr {[$pin yMax] + $grow}]
+    set lowest [::eco_env ECO_LOWEST_LAYER Metal2]
+    if {![info exists ::held_shapes]} {
+        set ::held_shapes {}
+        set shape [odb::dbShape]
+        set shapes [odb::dbWireShapeItr]
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"
+                || ([$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL")} {
+                continue
+            }
+            $shapes begin [$net getWire]
+            while {[$shapes next $shape]} {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] eq $lowest} {
+                    set box [$shape getBox]
+                    lappend ::held_shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach held $::held_shapes {
+        lassign $held name bx1 by1 bx2 by2
+        if {$bx1 < $x2 && $x1 < $bx2 && $by1 < $y2 && $y1 < $by2} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Polarity of an output in one input, from the Liberty function over every value of the other
+# inputs: 1 where the output never falls as the input rises, -1 where it never rises, 0 otherwise.
+proc ::pin_polarity {inst input} {
+    set master [[$inst getMaster] getName]
+    set function ""
+    foreach pin [get_lib_pins */$master/*] {
+        if {[get_property $pin direction] eq "output"} {
+            set function [get_property $pin function]
+        }
+    }
+    if {$function eq ""} {
+        ::eco_fail "$master has no output function"
+    }
+    set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+    if {[lsearch -exact $names $input] < 0} {
+        return 0
+    }
+    set others [lsearch -all -inline -not -exact $names $input]
+    set expression [string map {* && + || ! !} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$value(&)}]]
+    set rises 0
+    set falls 0
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+        foreach name $others bit [lrange [split [format %016b $code] ""] end-[expr {[llength $others] - 1}] end] {
+            set value($name) $bit
+        }
+        set value($input) 0
+        set low [expr $expression]
+        set value($input) 1
+        set high [expr $expression]
+        if {$high > $low} {
+            set rises 1
+        } elseif {$high < $low} {
+            set falls 1
+        }
+    }
+    if {$rises && !$falls} {
+        return 1
+    }
+    if {$falls && !$rises} {
+        return -1
+    }
+    return 0
+}
+
+# Registers whose data input a net reaches through at most depth cells of logic
+proc ::registers_reached {net depth} {
+    set reached {}
+    set front [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set level 0} {$level <= $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach current $front {
+            foreach load [::loads_of $current] {
+                set inst [$load getInst]
+                if {[::is_sequential $inst]} {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        dict set reached [$inst getName] 1
+                    }
+                    continue
+                }
+                if {![::is_logic $inst]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    set out [$output getNet]
+                    if {[$output isOutputSignal] && $out ne "NULL" && ![dict exists $seen [$out getName]]} {
+                        dict set seen [$out getName] 1
+                        lappend next $out
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $reached]
+}
+
+# QUERY, CLEAR
+# Finds what a clear of sticky flags at an apply wires up. The apply term is the output of the one
+# gate that the apply decision (ECO_APPLY_SOURCE, a register's output net) drives and from which
+# every register of ECO_APPLY_TARGETS is reached within ECO_APPLY_DEPTH cells, and it must fall
+# as the decision rises, so that it is low in the cycle of an apply. Each flag (ECO_FLAGS, the
+# registers' output nets) must hold through one input of the gate that drives its data input, and
+# the gate must be positive in it: that input then takes the flag ANDed with the apply term, from
+# an unused spare and2, a spare mux2 with its other input tied low, or a spare nand2 and inverter
+# of one cluster. The nearest free gates
+# are taken, flag by flag, within ECO_REACH um of register, gate and apply term.
+proc ::eco_query_clear {} {
+    set block [ord::get_db_block]
+    set reach [::eco_env ECO_REACH 200]
+
+    # Apply term
+    set source [$block findNet [::eco_env ECO_APPLY_SOURCE]]
+    if {$source eq "NULL"} {
+        ::eco_fail "[::eco_env ECO_APPLY_SOURCE] is no net of the design"
+    }
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {[::is_sequential $inst] && [string match [::eco_env ECO_APPLY_TARGETS] [$inst getName]]} {
+            lappend targets [$inst getName]
+        }
+    }
+    if {![llength $targets]} {
+        ::eco_fail "no register matches [::eco_env ECO_APPLY_TARGETS]"
+    }
+    set terms {}
+    foreach load [::loads_of $source] {
+        set gate [$load getInst]
+        if {![::is_logic $gate]} {
+            continue
+        }
+        foreach output [$gate getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set reached [::registers_reached $net [::eco_env ECO_APPLY_DEPTH 8]]
+            set missing 0
+            foreach target $targets {
+                if {[lsearch -exact $reached $target] < 0} {
+                    incr missing
+                }
+            }
+            if {!$missing} {
+                lappend terms [list $net $gate [[$load getMTerm] getName]]
+            }
+        }
+    }
+    if {[llength $terms] != 1} {
+        ::eco_fail "[llength $terms] gates after [$source getName] reach all [llength $targets] registers of [::eco_env ECO_APPLY_TARGETS], not one"
+    }
+    lassign [lindex $terms 0] apply apply_gate apply_input
+    if {[::pin_polarity $apply_gate $apply_input] != -1} {
+        ::eco_fail "[$apply getName] does not fall as [$source getName] rises"
+    }
+    set apply_at [::centre $apply_gate]
+    utl::info FLW 980 "eco_metal: apply term [$apply getName] from [$apply_gate getName] ([[$apply_gate getMaster] getName]),\
+        low in the cycle of an apply, reaches [llength $targets] registers of [::eco_env ECO_APPLY_TARGETS]"
+
+    # Free gates
+    set ands {}
+    set nands {}
+    set inverters {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_\d+)_(and|nand|inv|mux)\d+$} [$inst getName] -> cluster kind] || ![::spare_gate_unused $inst]} {
+            continue
+        }
+        if {$kind eq "mux"} {
+            set tie [[lindex [::driver_of [[$inst findITerm A0] getNet]] 0] getInst]
+            if {![string match sg13g2_tielo* [[$tie getMaster] getName]]} {
+                continue
+            }
+        }
+        set shut ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [set shut [::pin_shut $iterm]] ne ""} {
+                utl::info FLW 984 "eco_metal: [::pin_name $iterm] lies under $shut, which the route holds"
+                break
+            }
+        }
+        if {$shut ne ""} {
+            continue
+        }
+        lappend [dict get {and ands mux ands nand nands inv inverters} $kind] [list [$inst getName] $cluster [::centre $inst]]
+    }
+    utl::info FLW 981 "eco_metal: [llength $ands] and2 or mux2 with a low input, [llength $nands] nand2 and [llength $inverters] inverters unused"
+
+    # Flags
+    set clears {}
+    set spares {}
+    set used {}
+    foreach name [::eco_env ECO_FLAGS] {
+        set q [$block findNet $name]
+        if {$q eq "NULL" || [llength [::driver_of $q]] != 1} {
+            ::eco_fail "$name is no driven net of the design"
+        }
+        set register [[lindex [::driver_of $q] 0] getInst]
+        if {![::is_sequential $register]} {
+            ::eco_fail "$name is not a register's output"
+        }
+        set d [[$register findITerm D] getNet]
+        set gate [[lindex [::driver_of $d] 0] getInst]
+        set holds {}
+        foreach load [::loads_of $q] {
+            if {[$load getInst] eq $gate} {
+                lappend holds $load
+            }
+        }
+        if {[llength $holds] != 1 || [::pin_polarity $gate [[[lindex $holds 0] getMTerm] getName]] != 1} {
+            ::eco_fail "$name does not hold through one positive input of [$gate getName], which drives its data input"
+        }
+        set hold [lindex $holds 0]
+        set at [list [::centre $register] [::centre $gate] $apply_at]
+
+        set best {}
+        foreach candidate $ands {
+            lassign $candidate spare cluster place
+            if {[dict exists $used $spare]} {
+                continue
+            }
+            set far 0.0
+            set wire 0.0
+            foreach point $at {
+                set far [expr {max($far, [::distance_um $point $place])}]
+                set wire [expr {$wire + [::distance_um $point $place]}]
+            }
+            if {$far <= $reach && ($best eq "" || $wire < [lindex $best 0])} {
+                set best [list $wire $far $spare]
+            }
+        }
+        foreach candidate $nands {
+            lassign $candidate spare cluster place
+            if {[dict exists $used $spare]} {
+                continue
+            }
+            foreach partner $inverters {
+                lassign $partner inverter partner_cluster partner_place
+                if {$partner_cluster ne $cluster || [dict exists $used $inverter]} {
+                    continue
+                }
+                set far 0.0
+                set wire [::distance_um $place $partner_place]
+                foreach point [lrange $at 0 end] {
+                    set far [expr {max($far, [::distance_um $point $place])}]
+                }
+                set wire [expr {$wire + [::distance_um [lindex $at 0] $place] + [::distance_um $apply_at $place] \
+                    + [::distance_um [lindex $at 1] $partner_place]}]
+                if {$far <= $reach && ($best eq "" || $wire < [lindex $best 0])} {
+                    set best [list $wire $far $spare $inverter]
+                }
+            }
+        }
+        if {$best eq ""} {
+            ::eco_fail "no free and2, or nand2 and inverter, within $reach um of $name"
+        }
+        set gates [lrange $best 2 end]
+        foreach spare $gates {
+            dict set used $spare 1
+            lappend spares $spare
+        }
+        lappend clears "$name:[::pin_name $hold]:[join $gates ,]"
+        utl::info FLW 982 [format "eco_metal: %s holds through %s, takes %s, %.1f um of wire, farthest %.1f um" \
+            $name [::pin_name $hold] [join $gates " and "] [lindex $best 0] [lindex $best 1]]
+    }
+
+    set channel [open [::eco_env ECO_PICK] w]
+    puts $channel "export ECO_APPLY='[$apply getName]'"
+    puts $channel "export ECO_CLEARS='[join $clears]'"
+    puts $channel "export ECO_SPARES='[join $spares]'"
+    close $channel
+}
+
+# EDIT, CLEAR
+# Each flag's hold input leaves the flag for a spare gate that ANDs the flag with the apply term
+# (ECO_APPLY): an and2, or a nand2 into an inverter. The gates' inputs leave their ties.
+proc ::eco_edit_clear {} {
+    set block [ord::get_db_block]
+    set apply [$block findNet [::eco_env ECO_APPLY]]
+    if {$apply eq "NULL"} {
+        ::eco_fail "[::eco_env ECO_APPLY] is no net of the design"
+    }
+    set edits {}
+    foreach entry [::eco_env ECO_CLEARS] {
+        lassign [split $entry :] name pin gates
+        set q [$block findNet $name]
+        set hold [$block findITerm $pin]
+        if {$q eq "NULL" || $hold eq "NULL" || [$hold getNet] ne $q} {
+            ::eco_fail "$pin is no load of $name"
+        }
+        set cells {}
+        foreach gate [split $gates ,] {
+            set inst [$block findInst $gate]
+            if {![::spare_gate_unused $inst]} {
+                ::eco_fail "$gate is no unused spare gate"
+            }
+            lappend cells $inst
+        }
+        set kinds [lmap inst $cells {regsub {_\d+$} [[$inst getMaster] getName] {}}]
+        if {$kinds ni {sg13g2_and2 sg13g2_mux2 {sg13g2_nand2 sg13g2_inv}}} {
+            ::eco_fail "$gates is neither an and2, a mux2 nor a nand2 and an inverter"
+        }
+        lappend edits [list $name $q $hold $cells]
+    }
+    lassign [::edit_start $block] before places
+
+    foreach edit $edits {
+        lassign $edit name q hold cells
+        set flag [lindex [split $name .] end]
+        set marked {}
+        foreach object [list $q $apply {*}$cells] {
+            if {[$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend marked $object
+            }
+        }
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend marked $net
+                }
+            }
+        }
+
+        # A mux2 keeps its low input A0 and passes the flag on A1 while the apply term is high.
+        set gate [lindex $cells 0]
+        set inputs [expr {[string match sg13g2_mux2* [[$gate getMaster] getName]] ? {A1 S} : {A B}}]
+        [$gate findITerm [lindex $inputs 0]] disconnect
+        [$gate findITerm [lindex $inputs 0]] connect $q
+        [$gate findITerm [lindex $inputs 1]] disconnect
+        [$gate findITerm [lindex $inputs 1]] connect $apply
+        $hold disconnect
+        set kept [odb::dbNet_create $block eco_clear_${flag}]
+        if {[llength $cells] == 1} {
+            [$gate findITerm X] connect $kept
+        } else {
+            set inverter [lindex $cells 1]
+            set inverted [odb::dbNet_create $block eco_clear_${flag}_n]
+            [$gate findITerm Y] connect $inverted
+            [$inverter findITerm A] disconnect
+            [$inverter findITerm A] connect $inverted
+            [$inverter findITerm Y] connect $kept
+        }
+        $hold connect $kept
+
+        foreach object $marked {
+            $object setDoNotTouch 1
+        }
+        utl::info FLW 983 "eco_metal: [::pin_name $hold] takes $name and [$apply getName] through\
+            [join [lmap inst $cells {$inst getName}] { and }]"
+    }
     ::edit_finish $block $before $places
 }
 
