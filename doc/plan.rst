@@ -1430,3 +1430,121 @@ register, with 0.88 to 1.36 ns to spare. The inputs cannot be registered by the 
 every beat taken up to and including the edge that sets it (interface specification, section
 Deskew FIFOs). The record of the base gives the worst path
 from each antenna's inputs to its ready register at 7.27 ns (``make ready-paths``).
+
+
+Flags that clear at an apply (release 1.5)
+------------------------------------------
+
+Release 1.5 clears status bits 0, 1, 2 and 5 (``align``, ``length``, ``overflow``, ``stall``)
+when an accepted update applies, so that they report what happened under the configuration in
+force (interface specification, sections Status and Apply). Until release 1.4 a change of L left
+bit 1 set until ``rst_n``, since packets of the new length that end before the update is ready are
+skipped by rule 1. The change is made as a fix after the base masks would be made: a metal-only
+change of release 1.4's routed top, after its timing ECO, on the spares that release 1.4 placed.
+The level is ``xe_top_clear``, its RTL module still ``xe_top``. The tile is release 1.4's
+``xe_tile_spare`` with its views as they are, and clocks, modes, constraints, ports, pins, pin
+order, outline and grid are release 1.4's top's.
+
+RTL change
+~~~~~~~~~~
+
+Release 1.2's patched RTL and bench stay as they are. Release 1.5's change is ``clear/rtl.patch``
+and ``clear/tb.patch``, applied by make to copies of release 1.2's patched copies in
+``build/clear``, so that releases 1.1 to 1.4 rebuild as before.
+
+* ``xe_reader`` gets ``applying``, which is ``act_apply | idle_apply``, the term that already loads
+  the active L and clears ``armed``.
+* Each of ``flag_align``, ``flag_length`` and ``flag_overflow`` takes
+  ``(flag & ~applying) | (skipping & check_...)``, and ``flag_stall`` takes
+  ``(flag_stall & ~applying) | (last_load & ~block_room)``. The set term wins over the clear.
+* An assertion (``apply_not_on_skip``) states that a skip never falls in the cycle of an apply. A
+  head check either starts a block or skips heads, and a bubble apply needs the reader idle, so
+  only bit 5 can set in the cycle of an apply.
+
+Synthesis of the changed RTL (``make synth-top-clear``, 10,517 cells) is the reference of
+sign-off's equivalence; it is never laid out.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+In release 1.4's netlist each flag holds through one input of the gate that drives its data
+input: the ``B1`` input of an ``sg13g2_a21o_1`` for bits 0 to 2 and the ``A`` input of an
+``sg13g2_or2_1`` for bit 5. The change puts the flag ANDed with the inverted apply term on that
+input and leaves every other load of the flag (its synchronizer, its scan neighbour, a hold buffer)
+as it is. The inverted apply term exists: it is the output of the ``sg13g2_a21oi_1`` that drives
+the ``sg13g2_inv_4`` whose output selects the active L.
+
+The fix's query (``flow/spare/eco_metal.tcl``, kind clear) finds all of it by connection, not by
+the names that synthesis gave the gates:
+
+* the apply term is the output of the one gate after ``check_apply`` from which all nine
+  ``active_length`` registers are reached, and it must fall as ``check_apply`` rises, read from
+  the cell's Liberty function;
+* each flag's hold input is its one load on the gate that drives its data input, and that gate
+  must be positive in it;
+* the gates are the nearest unused spares: an ``and2``, a ``mux2`` whose other input is tied low
+  (the flag on ``A1``, the apply term on the select), or a ``nand2`` and an inverter of one
+  cluster, within 200 um of the flag register, its gate and the apply term;
+* a spare whose pin lies under a clock wire is passed over, since the route holds every clock net
+  and the top routes no Metal1, so such a pin has no access point. Seven of the 24 clusters' and2
+  are shut in this way, among them that of the cluster next to the reader.
+
+In release 1.4's top the query takes cluster 13 next to the reader for bits 0 to 2 (two nand2 and
+inverter pairs and the mux2) and cluster 6 next to ``flag_stall`` for bit 5 (its mux2). No cell is
+added, removed, moved or resized, and the scan chains do not change, since no register is used.
+
+Route and masks
+~~~~~~~~~~~~~~~
+
+Every net whose pins change loses its wires and is routed again in a scratch session in which
+every other net is held as special wiring, then merged into the edited database, as in release
+1.4's dry runs. The route starts with the top layer at Metal3 and widens it only where the route
+does not end clean. With every other net held, wire over the spare outputs shuts them in, so the
+route is run again with the nets that have wire on a connected pin free to give way, except those
+with wire above the route's top layer, which the router could not put back. Up to Metal3 one spare
+output stays shut in; up to Metal4 the route ends clean, and two neighbour nets give way. The fix
+thus changes Metal1 (pin access) to Metal4 and Via1 to Via3, and keeps Via4, Metal5 and the supply
+layers above. The base has no metal fill (the flow's density fill is off and the GDS merge adds
+none), so no fill is redone. A script compares release 1.4's and release 1.5's top GDS layer by
+layer (``scripts/gds_layers.py``, ``make masks-1.5``) and fails where a layer outside Metal1 to
+Metal5 and Via1 to Via4 differs; the record lists the masks that change.
+
+Timing
+~~~~~~
+
+The apply term is a weak gate's output, and the fix adds four gate inputs and about 160 um of wire
+to it. Its paths into the active L, ``armed`` and the flags, and the flags' own hold paths, keep
+far more than the fix budget of release 1.4's plan (0.55 ns), and the worst slack of the top does
+not change. Hold is judged at the fast corner. ``make clear-paths`` reports setup and hold of every
+path through a used spare.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - Metal-only: the spares are in place
+   * - ``nets_rerouted``
+     - 40
+     - Four flags, the apply term, up to eight new gate outputs and the ties that the spares leave,
+       about 15, and room for neighbours that give way at a pin
+   * - ``power_mw``
+     - 66.0
+     - Release 1.1's goal on the sustained workload at the typical corner, as for release 1.4
+
+Bench and faults
+~~~~~~~~~~~~~~~~
+
+The bench (release 1.2's with ``clear/tb.patch``) clears the model's flags at each apply and adds
+a directed test of the clear. All twelve bench faults of releases 1.1 and 1.2 are planted in the
+clear copies; the two of bit 5 are rewritten for the new flag logic. Three faults are new: one flag
+left out of the clear and the clear taking priority over a set, both in the RTL, and the fix wiring
+one flag's clear from the wrong net, which sign-off's equivalence must catch after the fix is run
+again with the fault in its script.

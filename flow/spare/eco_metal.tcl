@@ -1000,6 +1000,8 @@ proc ::eco_route {} {
         }
     }
 
+    # A net with wire above the route's top layer stays held, since the router could not put it back.
+    set top_level [[[ord::get_db_tech] findLayer [::eco_env ECO_MAX_LAYER]] getRoutingLevel]
     set held 0
     set released {}
     set shape [odb::dbShape]
@@ -1011,14 +1013,20 @@ proc ::eco_route {} {
         set wire [$net getWire]
         set boxes {}
         set near 0
+        set above 0
         $shapes begin $wire
         while {[$shapes next $shape]} {
             set box [$shape getBox]
             if {[$shape isVia]} {
-                lappend boxes [list via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] \
-                    {*}[$shape getViaXY]]
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                lappend boxes [list via $via {*}[$shape getViaXY]]
+                set layer [$via getTopLayer]
             } else {
-                lappend boxes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set layer [$shape getTechLayer]
+                lappend boxes [list wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            if {[$layer getRoutingLevel] > $top_level} {
+                set above 1
             }
             foreach pin $pins {
                 lassign $pin x1 y1 x2 y2
@@ -1027,7 +1035,7 @@ proc ::eco_route {} {
                 }
             }
         }
-        if {$near && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" && ![$net isDoNotTouch]} {
+        if {$near && !$above && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" && ![$net isDoNotTouch]} {
             lappend released [$net getName]
             continue
         }
