@@ -480,3 +480,65 @@ check-outline-bad:
 			cat $(OUTLINE_BAD_DIR)/$$copy.log; echo "FAIL  outline check failed on $$copy, but not on the $$item"; exit 1; }; \
 	done
 	@echo "PASS  outline check fails on a die a row taller and on a core a row shorter"
+
+# RELEASE 1.5: FLAGS THAT CLEAR AT AN APPLY
+# The top's checks again on the metal-only fix of release 1.4's routed top: the clear copies of the
+# RTL and bench, the spare tile's netlist with release 1.5's reference netlist, and sign-off's export
+# and extraction of the fixed layout with the spare tile's. Logs go to build/checks/1.5. The tile is
+# release 1.4's, unchanged, so its own checks (scan-tile, model-tile, clock-insertion-tile) stand
+# from release 1.4 and are not run again.
+CHECK_CLEAR_TOP_SIGNOFF ?= build/signoff/xe_top_clear
+CHECK_CLEAR_DEF ?= build/xe_top_spare/results/ihp-sg13g2/xe_top/clear/6_final.def
+CHECK_CLEAR_DIR = $(CHECKS_DIR)/1.5
+CHECK_CLEAR_SETTINGS = CHECKS_DIR=$(CHECK_CLEAR_DIR) CHECK_PERIOD_NS=$(call level_period,xe_top_clear) \
+	BENCH_PERIOD_NS=$(call level_period,xe_top_clear) \
+	CHECK_TILE_SIGNOFF=$(CHECK_SPARE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(CHECK_CLEAR_TOP_SIGNOFF) \
+	CHECK_TILE_NETLIST=$(CHECK_SPARE_TILE_SIGNOFF)/layout/final.v CHECK_TOP_NETLIST=$(CHECK_CLEAR_TOP_SIGNOFF)/layout/final.v \
+	CHECK_TILE_VIEWS=$(CHECK_SPARE_TILE_VIEWS) FLAT_SDC=constraints/xe_top_spare/func.sdc \
+	CLOCK_TILE_SDC=constraints/xe_tile_spare/func.sdc
+CHECK_CLEAR_RTL = $(xe_top_clear_FILES)
+CHECK_CLEAR_NETLISTS ?= build/synth/xe_tile_spare/netlist.v build/synth/xe_top_clear/netlist.v
+CHECK_CLEAR_BENCH = $(addprefix build/clear/tb/,$(notdir $(BENCH_TB)))
+CHECK_CLEAR_PROBE = build/clear/tb/$(notdir $(BENCH_PROBE))
+CHECK_CLEAR_ITEMS := four-state-rtl-clear four-state-netlist-clear scan-top-clear flat-timing-clear \
+	clock-insertion-clear reach-clear rtl-breaks-clear outline-clear
+
+.PHONY: checks-clear check-layout-clear $(addprefix check-,$(CHECK_CLEAR_ITEMS))
+checks-clear: $(addprefix check-,$(CHECK_CLEAR_ITEMS))
+
+# The checks of the layout read sign-off's export, which must be of the fixed layout and not of
+# release 1.4's, whose sign-off folder holds the same files. The export lacks only the layout
+# tool's first line.
+check-layout-clear:
+	$(call require,$(CHECK_CLEAR_DEF) $(CHECK_CLEAR_TOP_SIGNOFF)/layout/final.def)
+	@[ "$$(grep -v '^# generated-by: ' $(CHECK_CLEAR_DEF) | sha256sum)" = \
+		"$$(grep -v '^# generated-by: ' $(CHECK_CLEAR_TOP_SIGNOFF)/layout/final.def | sha256sum)" ] || { \
+		echo "FAIL  $(CHECK_CLEAR_TOP_SIGNOFF)/layout/final.def is not exported from $(CHECK_CLEAR_DEF)"; exit 1; }
+	@echo "PASS  $(CHECK_CLEAR_TOP_SIGNOFF)/layout is the export of $(CHECK_CLEAR_DEF)"
+
+check-four-state-rtl-clear:
+	@$(MAKE) --no-print-directory check-four-state-rtl $(CHECK_CLEAR_SETTINGS) FOUR_STATE_RTL="$(CHECK_CLEAR_RTL)"
+
+check-four-state-netlist-clear:
+	@$(MAKE) --no-print-directory check-four-state-netlist $(CHECK_CLEAR_SETTINGS) FOUR_STATE_NETLISTS="$(CHECK_CLEAR_NETLISTS)"
+
+check-scan-top-clear check-flat-timing-clear check-clock-insertion-clear: %-clear: check-layout-clear
+	@$(MAKE) --no-print-directory $* $(CHECK_CLEAR_SETTINGS)
+
+# Release 1.5's patch moves the lines around the break cases, so the copies take them with fuzz as
+# release 1.4's did.
+check-rtl-breaks-clear:
+	$(call require,$(CHECK_CLEAR_RTL) $(CHECK_CLEAR_BENCH))
+	@$(MAKE) --no-print-directory check-rtl-breaks $(CHECK_CLEAR_SETTINGS) RTL_BREAK_DIR=$(CHECK_CLEAR_DIR)/rtl_break \
+		RTL_BREAK_SOURCE=build/clear/rtl RTL_BREAK_PATCH_OPTIONS=--fuzz=3 BENCH_TB="$(CHECK_CLEAR_BENCH)"
+
+check-reach-clear:
+	$(call require,$(CHECK_CLEAR_RTL) $(CHECK_CLEAR_BENCH) $(CHECK_CLEAR_PROBE))
+	@$(MAKE) --no-print-directory check-reach $(CHECK_CLEAR_SETTINGS) REACH_DIR=$(CHECK_CLEAR_DIR)/reach \
+		xe_top_FILES="$(CHECK_CLEAR_RTL)" BENCH_TB="$(CHECK_CLEAR_BENCH)" BENCH_PROBE=$(CHECK_CLEAR_PROBE)
+
+# The fix changes only wires, so the fixed top keeps release 1.2's outline.
+check-outline-clear:
+	$(call require,$(CHECK_CLEAR_DEF) $(CELL_LEF) flow/xe_top/config.mk)
+	@echo "die and core in um, then release 1.2's"
+	@$(call outline_check,xe_top_clear,$(CHECK_CLEAR_DEF),flow/xe_top/config.mk)

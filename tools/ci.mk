@@ -17,7 +17,7 @@ CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall ci-function-top-160 \
 	ci-function-spare \
-	check-targets check-targets-160 check-targets-spare \
+	check-targets check-targets-160 check-targets-spare check-targets-clear \
 	check-bad-inputs
 
 ci:
@@ -205,6 +205,16 @@ check-targets-spare: build/xe_tile_spare/place.done
 	$(call need,$(SPARE_TOP_DEF),make place-top-spare)
 	$(call target_checks,xe_tile,$(SPARE_TILE_DEF),flow/xe_tile/config.mk,$(CI_LEF_TILE),$(CI_LIB_TILE))
 	$(call target_checks,xe_top,$(SPARE_TOP_DEF),flow/xe_top/config.mk,$(SPARE_LEF_TOP),$(SPARE_LIB_TOP))
+
+# Release 1.5's fixed top, routed, with the spare tile's views. Its tile is release 1.4's, whose
+# targets check-targets-spare holds. The routed DEF adds the clock tree, the repair buffers and the
+# fill, which the checks pass over, and the wires, which the layer and keep-out checks then see
+# where a placed DEF has none.
+TARGETS_CLEAR_DEF := build/xe_top_spare/results/ihp-sg13g2/xe_top/clear/6_final.def
+
+check-targets-clear:
+	$(call need,$(TARGETS_CLEAR_DEF),make top-clear)
+	$(call target_checks,xe_top,$(TARGETS_CLEAR_DEF),flow/xe_top/config.mk,$(SPARE_LEF_TOP),$(SPARE_LIB_TOP))
 
 # BAD INPUTS
 # Each damaged input must make its check fail with the expected line.

@@ -166,3 +166,15 @@ eco-dry-top-paths:
 	$(call eco_dry_paths,build/signoff/xe_top_spare.$(ECO_DRY_OUT_SUFFIX),xe_top,constraints/xe_top_spare/func.sdc,\
 		$(ECO_DRY_TOP_WORK),$(ECO_DRY_TOP_LIBS),\
 		$(STDCELL_FAST) $(call macro_fast,$(xe_top_MACROS)) $(ECO_DRY_TOP_VIEWS)/xe_tile_fast.lib)
+
+# RELEASE 1.5
+# The paths through the spares that the fix of release 1.5 wired, on sign-off's export and
+# extraction of the fixed top. The fix's pick in its work folder (tools/clear.mk) names them.
+CLEAR_PATHS_SIGNOFF ?= build/signoff/xe_top_clear
+CLEAR_PATHS_WORK ?= $(ECO_DRY_TOP_BUILD)/objects/ihp-sg13g2/xe_top/clear/eco_metal
+
+.PHONY: clear-paths
+clear-paths:
+	$(call eco_require,$(CLEAR_PATHS_WORK)/pick.sh $(CLEAR_PATHS_SIGNOFF)/layout/final.v)
+	$(call eco_dry_paths,$(CLEAR_PATHS_SIGNOFF),xe_top,constraints/xe_top_spare/func.sdc,$(CLEAR_PATHS_WORK),\
+		$(ECO_DRY_TOP_LIBS),$(STDCELL_FAST) $(call macro_fast,$(xe_top_MACROS)) $(ECO_DRY_TOP_VIEWS)/xe_tile_fast.lib)

@@ -8,11 +8,12 @@ HANDOFF_TIMEOUT ?= 1800
 HANDOFF_CORNERS := slow typ fast
 
 # Release 1.2 is release 1.1's tile with the stall variant of the top, and only that top is
-# delivered, since both releases name it xe_top. Release 1.3 is the 160 MHz grade and release 1.4
-# the spare base, whose hand-offs lie beside release 1.2's. make handoff builds all three;
-# HANDOFF_RELEASE=1.1 (or 1.2, 1.3, 1.4) builds one, release 1.1's from the top after its timing
-# ECO, in a folder of its own.
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3 1.4)
+# delivered, since both releases name it xe_top. Release 1.3 is the 160 MHz grade, release 1.4
+# the spare base and release 1.5 the metal-only fix of the spare top with release 1.4's tile, whose
+# hand-offs lie beside release 1.2's. make handoff builds all four, in order, so that release 1.5's
+# tile is compared with release 1.4's hand-off; HANDOFF_RELEASE=1.1 (or 1.2 to 1.5) builds one,
+# release 1.1's from the top after its timing ECO, in a folder of its own.
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3 1.4 1.5)
 HANDOFF_RELEASE ?= 1.2
 HANDOFF_TILE_LEVEL ?= xe_tile
 HANDOFF_TOP_LEVEL ?= xe_top
@@ -23,6 +24,8 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top
 HANDOFF_TOP_SYNTH ?= build/synth/xe_top/netlist.v
 else ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_LEVEL := xe_top_stall
+HANDOFF_TOP_CONSTRAINTS := xe_top
 HANDOFF_TOP_RESULTS ?= build/xe_top/results/ihp-sg13g2/xe_top/stall
 HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_stall
 HANDOFF_TOP_SYNTH ?= build/synth/xe_top_stall/netlist.v
@@ -40,11 +43,29 @@ HANDOFF_TOP_LEVEL := xe_top_spare
 HANDOFF_TOP_RESULTS ?= build/xe_top_spare/results/ihp-sg13g2/xe_top/eco
 HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_spare
 HANDOFF_TOP_SYNTH ?= build/synth/xe_top_spare/netlist.v
+HANDOFF_TOP_SPARES ?= $(or $(SPARE_LIST_TOP),build/checks/spare/xe_top_spare.spares.tsv)
+else ifeq ($(HANDOFF_RELEASE),1.5)
+HANDOFF_DIR ?= build/handoff-1.5
+HANDOFF_TILE_LEVEL := xe_tile_spare
+HANDOFF_TOP_LEVEL := xe_top_clear
+HANDOFF_TOP_CONSTRAINTS := xe_top_spare
+HANDOFF_TOP_RESULTS ?= build/xe_top_spare/results/ihp-sg13g2/xe_top/clear
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_clear
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top_clear/netlist.v
+HANDOFF_TOP_SPARES ?= $(or $(SPARE_LIST_CLEAR),build/checks/spare/xe_top_clear.spares.tsv)
+HANDOFF_MASKS ?= build/records/masks_1.5.txt
+# Release 1.4's hand-off where the build holds it (make handoff builds it first); make signoff builds
+# release 1.5 alone, and its manifest then says that the tile was not compared.
+HANDOFF_TILE_REFERENCE ?= $(wildcard build/handoff-1.4)
+HANDOFF_TILE_COMPARED := 1
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1, 1.2, 1.3 and 1.4 have a hand-off)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1 to 1.5 have a hand-off)
 endif
+# A level's name is not always a folder of constraints: the fix of release 1.5 has no build or
+# constraints of its own and is laid out and constrained as the spare top.
+HANDOFF_TOP_CONSTRAINTS ?= $(HANDOFF_TOP_LEVEL)
 handoff_level_xe_tile = $(HANDOFF_TILE_LEVEL)
-handoff_level_xe_top = $(HANDOFF_TOP_LEVEL)
+handoff_level_xe_top = $(HANDOFF_TOP_CONSTRAINTS)
 HANDOFF_NEW = $(HANDOFF_DIR).new
 
 # Inputs, which point elsewhere (a snapshot of a full build, say) when given on the command line
@@ -77,13 +98,15 @@ HANDOFF_COPIES = \
 	xe_top/xe_top.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	xe_top/xe_top.pg.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
 	$(foreach c,$(HANDOFF_CORNERS),xe_top/xe_top_$(c).spef=$(call handoff_top_spef,$(c))) \
-	$(HANDOFF_SPARE_LISTS)
+	$(HANDOFF_SPARE_LISTS) \
+	$(if $(HANDOFF_MASKS),xe_top/xe_top_changed_masks.txt=$(HANDOFF_MASKS))
 
-# Release 1.4 also delivers each level's spare cells (instance, kind, location) as make spare-report
-# lists them from the signed-off layouts.
-HANDOFF_SPARE_LISTS = $(if $(filter 1.4,$(HANDOFF_RELEASE)),\
+# Releases 1.4 and 1.5 also deliver each level's spare cells (instance, kind, location, whether a
+# fix used it) as make spare-report and make spare-report-clear list them from the signed-off
+# layouts. Release 1.5 also delivers the list of the masks that its fix changed.
+HANDOFF_SPARE_LISTS = $(if $(HANDOFF_TOP_SPARES),\
 	xe_tile/xe_tile_spares.tsv=$(or $(SPARE_LIST_TILE),build/checks/spare/xe_tile_spare.spares.tsv) \
-	xe_top/xe_top_spares.tsv=$(or $(SPARE_LIST_TOP),build/checks/spare/xe_top_spare.spares.tsv))
+	xe_top/xe_top_spares.tsv=$(HANDOFF_TOP_SPARES))
 
 # Files written here: destination, then what writes it
 HANDOFF_WRITTEN = \
@@ -101,7 +124,7 @@ HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)
 	$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_TOP_RESULTS)/6_final.sdc \
 	$(HANDOFF_TOP_SIGNOFF)/layout/final.def \
 	$(HANDOFF_TOP_LEF) $(STDCELL_SLOW) $(STDCELL_FAST) \
-	constraints/$(HANDOFF_TILE_LEVEL)/shift.sdc constraints/$(HANDOFF_TOP_LEVEL)/shift.sdc \
+	constraints/$(HANDOFF_TILE_LEVEL)/shift.sdc constraints/$(HANDOFF_TOP_CONSTRAINTS)/shift.sdc \
 	doc/pin_order_xe_tile.rst doc/pin_order_xe_top.rst
 
 # The timer only warns where a constraint names an object that the layout lacks (STA-0349, -0351,
@@ -157,7 +180,7 @@ handoff:
 		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || status=1; done; exit $$status
 
 # One release's hand-off, and further down its top's model check, for the steps of make signoff
-HANDOFF_ALL := 1.1 1.2 1.3 1.4
+HANDOFF_ALL := 1.1 1.2 1.3 1.4 1.5
 .PHONY: $(addprefix handoff-,$(HANDOFF_ALL))
 $(addprefix handoff-,$(HANDOFF_ALL)): handoff-%:
 	@$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$*
@@ -205,14 +228,31 @@ handoff-release:
 	listed=$$(echo $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) | wc -w); \
 	[ $$count = $$listed ] || { echo "FAIL  handoff: $$count files in the folder, $$listed in the manifest"; exit 1; }
 
+# A release that keeps an earlier release's tile must deliver that release's tile files, byte for
+# byte, so they are compared with the earlier hand-off's manifest.
+	@if [ -n "$(HANDOFF_TILE_REFERENCE)" ]; then \
+		reference=$(HANDOFF_TILE_REFERENCE)/manifest.txt; \
+		[ -f $$reference ] || { echo "FAIL  handoff: no $$reference to compare the tile with; run make handoff first"; exit 1; }; \
+		awk '$$1 ~ /^xe_tile\// { print $$1, $$3 }' $$reference | sort > $(HANDOFF_NEW)/logs/tile_reference.txt; \
+		for file in $(HANDOFF_NEW)/xe_tile/*; do \
+			echo "xe_tile/$${file##*/} $$(sha256sum < $$file | cut -d' ' -f1)"; done | sort > $(HANDOFF_NEW)/logs/tile_files.txt; \
+		diff $(HANDOFF_NEW)/logs/tile_reference.txt $(HANDOFF_NEW)/logs/tile_files.txt | head -10 | grep . && { \
+			echo "FAIL  handoff: the tile's files differ from those in $$reference"; exit 1; }; \
+		echo "The tile's $$(wc -l < $(HANDOFF_NEW)/logs/tile_files.txt) files are those of $$reference, by their SHA-256." \
+			> $(HANDOFF_NEW)/logs/tile_reference_note.txt; \
+		cat $(HANDOFF_NEW)/logs/tile_reference_note.txt; \
+	fi
+
 # MANIFEST
-	@{ echo "Hand-off of release $(HANDOFF_RELEASE): xe_top and xe_tile"; \
+	@{ echo "Hand-off of release $(HANDOFF_RELEASE): xe_top (level $(HANDOFF_TOP_LEVEL)) and xe_tile (level $(HANDOFF_TILE_LEVEL))"; \
 		echo "commit $$(git rev-parse HEAD)"; \
 		changes=$$(git status --porcelain); \
 		if [ -z "$$changes" ]; then echo "working tree clean"; else \
 			echo "working tree dirty:"; echo "$$changes" | sed 's/^/    /'; fi; \
 		echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 		echo "The constraints have no set_driving_cell, as the Liberty views were written."; \
+		$(if $(HANDOFF_TILE_REFERENCE),cat $(HANDOFF_NEW)/logs/tile_reference_note.txt;,$(if $(HANDOFF_TILE_COMPARED),\
+			echo "The tile's files were not compared with release 1.4's hand-off, which this build does not hold.";)) \
 		echo; \
 		printf '%-30s %10s  %-64s  %s\n' File Bytes SHA-256 Source; \
 		for pair in $(HANDOFF_COPIES) $(HANDOFF_WRITTEN); do \

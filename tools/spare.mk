@@ -50,7 +50,7 @@ spare_require = @for file in $(1); do [ -f $$file ] || { echo "FAIL  missing inp
 define spare_run
 	@mkdir -p $(dir $(1))
 	@{ $(2) 2>&1; status=$$?; echo; echo "check-exit $$status"; } | head -c 20M > $(1); \
-		grep -E '^(PASS|FAIL|Error|\[ERROR)' $(1) | head -40; \
+		grep -E '^(PASS|FAIL|NOTE|Error|\[ERROR)' $(1) | head -40; \
 		grep -E '^(PASS|FAIL)  ' $(1) | awk '{ count[$$1]++ } END { printf "items: %d PASS, %d FAIL\n", count["PASS"], count["FAIL"] }'; \
 		status=$$(sed -n 's/^check-exit //p' $(1)); \
 		if [ "$$status" != 0 ]; then echo "FAIL  exit status $${status:-unknown}, log $(1)"; exit 1; fi; \
@@ -112,3 +112,43 @@ spare-report-bad-far:
 	@grep -qE '^PASS  clusters:' $(SPARE_FAR_DIR)/make.log && grep -qE '^FAIL  distance:' $(SPARE_FAR_DIR)/make.log || \
 		{ echo "FAIL  spare report failed on $(SPARE_FAR_EDIT), but not on the distance to clusters it found"; exit 1; }
 	@echo "PASS  spare report fails on the distance on $(SPARE_FAR_EDIT)"
+
+# RELEASE 1.5
+# The report on the fixed top, with the global route of the spare top's base run, which the fix
+# left as it was. The spares that the fix wired show as used, and the clusters that gave them are
+# then incomplete, so the distance item measures from the clusters that are still complete. That is
+# a figure for the next fix, and the bound of the base is not applied to it.
+SPARE_CLEAR_FINAL ?= $(SPARE_TOP_RESULTS)/clear/6_final.odb
+SPARE_LIST_CLEAR ?= $(SPARE_DIR)/xe_top_clear.spares.tsv
+
+.PHONY: spare-report-clear
+spare-report-clear:
+	$(call spare_require,$(SPARE_CLEAR_FINAL) $(SPARE_TOP_GRT) scripts/spare_report.tcl)
+	@echo "layout: $(SPARE_CLEAR_FINAL), global route: $(SPARE_TOP_GRT)"
+	$(call spare_run,$(SPARE_DIR)/xe_top_clear.log,SPARE_DISTANCE_JUDGED=0 $(call spare_session,$(SPARE_CLEAR_FINAL),$(SPARE_TOP_GRT),\
+		$(SPARE_LIST_CLEAR),$(SPARE_MAX_DISTANCE_TOP),$(SPARE_LAYERS_TOP),$(SPARE_CLUSTERS_TOP)))
+
+# POWER BY GROUP
+# The top's power on the workload by group with its spare cells apart, for releases 1.4 and 1.5
+# side by side, from each release's whole sign-off runs of the top and of its tile.
+POWER_GROUPS_RELEASES ?= 1.4 1.5
+power_groups_top_1.4 ?= build/signoff/xe_top_spare
+power_groups_tile_1.4 ?= build/signoff/xe_tile_spare
+power_groups_top_1.5 ?= build/signoff/xe_top_clear
+power_groups_tile_1.5 ?= build/signoff/xe_tile_spare
+POWER_GROUPS_OUT ?= build/records/power_groups.rst
+
+# make signoff builds release 1.5 alone, without release 1.4's whole top run.
+.PHONY: power-groups power-groups-1.5
+power-groups-1.5:
+	@$(MAKE) --no-print-directory power-groups POWER_GROUPS_RELEASES=1.5 POWER_GROUPS_OUT=build/records/power_groups-1.5.rst
+
+power-groups:
+	$(call spare_require,$(foreach release,$(POWER_GROUPS_RELEASES),$(power_groups_top_$(release))/report.json \
+		$(power_groups_top_$(release))/power/instances.tsv $(power_groups_tile_$(release))/report.json) scripts/power_table.py)
+	@mkdir -p $(dir $(POWER_GROUPS_OUT))
+	python3 scripts/power_table.py --spares $(foreach release,$(POWER_GROUPS_RELEASES),\
+		--run "Release $(release)" $(power_groups_top_$(release)) $(power_groups_tile_$(release))) \
+		> $(POWER_GROUPS_OUT).new || { rm -f $(POWER_GROUPS_OUT).new; exit 1; }
+	@mv $(POWER_GROUPS_OUT).new $(POWER_GROUPS_OUT)
+	@cat $(POWER_GROUPS_OUT)

@@ -369,3 +369,29 @@ top-spare-image:
 	    || { tail -5 $(TOP_BUILD)/spare-image.log; exit 1; }
 	convert $(TOP_BUILD)/spare_cells.png -fill none -stroke yellow -strokewidth 6 \
 	    -draw "$$(cat $(TOP_BUILD)/spare_cells.marks)" $(TOP_BUILD)/spare_cells_marked.png
+
+# Release 1.5's fixed top with the spares that its fix wired marked apart from the unused ones,
+# drawn into the build only. The picture script marks one set of cells, so it runs once for every
+# spare and once for the used ones, whose picture is not kept; the unused spares are the marks of
+# the first run that the second lacks.
+TOP_CLEAR_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/xe_top/clear
+TOP_CLEAR_PICK    = $(TOP_BUILD)/objects/ihp-sg13g2/xe_top/clear/eco_metal/pick.sh
+top_clear_image   = cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_CLEAR_RESULTS)/6_final.def \
+    ECO_PNG=$(TOP_BUILD)/$(1).png ECO_MARKS=$(TOP_BUILD)/$(1).marks ECO_CELLS="$(2)" ECO_AREA="$(TOP_SPARE_AREA)" \
+    TOP_LEFS="$(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+    $(foreach name,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(name).lef) $(TOP_TILE_LEF)" \
+    openroad -no_init -exit $(TOP_ROOT)/flow/xe_top/image_eco.tcl > $(TOP_BUILD)/$(1).log 2>&1 \
+    || { tail -5 $(TOP_BUILD)/$(1).log; exit 1; }
+
+.PHONY: top-clear-image
+top-clear-image:
+	@for file in $(TOP_CLEAR_RESULTS)/6_final.def $(TOP_CLEAR_PICK); do \
+	    [ -f $$file ] || { echo "FAIL  missing input $$file"; exit 1; }; done
+	$(call top_clear_image,clear_spares,$(TOP_SPARE_CELLS))
+	. $(TOP_CLEAR_PICK) && $(call top_clear_image,clear_used,$$ECO_SPARES)
+	rm $(TOP_BUILD)/clear_used.png
+	grep -vxF -f $(TOP_BUILD)/clear_used.marks $(TOP_BUILD)/clear_spares.marks > $(TOP_BUILD)/clear_unused.marks
+	@echo "spares marked: $$(wc -l < $(TOP_BUILD)/clear_used.marks) used, $$(wc -l < $(TOP_BUILD)/clear_unused.marks) unused"
+	convert $(TOP_BUILD)/clear_spares.png -fill none -stroke yellow -strokewidth 6 \
+	    -draw "$$(cat $(TOP_BUILD)/clear_unused.marks)" -stroke red -strokewidth 10 \
+	    -draw "$$(cat $(TOP_BUILD)/clear_used.marks)" $(TOP_BUILD)/clear_spares_marked.png
