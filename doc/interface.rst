@@ -422,15 +422,27 @@ a free slot, as in a sustained stream that takes every dump word at once.
 
 From release 1.5, bits 0, 1, 2 and 5 are also cleared when an accepted update applies, so that they
 report what happened under the configuration in force. The clear takes effect at the ``clk`` edge at
-which the active L changes (see `Apply`_), and it clears all four bits at that one edge. An event of
-the same cycle sets its bit at that edge, so the set wins over the clear. A skip never falls in the
-cycle of an apply, because a head check either starts a block or skips heads, so only bit 5 can set
-in the cycle of an apply. A refused update clears nothing, and bits 3 and 4 are not affected by an
-apply.
+which the active L is loaded (see `Apply`_), for all four bits at that one edge. The RTL lets an event
+of the same cycle set its bit at that edge, so the set would win over the clear, but no flag event
+falls in the cycle of an apply: a head check either starts a block or skips heads, an apply on a
+bubble needs the reader idle, and a block's last set cannot wait for a slot while the next block is
+decided, because that decision needs at least eight sets of the current block still to go. The order
+of a clear and a set in one cycle therefore cannot be seen at the ports. A refused update clears
+nothing, and bits 3 and 4 are not affected by an apply.
 
-A clear reaches the status through the same synchronizers as a set. At an update edge, a flag shows
-its value as it was three ``ring_clk`` periods before the edge; a set or a clear within those three
-periods may or may not show. Releases 1.1 to 1.4 clear the four bits by ``rst_n`` only.
+Every accepted update clears the flags when it applies, also one that loads the configuration that
+is already active, as a read of the status by an update does. An event that sets a flag after the
+read's synchronizer window and before the apply is therefore cleared without being read. Only a
+refused update reads the status without a clear, and it sets bit 3. After an apply, bit 5 can still
+set for the last set of the block before the applying block, which ran on the old configuration.
+
+A clear reaches the status through the same synchronizers as a set, one for each bit. At an update
+edge a flag shows the value that its synchronizer sampled two ``ring_clk`` edges earlier, so a set or
+a clear within three ``ring_clk`` periods before the update edge may or may not show, and each of
+the four bits may or may not show it on its own, so a read in that window can show some of the
+cleared bits still set. At the first update edge after the accepting edge at which bit 4 reads 0
+again, every bit shows the clear, and only events after the apply can have set it since. Releases 1.1 to 1.4 clear the four bits by
+``rst_n`` only.
 
 
 Apply
@@ -469,11 +481,12 @@ packets is taken, with the reader idle.
 * An apply on a bubble is on ``bus_in`` of ``u_tile0`` two cycles after the update is ready.
 * The compute side acknowledges at the edge that ends the fifth cycle after the one in which the
   apply set or bubble is on ``bus_in`` of ``u_tile0``, when the last tile has loaded its pair map.
-* From release 1.5, status bits 0, 1, 2 and 5 clear at the edge at which the active L changes: the
-  edge that ends cycle 8 for an applying block, and for an apply on a bubble the edge that ends the
-  first cycle in which the update is ready and the bubble's conditions hold.
   Status bit 4 reads 0 from the third ``ring_clk`` edge after that, or the fourth where the
   synchronizer resolves late.
+* From release 1.5, status bits 0, 1, 2 and 5 clear at the edge at which the active L is loaded,
+  also where the update keeps L: the edge that ends cycle 8 for an applying block, and for an apply
+  on a bubble the edge that ends the first cycle in which the update is ready and the bubble's
+  conditions hold. That edge comes at least seven ``clk`` cycles before the acknowledge.
 
 Seen from outside, the configuration changes once, at a block boundary in dump order. Every block
 whose first word is presented before the accepting edge uses the old configuration. At the latest,

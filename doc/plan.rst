@@ -164,6 +164,7 @@ these ways:
 * The update request (one per segment) is a toggle, brought into ``clk`` by a two-flop synchronizer
   in each segment, and the acknowledge comes back the same way.
 * The status flags are monotonic levels, each with its own two-flop synchronizer into ``ring_clk``.
+  From release 1.5 they also clear at an apply, and each bit still crosses on its own.
 * The shadows (the top's L and indices, each tile's pair map) are copied into ``clk`` registers only
   while the synchronized request says they are stable, which holds because no update is accepted
   while one is pending.
@@ -1457,9 +1458,11 @@ and ``clear/tb.patch``, applied by make to copies of release 1.2's patched copie
 * Each of ``flag_align``, ``flag_length`` and ``flag_overflow`` takes
   ``(flag & ~applying) | (skipping & check_...)``, and ``flag_stall`` takes
   ``(flag_stall & ~applying) | (last_load & ~block_room)``. The set term wins over the clear.
-* An assertion (``apply_not_on_skip``) states that a skip never falls in the cycle of an apply. A
-  head check either starts a block or skips heads, and a bubble apply needs the reader idle, so
-  only bit 5 can set in the cycle of an apply.
+* No flag event falls in the cycle of an apply: a head check either starts a block or skips heads,
+  a bubble apply needs the reader idle, and the next block is decided only while the current one
+  has at least eight sets to go, so its last set cannot be waiting for a slot. An assertion
+  (``apply_not_on_flag_event``) states it. The set's priority is therefore kept in the logic but
+  cannot be seen at the ports; equivalence, not the bench, proves that the fix keeps it.
 
 Synthesis of the changed RTL (``make synth-top-clear``, 10,517 cells) is the reference of
 sign-off's equivalence; it is never laid out.
@@ -1512,11 +1515,16 @@ Metal5 and Via1 to Via4 differs; the record lists the masks that change.
 Timing
 ~~~~~~
 
-The apply term is a weak gate's output, and the fix adds four gate inputs and about 160 um of wire
-to it. Its paths into the active L, ``armed`` and the flags, and the flags' own hold paths, keep
-far more than the fix budget of release 1.4's plan (0.55 ns), and the worst slack of the top does
-not change. Hold is judged at the fast corner. ``make clear-paths`` reports setup and hold of every
-path through a used spare.
+The apply term is the output of an ``sg13g2_a21oi_1``, and the fix adds four gate inputs and
+about 160 um of wire to it. That costs its own paths at the slow corner: the nine ``active_length``
+registers lose 0.32 ns (worst +1.101 to +0.778 ns) and ``armed`` 0.29 ns (+1.742 to +1.448 ns),
+within the fix budget of release 1.4's plan (0.55 ns). The flags' data inputs, which had 3.9 to
+4.6 ns, now end the apply term's path from FIFO 0's ``in_valid`` through the bubble apply, with
++1.093 to +1.142 ns. The top's worst slack (+0.613 ns) and hold at the fast corner (+0.098 ns) do
+not change, and the register data inputs under 1.1 ns go from 38 to 49 (figures of the fix's first
+layout, from sign-off's extraction). A spare ``buf_4`` after the apply term would shield the active
+L's paths, for one more spare and two more nets, and was not needed. ``make clear-paths`` reports
+setup and hold of every path through a used spare.
 
 Goals
 ~~~~~

@@ -247,9 +247,17 @@ if {![dict size $complete]} {
     set mean [expr {[tcl::mathop::+ {*}$sorted] / $count}]
     set percentile [lindex $sorted [expr {int(ceil(0.95 * $count)) - 1}]]
     lassign $worst name x y distance cluster
-    result [expr {$distance <= $max_distance}] distance [format \
-        "worst %s at %.2f %.2f, %.1f um from %s; mean %.1f um, 95th percentile %.1f um over %d registers; limit %.0f um" \
-        $name $x $y $distance $cluster $mean $percentile $count $max_distance]
+    set beyond [llength [lmap value $sorted {expr {$value > $max_distance ? 1 : [continue]}}]]
+    set figure [format \
+        "worst %s at %.2f %.2f, %.1f um from %s; mean %.1f um, 95th percentile %.1f um over %d registers, %d beyond the limit of %.0f um" \
+        $name $x $y $distance $cluster $mean $percentile $count $beyond $max_distance]
+    # A fixed layout has used up the clusters of its fix, so its distance is a figure for the next
+    # fix, not a property of the base that the bound was set for.
+    if {[setting SPARE_DISTANCE_JUDGED 1]} {
+        result [expr {$distance <= $max_distance}] distance $figure
+    } else {
+        puts [format "%-5s %-14s %s" NOTE "distance:" "$figure; reported, not judged, on a fixed layout"]
+    }
 }
 
 # SHARE OF CELL AREA

@@ -861,9 +861,10 @@ proc ::eco_query_clear {} {
                 }
                 set far 0.0
                 set wire [::distance_um $place $partner_place]
-                foreach point [lrange $at 0 end] {
+                foreach point $at {
                     set far [expr {max($far, [::distance_um $point $place])}]
                 }
+                set far [expr {max($far, [::distance_um [lindex $at 1] $partner_place])}]
                 set wire [expr {$wire + [::distance_um [lindex $at 0] $place] + [::distance_um $apply_at $place] \
                     + [::distance_um [lindex $at 1] $partner_place]}]
                 if {$far <= $reach && ($best eq "" || $wire < [lindex $best 0])} {
