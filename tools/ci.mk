@@ -16,7 +16,7 @@ CI_STEPS := tools function place-tile place-top placed-checks equivalence \
 CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall ci-function-top-160 \
-	ci-function-spare \
+	ci-function-spare ci-function-clear \
 	check-targets check-targets-160 check-targets-spare check-targets-clear \
 	check-bad-inputs
 
@@ -86,9 +86,9 @@ CI_STALL_CHECKS := lock,design,bench
 # The patched copies are prerequisites within one make, never made again by a make of each run: three
 # makes that rewrote the copies at once while other runs read them failed CI once.
 ci-function:
-	$(MAKE) --no-print-directory eco-sources grade-faults
+	$(MAKE) --no-print-directory eco-sources grade-faults clear-sources
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall \
-		ci-function-top-160 ci-function-spare
+		ci-function-top-160 ci-function-spare ci-function-clear
 
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
@@ -108,6 +108,11 @@ ci-function-top-160: eco-sources grade-faults
 ci-function-spare: eco-sources
 	signoff run signoff/xe_tile_spare.toml --only lock,design --out $(CI_DIR)/tile_spare -j $(CI_THREADS)
 	signoff run signoff/xe_top_spare.toml --only lock,design --out $(CI_DIR)/top_spare -j $(CI_THREADS)
+
+# Release 1.5 runs its own bench, release 1.2's with the clear's model and cases, on its patched
+# copies.
+ci-function-clear: clear-sources
+	signoff run signoff/xe_top_clear.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_clear -j $(CI_THREADS)
 
 # PLACEMENT
 # The tile runs through global placement, scan stitching and legal placement. The top is placed
