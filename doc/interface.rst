@@ -416,7 +416,7 @@ accepting edge itself and 1 at every later update edge until the acknowledge has
      - Always 0
      -
 
-Bits 0 to 3 and bit 5 are sticky. Bit 5 shows that backpressure on the dump stream has held a
+Bits 0 to 3 and bit 5 are sticky (from release 1.5, bits 0, 1, 2 and 5 up to the next apply). Bit 5 shows that backpressure on the dump stream has held a
 block back, before it reaches the inputs as a low ``ant_tready``. It stays 0 while every block finds
 a free slot, as in a sustained stream that takes every dump word at once.
 
@@ -623,7 +623,8 @@ shifted in a full configuration and issued an update (see `Apply`_).
 **ring_rst_n alone.** While ``ring_rst_n`` is low and up to E5, ``ring_shift`` and ``ring_update``
 are ignored, with no status load and no flag. All 329 ring bits and status bit 3 clear, so
 ``ring_out`` is 0. The shadows, a pending update (which still applies and is acknowledged), the active
-configuration, status bits 2:0, 4 and 5 and all traffic on ``clk`` are unaffected. E6 is the first edge
+configuration, status bits 2:0, 4 and 5 and all traffic on ``clk`` are unaffected (from release 1.5 the
+pending update's apply clears bits 2:0 and 5, as any apply does). E6 is the first edge
 at which ``ring_shift`` shifts and ``ring_update`` acts. With ``ring_shift`` and ``ring_in`` held high
 from E1, ``ring_out`` is 0 up to E334 and 1 after it. The ring reset leaves the L field at 0, so an
 update without a full shift first is refused.

@@ -1550,9 +1550,23 @@ Goals
 Bench and faults
 ~~~~~~~~~~~~~~~~
 
-The bench (release 1.2's with ``clear/tb.patch``) clears the model's flags at each apply and adds
-a directed test of the clear. All twelve bench faults of releases 1.1 and 1.2 are planted in the
-clear copies; the two of bit 5 are rewritten for the new flag logic. Three faults are new: one flag
-left out of the clear and the clear taking priority over a set, both in the RTL, and the fix wiring
-one flag's clear from the wrong net, which sign-off's equivalence must catch after the fix is run
-again with the fault in its script.
+The bench is release 1.2's with ``clear/tb.patch``. Its model clears the flags at each apply, over
+the window of edges that the interface specification gives (the seventh or eighth ``clk`` edge
+after the accepting edge for a bubble, from the edge that ends cycle 8 up to the block's first word
+for a block start), and it accepts either value only inside that window and the synchronizer's
+three ``ring_clk`` periods. Sign-off allows twelve runs, so two existing runs go on with the
+clear's directed cases after a restart of both resets: ``ring_release`` (seed 7) with a refused
+update, an apply at a block start and on a bubble, one that keeps L, two in a row and a wait for a
+slot across an apply, and ``resets`` (seed 3) with an update dropped by ``rst_n``, the first update
+edges after each reset and an update that applies across ``ring_rst_n``. Each case reads all four
+flags and the run fails if a case was never reached. The case of a set in the cycle of an apply
+cannot be reached (section RTL change); the bench checks that bit 5 reads set across an apply
+during a wait for a slot, and the assertion stands for the rest.
+
+All twelve bench faults of releases 1.1 and 1.2 are planted in the clear copies; the two of bit 5
+are rewritten for the new flag logic. Three faults are new. One flag left out of the clear fails
+the ``ring_release`` run. The clear taking priority over a set changes nothing that a run can see,
+so sign-off synthesizes the reference again from the faulty copy and its equivalence with the
+fixed layout, which lets the set win, must fail. The fix wiring the stall flag's gate from the
+wrong net (the apply term's inverted copy) is run again from release 1.4's top in the faulty copy,
+and equivalence must fail on ``flag_stall``.

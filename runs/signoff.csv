@@ -76,6 +76,22 @@ xe_top_160,setup_slack_ns,0.049308
 xe_top_160,synth_cells,10760
 xe_top_160,timed_endpoints,16703
 xe_top_160,wire_length_um,2.00911e+06
+xe_top_clear,bench_cycles,8064
+xe_top_clear,bench_sets_per_cycle,1
+xe_top_clear,cell_area_um2,353939
+xe_top_clear,core_area_um2,4.01756e+06
+xe_top_clear,die_area_um2,4.19386e+06
+xe_top_clear,excepted_endpoints,3798
+xe_top_clear,exceptions,13
+xe_top_clear,hold_slack_ns,0.097978
+xe_top_clear,max_delays_ns,70.905
+xe_top_clear,multicycles,3
+xe_top_clear,period_ns,7.27
+xe_top_clear,power_mw,65.9837
+xe_top_clear,setup_slack_ns,0.613049
+xe_top_clear,synth_cells,10517
+xe_top_clear,timed_endpoints,16814
+xe_top_clear,wire_length_um,2.01948e+06
 xe_top_spare,bench_cycles,8064
 xe_top_spare,bench_sets_per_cycle,1
 xe_top_spare,cell_area_um2,353939
