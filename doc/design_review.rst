@@ -23,7 +23,12 @@ changes) was reviewed on the same terms, with the requirements, the interface sp
 the plan, against the spare tile's first routed layout and the spare stage run on release 1.3's
 top placement. Its cases are rows 42 to 52. Utilization with the spares, tie fanouts, the tile's
 baseline-unit fixes and their routing room, hold at the fast corner and the don't-touch steps held
-up.
+up. Release 1.5's plan for flags that clear at an apply (plan, section Flags that clear at an apply)
+was reviewed on the same terms, with the requirements, the interface specification, the plan, the
+RTL patch and the fix's script, against the fix's first layout and a partial sign-off run of it.
+Its cases are rows 53 to 65. An apply on a bubble, a refused update while one is pending,
+``rst_n`` alone with an update pending, ``ring_rst_n`` alone and hold at the fast corner held up.
+Rows 66 to 68 are findings on release 1.4's records, raised when release 1.4 was read as it landed.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -449,3 +454,116 @@ check.
      - The report gives the mean free tracks a gcell per direction over the gcells under a cluster
        and one gcell all round, with the least single gcell, and fails below two.
      - Spare report, routing room item
+   * - 53
+     - A flag event can never fall in the cycle of an apply: a skip excludes a block start, a bubble
+       apply needs the reader idle, and the next block is decided only with eight or more sets of
+       the current one to go. The specification's claim that bit 5 can set in that cycle was false,
+       the set's priority cannot be seen at the ports, and a bench fault of it cannot be caught.
+     - medium
+     - The specification and the plan state that no flag event meets an apply; the assertion
+       ``apply_not_on_flag_event`` states it in the RTL; the fault of the clear over a set is caught
+       by equivalence with a reference synthesized from the faulty copy.
+     - Assertion in every bench run; faults check, ``clear_over_set`` (``equiv``)
+   * - 54
+     - Each flag has its own synchronizer, so a read within the window of a clear can show some
+       cleared bits still set, a state that never existed on ``clk``; the specification said the
+       four bits clear at one edge and the read showed a value three periods old.
+     - medium
+     - The Status section says each bit shows the clear on its own, gives the sampling edge, and
+       states that the first update edge at which bit 4 reads 0 again shows the clear and only later
+       events.
+     - ``ring_release`` run, cases accepting edge, update ready and two applies in a row; crossings
+       check
+   * - 55
+     - Every accepted update clears the flags, also a read of the status by an update with the
+       ring's own contents, so events after the read's window and before the apply are never read.
+     - medium
+     - Stated in the Status section; only a refused update reads without a clear.
+     - ``ring_release`` run, case two applies in a row
+   * - 56
+     - The release 1.5 bullet of the Apply section split the acknowledge bullet, so the line on bit
+       4 pointed at the clear edge.
+     - medium
+     - Bullets reordered.
+     - None needed
+   * - 57
+     - The bench was not yet changed: four of twelve runs failed on the changed RTL and no run
+       checked the clear.
+     - high
+     - ``clear/tb.patch``: the model clears the flags at each apply within the specification's
+       window; the ``ring_release`` and ``resets`` runs go on with the clear's directed cases.
+     - All twelve runs of ``xe_top_clear``'s bench
+   * - 58
+     - Bit 5's two faults did not apply to the changed RTL, two new faults were missing and the
+       configuration had no fault entries.
+     - medium
+     - Bit 5's faults rewritten for the clear (``tests/cases/clear``); fifteen faults in
+       ``signoff/xe_top_clear.toml``.
+     - Faults check of ``xe_top_clear``
+   * - 59
+     - ``make signoff`` named targets of release 1.5 that had no rule, and several files were not
+       committed.
+     - medium
+     - Rules and files committed.
+     - ``make signoff`` from a fresh clone
+   * - 60
+     - Scan nets were routed again (flags that feed scan inputs, a neighbour on a spare register's
+       scan input), and equivalence compared only with ``scan_en`` low.
+     - low
+     - Scan shift through every chain runs on the fixed layout.
+     - ``make checks-clear`` (scan shift)
+   * - 61
+     - The fix loads the apply term: the active L's registers lose 0.32 ns and the flags' paths now
+       start in FIFO 0; the plan overstated the margin.
+     - low
+     - The plan gives the figures, within the 0.55 ns fix budget.
+     - Slack of the whole run; ``make clear-paths``
+   * - 62
+     - The query's apply term and hold input are found by shape and polarity only, so on another
+       netlist it could pick a term without the bubble apply or the wrong input of the flag's gate;
+       the inverter of a nand2 pair was not bound by the reach; a pin under held signal wire is not
+       avoided.
+     - low
+     - Equivalence proves the pick on each layout; the plan lists the limits of the query; the
+       inverter is now within the reach.
+     - ``equiv`` of every run of the fix
+   * - 63
+     - The flags' crossing was still described as a monotonic level.
+     - low
+     - Plan and the crossing's reason corrected.
+     - Crossings check of ``xe_top_clear``
+   * - 64
+     - Wording: the active L does not change for an update that keeps it, and the table of requests
+       that meet had no row for a clear near an update edge or an apply meeting a flag event.
+     - low
+     - "Is loaded"; two rows added.
+     - None needed
+   * - 65
+     - After an apply, bit 5 can set for the last set of the block before the applying block, which
+       ran on the old configuration.
+     - low
+     - Stated in the Status section.
+     - None needed
+   * - 66
+     - Synthesis of the tile's RTL under the spare level's name gave 15,503 cells for 13,601: the
+       level's ``func.sdc`` sources ``common.sdc`` from another folder, which synthesis does not
+       read.
+     - medium
+     - Synthesis of the spare levels and of release 1.5's reference reads the shared ``func.sdc``,
+       which gives the same netlist under any name. Release 1.3's grade keeps its netlists,
+       synthesized without the shared constraints.
+     - ``synth-name-01``
+   * - 67
+     - The own insertion and skew check ran on the base layouts only, not on the dry-run variants,
+       although a moved clock pin reroutes two leaves.
+     - low
+     - It runs on release 1.5's fixed layout with every other own check; the fix moves no clock pin.
+     - ``make checks-clear``
+   * - 68
+     - The spare top met its 66.0 mW goal by 0.02 mW, and the spare registers and their leaves were
+       put at 2.4 mW.
+     - low
+     - Power by group with the spares apart: the spare cells themselves take 0.28 mW, almost all at
+       the spare flops' clock pins, while the leaves of the tree that reach them count with the
+       clock; the fixed top takes 65.98 mW.
+     - ``make power-groups``; ``clear-01``

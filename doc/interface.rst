@@ -658,6 +658,11 @@ Requests on one resource
      - The last set waits until a slot is free, and status bit 5 sets. Nothing is lost.
    * - A clk-domain flag set near an update edge
      - The order is free. The flag shows at that edge or at a later one.
+   * - A clear of the flags at an apply near an update edge (release 1.5)
+     - The order is free, for each flag on its own. A flag may still show set at that edge and shows
+       the clear at a later one.
+   * - A flag event and an apply in one cycle (release 1.5)
+     - Cannot occur (see `Status`_). The RTL lets the event set its flag.
    * - A beat offered in the first cycle after ``rst_n`` rises
      - Not taken before C4 (``ant_tready`` low).
    * - ``dump_tready`` in the first cycle after ``rst_n`` rises

@@ -205,4 +205,8 @@ make-signoff-10       1.4      build and  +0.613    0.000     +0.098      n/a   
                                sign-off   (top)               (top)                                       SIGNOFF PASS at both spare levels,
                                                                                                           records compared, inverter and register
                                                                                                           dry runs, own checks, hand-off; 77 min
+make-signoff-11       1.4      build and  +0.613    0.000     +0.098      n/a          0      353,939     057eb53, fresh clone, make
+                               sign-off   (top)               (top)                                       signoff-1.4: SIGNOFF PASS at both spare
+                                                                                                          levels, records compared, dry runs, own
+                                                                                                          checks, hand-off; 77 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
