@@ -229,7 +229,7 @@ SIGNOFF_STEPS_1.3 := signoff-tile-160 signoff-top-160 checks-160 check-targets-1
 SIGNOFF_STEPS_1.4 := signoff-tile-spare signoff-top-spare checks-spare check-targets-spare spare-report spare-report-bad-far handoff-1.4 \
 	check-model-top-1.4 eco-dry-tile eco-dry-top eco-dry-tile-paths eco-dry-top-paths eco-dry-tile-register \
 	eco-dry-top-register eco-dry-paths-bad
-SIGNOFF_STEPS_1.5 := signoff-tile-spare signoff-top-clear checks-clear check-targets-clear spare-report-clear masks-1.5 \
+SIGNOFF_STEPS_1.5 := signoff-tile-spare signoff-top-clear checks-clear check-targets-clear spare-report-tile spare-report-clear masks-1.5 \
 	masks-bad clear-paths antenna-strict-clear power-groups-1.5 handoff-1.5 check-model-top-1.5
 SIGNOFF_RELEASES := 1.2 1.3 1.4 1.5
 
