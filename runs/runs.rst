@@ -209,4 +209,20 @@ make-signoff-11       1.4      build and  +0.613    0.000     +0.098      n/a   
                                sign-off   (top)               (top)                                       signoff-1.4: SIGNOFF PASS at both spare
                                                                                                           levels, records compared, dry runs, own
                                                                                                           checks, hand-off; 77 min
+synth-name-01         xe_tile  synthesis  n/a       n/a       n/a         n/a          n/a    n/a         ef0d02c, scratch folders: 15,503
+                      _spare,                                                                             cells from a constraint file that
+                      xe_top                                                                              synthesis could not read in full,
+                      _spare                                                                              13,601 with the shared func.sdc; the
+                                                                                                          level name does not enter
+clear-01              xe_top   metal-     +0.613    0.000     +0.098      n/a          n/a    353,939     f7d74f9 to c1de6e0, dev build: 6
+                      _clear   only fix                                                                   spares, 17 nets routed again, Metal1
+                                                                                                          to Metal4 and Via1 to Via3 changed;
+                                                                                                          frozen, equiv, routing, slack PASS;
+                                                                                                          power 65.98 mW
+make-signoff-12       1.5      build and  +0.613    0.000     +0.098      n/a          0      353,939     c1de6e0, fresh clone, make signoff:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at xe_tile_spare and
+                                                                                                          xe_top_clear, records compared, 15
+                                                                                                          of 15 faults; exit 2, hand-off
+                                                                                                          lacked the tile's spare list (fixed
+                                                                                                          in 03c4e38)
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
