@@ -252,7 +252,7 @@ handoff-release:
 		echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 		echo "The constraints have no set_driving_cell, as the Liberty views were written."; \
 		$(if $(HANDOFF_TILE_REFERENCE),cat $(HANDOFF_NEW)/logs/tile_reference_note.txt;,$(if $(HANDOFF_TILE_COMPARED),\
-			echo "The tile's files were not compared with release 1.4's hand-off, which this build does not hold.";)) \
+			echo "The tile's files were not compared with release 1.4's hand-off: this build does not hold it.";)) \
 		echo; \
 		printf '%-30s %10s  %-64s  %s\n' File Bytes SHA-256 Source; \
 		for pair in $(HANDOFF_COPIES) $(HANDOFF_WRITTEN); do \
