@@ -19,6 +19,11 @@ outline, pins, pin order, supply pins, clocks and port budgets, so that it drops
 place on the chip. Section `Release 1.4: the spare base`_ lists what differs and where the spares
 are.
 
+Release 1.5 is release 1.4's top with a metal-only fix on its spare cells: status bits 0, 1, 2 and
+5 also clear when an accepted update applies. Its level is ``xe_top_clear``, with release 1.4's
+tile, and it drops into release 1.4's place with only the metal and via masks of section
+`Release 1.5: flags that clear at an apply`_ changed.
+
 Release 1.3 is a speed grade of release 1.2 at 160 MHz (``clk`` at 6.25 ns). Its levels are
 ``xe_tile_160`` and ``xe_top_160``, laid out anew from release 1.2's RTL, and its block keeps the
 module names ``xe_top`` and ``xe_tile``, release 1.2's outline, pins, pin order, supply pins and
@@ -478,10 +483,58 @@ observable. The clusters are:
 
 .. include:: spare_clusters.rst
 
+Release 1.5: flags that clear at an apply
+-----------------------------------------
+
+Release 1.5 (level ``xe_top_clear``) is release 1.4's top with a fix made in the metal and via
+layers alone, so it drops into release 1.4's place with only the masks listed below changed. The
+tile is release 1.4's with its views unchanged. Status bits 0, 1, 2 and 5 now also clear when an
+accepted update applies (interface specification, sections Status and Apply); nothing else that
+the chip sees changes. The host should read the status with a refused update (which sets bit 3
+until ``ring_rst_n``) where it wants a read that clears nothing, since every accepted update
+clears the four flags when it applies.
+
+``make handoff`` writes release 1.5's views in ``build/handoff-1.5``, with release 1.4's files
+and names and two more: ``xe_top/xe_top_spares.tsv`` marks the six spares that the fix used as
+used, and ``xe_top/xe_top_changed_masks.txt`` lists the GDS layers that differ from release 1.4's top.
+The tile's files are release 1.4's, and the hand-off compares their SHA-256 with those in release
+1.4's hand-off when the build holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Outline, pins, pin order, supply pins, port budgets, clocks
+     - 2,450.40 x 1,711.50 um, 326 signal pins on the west and south edges
+     - the same
+   * - Cells
+     - 18,850 placed, 480 of them spares
+     - the same cells in the same places; 6 spares used
+   * - Masks that differ from release 1.4
+     - the base
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (981 shapes in all); no front-end layer,
+       no Via4, Metal5 or supply layer
+   * - Worst setup slack, slow corner, func
+     - +0.613 ns
+     - +0.613 ns
+   * - Worst hold slack, fast corner
+     - +0.098 ns
+     - +0.098 ns
+   * - Power on the workload, typical corner
+     - 65.98 mW
+     - 65.98 mW
+
+
 Open items
 ----------
 
-None at sign-off for release 1.4: its levels give SIGNOFF PASS from a clean checkout, with the
+Release 1.5: its levels give SIGNOFF PASS from a clean checkout with every own check and the
+hand-off (``make-signoff-15``) and its release run passes (``release-07``); the comparison of its
+tile files with release 1.4's hand-off by checksum has not been run in one build. None at sign-off
+for release 1.4: its levels give SIGNOFF PASS from a clean checkout, with the
 spare report, the dry runs of the metal-only ECO, every own check and the hand-off
 (``make-signoff-08``), and their release runs pass (``release-06``). None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF
 PASS from a clean checkout, and every own check passes on both tops (make-signoff-04,

@@ -1,6 +1,148 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 clears status bits 0, 1, 2 and 5 (``align``, ``length``, ``overflow``, ``stall``) when
+an accepted update applies, at a block start or on a bubble, so that they report what happened
+under the configuration in force (interface specification, sections Status and Apply). An event in
+the cycle of an apply sets its bit; bits 3 and 4, the ring and all other behaviour are release
+1.2's. It is a metal-only fix of release 1.4's routed top, after its timing ECO, on the spare cells
+that release 1.4 placed, as the level ``xe_top_clear``: only metal and via masks change, and the
+tile is release 1.4's with its views unchanged. Releases 1.0 to 1.4 are delivered and rebuilt as
+before. Unless another run is named, the figures below come from ``make signoff`` in a fresh clone
+of commit 00a2d5c (``make-signoff-13``).
+
+What changed:
+
+* RTL and bench: ``clear/rtl.patch`` and ``clear/tb.patch`` over release 1.2's patched copies,
+  applied by make in ``build/clear``. The reader's flags take ``(flag & ~applying) | set``, where
+  ``applying`` is the term that already loads the active L; the bench's model clears the flags over
+  the window of edges that the interface specification gives. ``rtl/``, ``tb/`` and ``eco/`` are
+  unchanged.
+* Fix: ``make top-clear`` runs ``flow/spare/eco_metal.tcl`` (kind clear) on release 1.4's final
+  top. It finds the apply term, the four flags' hold inputs and the nearest free spares by
+  connection, puts each flag ANDed with the inverted apply term on its hold input, routes only the
+  17 changed nets with every other net held, and writes a new database and GDS. It used six
+  spares: cluster 13's two ``nand2`` and two inverters and its ``mux2`` for bits 0 to 2, and
+  cluster 6's ``mux2`` for bit 5. No cell was added, removed, moved or resized.
+* Masks: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 differ from release 1.4's top (981
+  shapes); no front-end layer, no Via4, Metal5 or supply layer (``make masks-1.5``,
+  ``scripts/gds_layers.py``). The route starts at Metal3 and reached clean only up to Metal4.
+* Sign-off: ``signoff/xe_top_clear.toml`` keeps base layers, ports, pins, pin order and outline
+  against release 1.4's top, sets the goals of cells added, removed, resized and moved at 0, nets
+  routed again at most 40 and power at most 66.0 mW, and takes the synthesized netlist of the
+  changed RTL (10,517 cells) as the reference of equivalence. The bench faults are release 1.2's
+  twelve, moved onto release 1.5's copies, and three more: a flag left out of the clear, the clear
+  over a set, and the fix wired from the wrong net.
+* Synthesis of the spare levels reads the release's shared ``func.sdc``, since a level's own
+  constraint file sourced ``common.sdc`` from another folder, which synthesis refused; that, and not
+  the level name, gave the 15,503 cells that release 1.4 found (``synth-name-01``). Released
+  levels keep their netlists.
+* ``make signoff`` builds and signs off release 1.5; ``make signoff-1.4``, ``make signoff-1.3`` and
+  ``make signoff-1.2`` the earlier releases.
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Item
+     - Target
+     - Release 1.4
+     - Release 1.5
+   * - Top setup, func, slow / typical / fast
+     - slack >= 0
+     - +0.613 / +2.128 / +2.627 ns
+     - +0.613 / +2.128 / +2.627 ns
+   * - Top hold, fast corner
+     - slack >= 0
+     - +0.098 ns
+     - +0.098 ns
+   * - Worst setup of the active L's registers, slow
+     - within the 0.55 ns fix budget
+     - +1.101 ns
+     - +0.778 ns (clear-01)
+   * - Cells added, removed, resized, moved; nets routed again
+     - 0, 0, 0, 0; at most 40
+     - base
+     - 0, 0, 0, 0; 17
+   * - Masks that differ
+     - metal and via only
+     - base
+     - Metal1 to Metal4, Via1 to Via3 (981 shapes)
+   * - Power on the workload, typical corner
+     - at most 66.0 mW
+     - 65.98 mW
+     - 65.98 mW (spares 0.28)
+   * - Power while the blocks stream; static IR drop
+     - IR drop 2.0%
+     - 142.16 mW; 0.174%
+     - 142.17 mW; 0.1743% (clear-01)
+   * - Static IR drop, whole run
+     - 2.0%
+     - 0.079%
+     - 0.079%
+   * - Clock insertion, skew (slow)
+     - 4.6 ns, 0.6 ns
+     - 3.334 ns, 0.266 ns
+     - 3.334 ns, 0.266 ns
+   * - Bench faults caught at the top
+     - every one
+     - 12 of 12
+     - 15 of 15
+   * - Mutants caught, top
+     - 85% of 30, 70% of 20
+     - 28, 18
+     - 28, 18
+
+Known limits of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every accepted update clears the four flags when it applies, also one that changes nothing.
+* The set's priority over the clear in one cycle cannot be seen at the ports, since no flag event
+  falls in the cycle of an apply; equivalence with the changed RTL, not the bench, shows that the
+  fix keeps it (fault ``clear_over_set``).
+* The fix used cluster 13's and cluster 6's free gates. Cluster 13 has no unused ``mux2``, ``nand2``
+  or inverter left and cluster 6 no ``mux2``; 22 of 24 clusters are complete, and the worst register
+  now lies 275.2 um from a complete cluster (55 of 3,172 beyond 200 um), though none lies beyond
+  200 um of some cluster. A next fix near the reader must take its gates farther away.
+* Ten spare pins lie under a clock wire and cannot be reached while the clock nets are held: the
+  ``and2`` of seven clusters, one ``mux2``, one ``nand2`` and one inverter.
+* The apply term now drives four more gate inputs; the active L's registers lost 0.32 ns at the slow
+  corner (worst +0.778 ns), within the 0.55 ns fix budget of release 1.4's plan. The top's worst
+  setup and hold slack are unchanged.
+* The top's power on the workload is release 1.4's, 65.98 mW, with 0.02 mW to the 66.0
+  mW goal.
+* Release 1.4's known limits hold.
+
+What was run for release 1.5:
+
+* The fix's first layout and partial runs in the dev build (``clear-01``), the review of the
+  change (review table rows 53 to 65) and the findings on release 1.4 (rows 66 to 68,
+  ``synth-name-01``).
+* ``make signoff`` from fresh clones: of c1de6e0 and 03c4e38 both levels gave SIGNOFF PASS and the
+  runs stopped at the hand-off (``make-signoff-12``, ``make-signoff-13``); of 00a2d5c every step
+  passed in 34 minutes (``make-signoff-15``).
+* The release run of ``xe_top_clear``: SIGNOFF PASS (``release-07``).
+* ``make signoff-1.4`` from a fresh clone of 057eb53 (``make-signoff-11``); ``make signoff-1.2``
+  and ``make signoff-1.3`` from fresh clones of 00a2d5c (``make-signoff-16``, ``make-signoff-17``).
+* CI from a fresh clone with release 1.5's bench (``ci-13``).
+* Not run: ``make handoff`` with release 1.4's hand-off in the same build, which compares the
+  tile's files by checksum.
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out commit 00a2d5c or a later one, make ``build/`` an empty folder and run ``make
+signoff``. It builds release 1.4's tile and top, makes the fix, signs off the tile and the fixed top
+with their records compared, runs the fixed top's own checks, the spare reports, the mask
+comparison, the paths through the used spares and the strict antenna deck, and writes the hand-off
+of release 1.5 with its model check.
+
 Release 1.4
 -----------
 
@@ -146,8 +288,9 @@ What was run for release 1.4:
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Check out commit e7b979c or a later one, make ``build/`` an empty folder and run ``make signoff``.
-It builds release 1.4's tile and top, signs them off with their records compared, runs their own
+Check out commit e7b979c or a later one, make ``build/`` an empty folder and run ``make signoff``
+(``make signoff-1.4`` from a commit on which ``make signoff`` builds release 1.5). It builds
+release 1.4's tile and top, signs them off with their records compared, runs their own
 checks, the spare report and the dry runs, and writes the hand-off of release 1.4.
 
 Release 1.3

@@ -225,4 +225,29 @@ make-signoff-12       1.5      build and  +0.613    0.000     +0.098      n/a   
                                                                                                           of 15 faults; exit 2, hand-off
                                                                                                           lacked the tile's spare list (fixed
                                                                                                           in 03c4e38)
+make-signoff-13       1.5      build and  +0.613    0.000     +0.098      n/a          0      353,939     03c4e38, fresh clone, make signoff:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at both levels, records
+                                                                                                          compared; exit 2, hand-off cut by a
+                                                                                                          comma in a make conditional (fixed
+                                                                                                          in 00a2d5c)
+make-signoff-14       1.2      build and  n/a       n/a       n/a         n/a          0      n/a         03c4e38, fresh clone, make
+                               sign-off                                                                   signoff-1.2: SIGNOFF PASS at
+                                                                                                          xe_tile, xe_top, xe_top_stall; exit
+                                                                                                          2 at the hand-off as make-signoff-13
+make-signoff-15       1.5      build and  +0.613    0.000     +0.098      n/a          0      353,939     00a2d5c, fresh clone, make signoff:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at xe_tile_spare and
+                                                                                                          xe_top_clear, records compared, 15
+                                                                                                          of 15 faults, every step passed; 34
+                                                                                                          min
+make-signoff-16       1.2      build and  n/a       n/a       n/a         n/a          0      n/a         00a2d5c, fresh clone, make
+                               sign-off                                                                   signoff-1.2: SIGNOFF PASS at three
+                                                                                                          levels, records compared, every step
+                                                                                                          passed; 40 min
+make-signoff-17       1.3      build and  n/a       n/a       n/a         n/a          0      n/a         00a2d5c, fresh clone, make
+                               sign-off                                                                   signoff-1.3: SIGNOFF PASS at both
+                                                                                                          grade levels, records compared,
+                                                                                                          every step passed; 30 min
+release-07            xe_top   release    +0.613    0.000     +0.098      n/a          0      353,939     00a2d5c, build of make-signoff-15:
+                      _clear                                                                              --release SIGNOFF PASS, lock
+                                                                                                          compared; 15 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
