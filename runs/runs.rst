@@ -250,4 +250,7 @@ make-signoff-17       1.3      build and  n/a       n/a       n/a         n/a   
 release-07            xe_top   release    +0.613    0.000     +0.098      n/a          0      353,939     00a2d5c, build of make-signoff-15:
                       _clear                                                                              --release SIGNOFF PASS, lock
                                                                                                           compared; 15 min
+ci-13                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         00a2d5c, fresh clone, empty HOME, 4
+                                                                                                          threads a step: 10 of 10 in 628 s
+                                                                                                          with release 1.5's bench
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
