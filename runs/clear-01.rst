@@ -12,7 +12,7 @@ Query and edit
 --------------
 
 ``make top-clear`` runs ``flow/spare/eco_metal.tcl`` with ``ECO_KIND=clear`` in four sessions of the
-sessions. The query found the apply term, the flags' hold inputs and the spares::
+layout tool. The query found the apply term, the flags' hold inputs and the spares::
 
     eco_metal: apply term _07716_ from _14844_ (sg13g2_a21oi_1), low in the cycle of an apply,
                reaches 9 registers of u_front.u_reader.active_length*
