@@ -532,8 +532,8 @@ Open items
 ----------
 
 Release 1.5: its levels give SIGNOFF PASS from a clean checkout with every own check and the
-hand-off (``make-signoff-15``) and its release run passes (``release-07``); the comparison of its
-tile files with release 1.4's hand-off by checksum has not been run in one build. None at sign-off
+hand-off (``make-signoff-15``) and its release run passes (``release-07``), and its tile files equal
+release 1.4's hand-off by SHA-256 (``handoff-01``). None at sign-off
 for release 1.4: its levels give SIGNOFF PASS from a clean checkout, with the
 spare report, the dry runs of the metal-only ECO, every own check and the hand-off
 (``make-signoff-08``), and their release runs pass (``release-06``). None at sign-off for release 1.2: the tile, release 1.1's top and release 1.2's top give SIGNOFF

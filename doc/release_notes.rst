@@ -131,8 +131,8 @@ What was run for release 1.5:
 * ``make signoff-1.4`` from a fresh clone of 057eb53 (``make-signoff-11``); ``make signoff-1.2``
   and ``make signoff-1.3`` from fresh clones of 00a2d5c (``make-signoff-16``, ``make-signoff-17``).
 * CI from a fresh clone with release 1.5's bench (``ci-13``).
-* Not run: ``make handoff`` with release 1.4's hand-off in the same build, which compares the
-  tile's files by checksum.
+* Release 1.5's hand-off beside release 1.4's in one build: the tile's 13 files equal by SHA-256
+  (``handoff-01``).
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -114,6 +114,5 @@ Top: whole sign-off run (DRC and faults most of it)      19
 Own checks, reports, masks, paths, antenna, hand-off     7
 =======================================================  =========
 
-Not done in this build: a whole sign-off of release 1.4's top, so the hand-off's comparison of the
-tile's files with release 1.4's hand-off and the power groups side by side were not made here; the
-side-by-side power groups are in ``clear-01``.
+Afterwards the same build signed off release 1.4's top and wrote release 1.4's and 1.5's hand-offs
+side by side, with the tile's files compared by checksum (``handoff-01``).

@@ -253,4 +253,9 @@ release-07            xe_top   release    +0.613    0.000     +0.098      n/a   
 ci-13                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         00a2d5c, fresh clone, empty HOME, 4
                                                                                                           threads a step: 10 of 10 in 628 s
                                                                                                           with release 1.5's bench
+handoff-01            xe_top   hand-off   +0.613    0.000     +0.098      n/a          0      353,939     00a2d5c, build of make-signoff-15:
+                      _spare,                                                                             xe_top_spare whole run SIGNOFF PASS,
+                      xe_top                                                                              hand-offs 1.4 and 1.5, tile's 13
+                      _clear                                                                              files equal by SHA-256; power groups
+                                                                                                          side by side
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
