@@ -138,6 +138,19 @@ power_groups_top_1.5 ?= build/signoff/xe_top_clear
 power_groups_tile_1.5 ?= build/signoff/xe_tile_spare
 POWER_GROUPS_OUT ?= build/records/power_groups.rst
 
+# The same table while the blocks stream, from the stream runs of the same layouts (make
+# power-stream-LEVEL, 18 to 34 us into the workload), each tile at its own tile's stream power.
+POWER_GROUPS_STREAM_LEVELS := xe_tile_spare xe_top_spare xe_top_clear
+POWER_GROUPS_STREAM_OUT ?= build/records/power_groups_stream.rst
+
+.PHONY: power-groups-stream
+power-groups-stream:
+	@status=0; for level in $(POWER_GROUPS_STREAM_LEVELS); do \
+		$(MAKE) --no-print-directory power-stream-$$level || status=1; done; exit $$status
+	@$(MAKE) --no-print-directory power-groups POWER_GROUPS_OUT=$(POWER_GROUPS_STREAM_OUT) \
+		$(foreach release,1.4 1.5,power_groups_top_$(release)=$(power_groups_top_$(release)).stream \
+			power_groups_tile_$(release)=$(power_groups_tile_$(release)).stream)
+
 # make signoff builds release 1.5 alone, without release 1.4's whole top run.
 .PHONY: power-groups power-groups-1.5
 power-groups-1.5:
