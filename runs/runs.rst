@@ -258,4 +258,8 @@ handoff-01            xe_top   hand-off   +0.613    0.000     +0.098      n/a   
                       xe_top                                                                              hand-offs 1.4 and 1.5, tile's 13
                       _clear                                                                              files equal by SHA-256; power groups
                                                                                                           side by side
+make-signoff-18       1.4      build and  +0.613    0.000     +0.098      n/a          0      353,939     533d514, fresh clone, make
+                               sign-off   (top)               (top)                                       signoff-1.4: SIGNOFF PASS at both spare
+                                                                                                          levels, records compared, dry runs, own
+                                                                                                          checks, hand-off; 33 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
