@@ -177,7 +177,8 @@ endef
 .PHONY: handoff handoff-release
 handoff:
 	@status=0; for release in $(HANDOFF_RELEASES); do \
-		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || status=1; done; exit $$status
+		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || status=1; done; \
+	$(if $(filter 1.4,$(HANDOFF_RELEASES)),$(MAKE) --no-print-directory handoff-tile-bad || status=1;) exit $$status
 
 # One release's hand-off, and further down its top's model check, for the steps of make signoff
 HANDOFF_ALL := 1.1 1.2 1.3 1.4 1.5
@@ -228,17 +229,27 @@ handoff-release:
 	listed=$$(echo $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) | wc -w); \
 	[ $$count = $$listed ] || { echo "FAIL  handoff: $$count files in the folder, $$listed in the manifest"; exit 1; }
 
-# A release that keeps an earlier release's tile must deliver that release's tile files, byte for
-# byte, so they are compared with the earlier hand-off's manifest.
+# A release that keeps an earlier release's tile must deliver that release's tile files, so they are
+# compared with the earlier hand-off by SHA-256. The reference folder must first hold what its
+# manifest lists. Each SPEF is compared without its *DATE line: the tile's sign-off run extracts
+# again at every run, and a later run of the same layout gives the same parasitics at another time.
 	@if [ -n "$(HANDOFF_TILE_REFERENCE)" ]; then \
-		reference=$(HANDOFF_TILE_REFERENCE)/manifest.txt; \
-		[ -f $$reference ] || { echo "FAIL  handoff: no $$reference to compare the tile with; run make handoff first"; exit 1; }; \
-		awk '$$1 ~ /^xe_tile\// { print $$1, $$3 }' $$reference | sort > $(HANDOFF_NEW)/logs/tile_reference.txt; \
-		for file in $(HANDOFF_NEW)/xe_tile/*; do \
-			echo "xe_tile/$${file##*/} $$(sha256sum < $$file | cut -d' ' -f1)"; done | sort > $(HANDOFF_NEW)/logs/tile_files.txt; \
+		reference=$(HANDOFF_TILE_REFERENCE); \
+		[ -f $$reference/manifest.txt ] || { echo "FAIL  handoff: no $$reference/manifest.txt to compare the tile with; run make handoff first"; exit 1; }; \
+		awk '$$1 ~ /^xe_tile\// { print $$1, $$3 }' $$reference/manifest.txt | sort > $(HANDOFF_NEW)/logs/tile_reference_manifest.txt; \
+		for file in $$reference/xe_tile/*; do \
+			echo "xe_tile/$${file##*/} $$(sha256sum < $$file | cut -d' ' -f1)"; done | sort > $(HANDOFF_NEW)/logs/tile_reference_folder.txt; \
+		diff $(HANDOFF_NEW)/logs/tile_reference_manifest.txt $(HANDOFF_NEW)/logs/tile_reference_folder.txt | head -10 | grep . && { \
+			echo "FAIL  handoff: the tile's files in $$reference are not those of its manifest"; exit 1; }; \
+		tile_sums() { for file in $$1/xe_tile/*; do case $$file in \
+			*.spef) sum=$$(grep -v '^\*DATE' $$file | sha256sum | cut -d' ' -f1);; \
+			*) sum=$$(sha256sum < $$file | cut -d' ' -f1);; esac; \
+			echo "xe_tile/$${file##*/} $$sum"; done | sort; }; \
+		tile_sums $$reference > $(HANDOFF_NEW)/logs/tile_reference.txt; \
+		tile_sums $(HANDOFF_NEW) > $(HANDOFF_NEW)/logs/tile_files.txt; \
 		diff $(HANDOFF_NEW)/logs/tile_reference.txt $(HANDOFF_NEW)/logs/tile_files.txt | head -10 | grep . && { \
 			echo "FAIL  handoff: the tile's files differ from those in $$reference"; exit 1; }; \
-		echo "The tile's $$(wc -l < $(HANDOFF_NEW)/logs/tile_files.txt) files are those of $$reference, by their SHA-256." \
+		echo "The tile's $$(wc -l < $(HANDOFF_NEW)/logs/tile_files.txt) files are those of $$reference/manifest.txt, by their SHA-256 (each SPEF without its *DATE line)." \
 			> $(HANDOFF_NEW)/logs/tile_reference_note.txt; \
 		cat $(HANDOFF_NEW)/logs/tile_reference_note.txt; \
 	fi
@@ -265,6 +276,26 @@ handoff-release:
 		else mv $(HANDOFF_NEW) $(HANDOFF_DIR); fi
 	@sed -n '1,/^$$/p' $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: $$(echo $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) | wc -w) files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/manifest.txt"
+
+# BAD INPUTS OF THE TILE COMPARISON
+# Release 1.5's hand-off against three copies of release 1.4's: one with another *DATE line in a
+# tile SPEF, which must pass, one with a changed resistance there, which must fail, and one with
+# that change left out of its manifest, which must fail too. The hand-offs go to build/checks.
+HANDOFF_BAD_DIR := build/checks/handoff_bad
+.PHONY: handoff-tile-bad
+handoff-tile-bad:
+	@[ -f build/handoff-1.4/manifest.txt ] || { echo "FAIL  handoff-tile-bad: no build/handoff-1.4; run make handoff-1.4"; exit 1; }
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	@status=0; for mode in date value stale; do \
+		python3 scripts/handoff_reference_copy.py build/handoff-1.4 $(HANDOFF_BAD_DIR)/reference-$$mode $$mode || exit 1; \
+		if $(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=1.5 HANDOFF_DIR=$(HANDOFF_BAD_DIR)/handoff-$$mode \
+			HANDOFF_TILE_REFERENCE=$(HANDOFF_BAD_DIR)/reference-$$mode > $(HANDOFF_BAD_DIR)/$$mode.log 2>&1; then result=passed; \
+			else result=failed; fi; \
+		grep -h '^FAIL\|^The tile' $(HANDOFF_BAD_DIR)/$$mode.log | sed 's/^/    /'; \
+		case $$mode:$$result in \
+			date:passed|value:failed|stale:failed) echo "PASS  tile comparison $$result on the $$mode copy, as intended";; \
+			*) echo "FAIL  tile comparison $$result on the $$mode copy, log $(HANDOFF_BAD_DIR)/$$mode.log"; status=1;; esac; \
+	done; exit $$status
 
 # TOP MODEL CHECK
 # Slack through each port of the top by its Liberty view in the hand-off, against the top's own
