@@ -498,7 +498,9 @@ clears the four flags when it applies.
 and names and two more: ``xe_top/xe_top_spares.tsv`` marks the six spares that the fix used as
 used, and ``xe_top/xe_top_changed_masks.txt`` lists the GDS layers that differ from release 1.4's top.
 The tile's files are release 1.4's, and the hand-off compares their SHA-256 with those in release
-1.4's hand-off when the build holds it.
+1.4's hand-off when the build holds it, each SPEF without its ``*DATE`` line, which gives the time
+of the extraction: a SPEF of release 1.5's hand-off may carry another date than release 1.4's and
+is otherwise the same file.
 
 .. list-table::
    :header-rows: 1

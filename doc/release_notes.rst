@@ -81,7 +81,12 @@ Figures against release 1.4
    * - Power while the blocks stream; static IR drop
      - IR drop 2.0%
      - 142.16 mW; 0.174%
-     - 142.17 mW; 0.1743% (clear-01)
+     - 142.17 mW; 0.1743% (clear-01, make-signoff-19)
+   * - Power while the blocks stream by group: tiles, SRAMs, top's registers, rest of the logic,
+       clock, spares
+     - recorded
+     - 105.71, 13.32, 10.59, 6.08, 6.18, 0.29 mW
+     - the same (make-signoff-19)
    * - Static IR drop, whole run
      - 2.0%
      - 0.079%
@@ -133,6 +138,11 @@ What was run for release 1.5:
 * CI from a fresh clone with release 1.5's bench (``ci-13``).
 * Release 1.5's hand-off beside release 1.4's in one build: the tile's 13 files equal by SHA-256
   (``handoff-01``).
+* ``make signoff-1.4`` again from a fresh clone of 533d514 (``make-signoff-18``), and in its build
+  ``make signoff-1.2``, ``make signoff-1.3``, ``make signoff``, ``make handoff`` of releases 1.2 to
+  1.5 and the power by group while the blocks stream (``make-signoff-19``). Release 1.5's hand-off
+  failed there once, since it compared the tile's SPEF files with release 1.4's hand-off including
+  the extraction's date; from 97d1199 it leaves the ``*DATE`` line out of that comparison.
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +151,8 @@ Check out commit 00a2d5c or a later one, make ``build/`` an empty folder and run
 signoff``. It builds release 1.4's tile and top, makes the fix, signs off the tile and the fixed top
 with their records compared, runs the fixed top's own checks, the spare reports, the mask
 comparison, the paths through the used spares and the strict antenna deck, and writes the hand-off
-of release 1.5 with its model check.
+of release 1.5 with its model check. In a build that already holds release 1.4's hand-off from an
+earlier run of the tile's sign-off, release 1.5's hand-off needs 97d1199 or a later commit.
 
 Release 1.4
 -----------

@@ -262,4 +262,11 @@ make-signoff-18       1.4      build and  +0.613    0.000     +0.098      n/a   
                                sign-off   (top)               (top)                                       signoff-1.4: SIGNOFF PASS at both spare
                                                                                                           levels, records compared, dry runs, own
                                                                                                           checks, hand-off; 33 min
+make-signoff-19       1.2 to   build,     +0.613    0.000     +0.098      n/a          0      353,939     7580f25 and 97d1199, build of
+                      1.5      sign-off   (top)               (top)                                       make-signoff-18: signoff-1.2, -1.3,
+                               and hand-                                                                  signoff (exit 2 at the tile
+                               off                                                                        comparison, fixed in 97d1199, then
+                                                                                                          exit 0), make handoff of all four
+                                                                                                          releases, power by group while
+                                                                                                          streaming
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
