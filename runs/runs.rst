@@ -269,4 +269,6 @@ make-signoff-19       1.2 to   build,     +0.613    0.000     +0.098      n/a   
                                                                                                           exit 0), make handoff of all four
                                                                                                           releases, power by group while
                                                                                                           streaming
+ci-14                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         97d1199, fresh clone, empty HOME, 4
+                                                                                                          threads a step: 10 of 10 in 612 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
