@@ -143,6 +143,8 @@ What was run for release 1.5:
   1.5 and the power by group while the blocks stream (``make-signoff-19``). Release 1.5's hand-off
   failed there once, since it compared the tile's SPEF files with release 1.4's hand-off including
   the extraction's date; from 97d1199 it leaves the ``*DATE`` line out of that comparison.
+  ``make signoff`` from a fresh clone of 97d1199 passed every step (``make-signoff-20``), and CI
+  passed there (``ci-14``).
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~

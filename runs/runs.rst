@@ -271,4 +271,9 @@ make-signoff-19       1.2 to   build,     +0.613    0.000     +0.098      n/a   
                                                                                                           streaming
 ci-14                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         97d1199, fresh clone, empty HOME, 4
                                                                                                           threads a step: 10 of 10 in 612 s
+make-signoff-20       1.5      build and  +0.613    0.000     +0.098      n/a          0      353,939     97d1199, fresh clone, make signoff:
+                               sign-off   (top)               (top)                                       SIGNOFF PASS at xe_tile_spare and
+                                                                                                          xe_top_clear, records compared, 15
+                                                                                                          of 15 faults, every step passed; 44
+                                                                                                          min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
