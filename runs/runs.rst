@@ -276,4 +276,8 @@ make-signoff-20       1.5      build and  +0.613    0.000     +0.098      n/a   
                                                                                                           xe_top_clear, records compared, 15
                                                                                                           of 15 faults, every step passed; 44
                                                                                                           min
+make-signoff-21       1.3      build and  n/a       n/a       n/a         n/a          0      n/a         9e0959a, fresh clone, make
+                               sign-off                                                                   signoff-1.3: SIGNOFF PASS at both
+                                                                                                          grade levels, records compared,
+                                                                                                          every step passed; 32 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
