@@ -28,7 +28,8 @@ Own checks, hand-off and model (slow / typical / fast, limit 0.100 ns)::
     hand-off      26 files in build/handoff-1.3, commit 9e0959a, working tree clean
     top model     0.006 / 0.004 / 0.002 ns
 
-The figures equal those of ``make-signoff-17`` and ``make-signoff-19``.
+The top model's figures equal those of ``make-signoff-19``; ``make-signoff-17`` lists its steps as
+passed without figures.
 
 ``make signoff-1.2`` reads the same changed file and was not run again from a fresh clone after
 97d1199; its last runs are ``make-signoff-19`` (7580f25, in a fresh clone's build after release
