@@ -542,3 +542,113 @@ check-outline-clear:
 	$(call require,$(CHECK_CLEAR_DEF) $(CELL_LEF) flow/xe_top/config.mk)
 	@echo "die and core in um, then release 1.2's"
 	@$(call outline_check,xe_top_clear,$(CHECK_CLEAR_DEF),flow/xe_top/config.mk)
+
+# RELEASE 1.6: THE RING RESET AT RING_CLK EDGES, AND SRAM READS TIMED IN ONE CYCLE
+# The top's checks again on both release 1.6 tops: the fix copies of the RTL and bench, the tiles'
+# netlists with release 1.6's top netlists, and sign-off's export and extraction of the new layouts
+# with the tiles'. The tiles are release 1.4's and release 1.3's, unchanged, so their own checks
+# stand from those releases. Logs go to build/checks/1.6 and build/checks/1.6-160.
+define fix_settings
+CHECKS_DIR=$(CHECKS_DIR)/$(3) CHECK_PERIOD_NS=$(call level_period,$(1)) BENCH_PERIOD_NS=$(call level_period,$(1)) \
+	CHECK_TILE_SIGNOFF=build/signoff/$(2) CHECK_TOP_SIGNOFF=build/signoff/$(1) \
+	CHECK_TILE_NETLIST=build/signoff/$(2)/layout/final.v CHECK_TOP_NETLIST=build/signoff/$(1)/layout/final.v \
+	CHECK_TILE_VIEWS=build/$(2)/views FLAT_SDC=constraints/$(1)/func.sdc CLOCK_TILE_SDC=constraints/$(2)/func.sdc
+endef
+CHECK_FIX_SETTINGS = $(call fix_settings,xe_top_fix,xe_tile_spare,1.6)
+CHECK_FIX160_SETTINGS = $(call fix_settings,xe_top_fix_160,xe_tile_160,1.6-160)
+CHECK_FIX_ITEMS := four-state-rtl four-state-netlist scan-top flat-timing clock-insertion reach rtl-breaks outline
+fix_bench = $(addprefix $(1)/tb/,$(notdir $(BENCH_TB)))
+
+.PHONY: checks-fix checks-fix-160 $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) \
+	$(addprefix check-,$(addsuffix -fix-160,$(CHECK_FIX_ITEMS)))
+checks-fix: $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) check-ring-delay check-ring-delay-bad
+checks-fix-160: $(addprefix check-,$(addsuffix -fix-160,$(CHECK_FIX_ITEMS)))
+
+check-four-state-rtl-fix:
+	@$(MAKE) --no-print-directory check-four-state-rtl $(CHECK_FIX_SETTINGS) FOUR_STATE_RTL="$(xe_top_fix_FILES)"
+
+check-four-state-rtl-fix-160:
+	@$(MAKE) --no-print-directory check-four-state-rtl $(CHECK_FIX160_SETTINGS) FOUR_STATE_RTL="$(xe_top_fix_160_FILES)"
+
+check-four-state-netlist-fix:
+	@$(MAKE) --no-print-directory check-four-state-netlist $(CHECK_FIX_SETTINGS) \
+		FOUR_STATE_NETLISTS="build/synth/xe_tile_spare/netlist.v build/synth/xe_top_fix/netlist.v"
+
+check-four-state-netlist-fix-160:
+	@$(MAKE) --no-print-directory check-four-state-netlist $(CHECK_FIX160_SETTINGS) \
+		FOUR_STATE_NETLISTS="build/synth/xe_tile_160/netlist.v build/synth/xe_top_fix_160/netlist.v"
+
+check-scan-top-fix check-flat-timing-fix check-clock-insertion-fix: %-fix:
+	@$(MAKE) --no-print-directory $* $(CHECK_FIX_SETTINGS)
+
+check-scan-top-fix-160 check-flat-timing-fix-160 check-clock-insertion-fix-160: %-fix-160:
+	@$(MAKE) --no-print-directory $* $(CHECK_FIX160_SETTINGS)
+
+# The break cases take the lines with fuzz, as on the earlier patched copies.
+check-rtl-breaks-fix check-rtl-breaks-fix-160: check-rtl-breaks-%:
+	$(call require,$(xe_top_$(subst -,_,$*)_FILES) $(call fix_bench,build/$*))
+	@$(MAKE) --no-print-directory check-rtl-breaks $(if $(filter fix,$*),$(CHECK_FIX_SETTINGS),$(CHECK_FIX160_SETTINGS)) \
+		RTL_BREAK_DIR=$(CHECKS_DIR)/$(if $(filter fix,$*),1.6,1.6-160)/rtl_break RTL_BREAK_SOURCE=build/$*/rtl \
+		RTL_BREAK_PATCH_OPTIONS=--fuzz=3 BENCH_TB="$(call fix_bench,build/$*)"
+
+check-reach-fix check-reach-fix-160: check-reach-%:
+	$(call require,$(xe_top_$(subst -,_,$*)_FILES) $(call fix_bench,build/$*) build/$*/tb/$(notdir $(BENCH_PROBE)))
+	@$(MAKE) --no-print-directory check-reach $(if $(filter fix,$*),$(CHECK_FIX_SETTINGS),$(CHECK_FIX160_SETTINGS)) \
+		REACH_DIR=$(CHECKS_DIR)/$(if $(filter fix,$*),1.6,1.6-160)/reach xe_top_FILES="$(xe_top_$(subst -,_,$*)_FILES)" \
+		BENCH_TB="$(call fix_bench,build/$*)" BENCH_PROBE=build/$*/tb/$(notdir $(BENCH_PROBE))
+
+# Both tops keep release 1.2's outline.
+check-outline-fix check-outline-fix-160: check-outline-%:
+	$(call require,build/xe_top_$(subst -,_,$*)/results/ihp-sg13g2/xe_top/eco/6_final.def $(CELL_LEF) flow/xe_top/config.mk)
+	@echo "die and core in um, then release 1.2's"
+	@$(call outline_check,xe_top_$(subst -,_,$*),build/xe_top_$(subst -,_,$*)/results/ihp-sg13g2/xe_top/eco/6_final.def,flow/xe_top/config.mk)
+
+# RING RESET ACROSS DELAYED PASS-THROUGHS
+# The bench's ring_reset_update run on a model of the tile whose ring_update pass-through takes 2 ns,
+# the share of the ring period that the tile's constraints allow (fix/xe_tile_delay.sv around the
+# tile's RTL, renamed xe_tile_core), which a zero-delay run cannot show. It must pass on release 1.6's
+# copies at both periods. On release 1.5's and release 1.3's RTL with release 1.6's bench it must
+# fail, and on a block: there the ring reset splits an accepted update between the segments.
+RING_DELAY_DIR = $(CHECKS_DIR)/ring_delay
+RING_DELAY_MODEL := fix/xe_tile_delay.sv
+ring_delay_core = sed 's/^module xe_tile /module xe_tile_core /' $(1)/xe_tile.sv > $(2)/xe_tile_core.sv && \
+	grep -q '^module xe_tile_core ' $(2)/xe_tile_core.sv
+# $(1) label, $(2) RTL folder, $(3) bench folder, $(4) clk period
+ring_delay_sim = poppy sim --top xe_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+	-nospecify +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) \
+	$(filter-out %/xe_tile.sv,$(addprefix $(2)/,$(notdir $(xe_top_FILES)))) $(RING_DELAY_DIR)/$(1)/xe_tile_core.sv \
+	$(RING_DELAY_MODEL) $(call fix_bench,$(3)) +test=ring_reset_update +seed=12 +period_ns=$(4)
+
+.PHONY: check-ring-delay check-ring-delay-bad
+check-ring-delay: build/fix/sources.done build/fix-160/sources.done
+	@failed=0; for run in fix:build/fix:build/fix:$(call level_period,xe_top_fix) \
+		fix-160:build/fix-160:build/fix-160:$(call level_period,xe_top_fix_160); do \
+		set -- $$(echo $$run | tr : " "); label=$$1; rtl=$$2; bench=$$3; period=$$4; \
+		$(MAKE) --no-print-directory ring-delay-run RING_DELAY_LABEL=$$label RING_DELAY_RTL=$$rtl/rtl \
+			RING_DELAY_BENCH=$$bench RING_DELAY_PERIOD=$$period > /dev/null 2>&1; \
+		log=$(RING_DELAY_DIR)/$$label/run.log; \
+		if grep -q '^check-exit 0$$' $$log && grep -q '^BENCH PASS' $$log; then \
+			echo "PASS  ring_reset_update with 2 ns tile pass-throughs on $$label"; \
+		else grep -E 'ERROR' $$log | head -4; echo "FAIL  ring_reset_update with 2 ns tile pass-throughs on $$label, log $$log"; failed=1; fi; \
+	done; exit $$failed
+
+check-ring-delay-bad: build/fix/sources.done build/fix-160/sources.done build/clear/sources.done
+	@for run in clear:build/clear:build/fix:$(call level_period,xe_top_fix) \
+		eco-160:build/eco:build/fix-160:$(call level_period,xe_top_fix_160); do \
+		set -- $$(echo $$run | tr : " "); label=$$1; rtl=$$2; bench=$$3; period=$$4; \
+		$(MAKE) --no-print-directory ring-delay-run RING_DELAY_LABEL=$$label RING_DELAY_RTL=$$rtl/rtl \
+			RING_DELAY_BENCH=$$bench RING_DELAY_PERIOD=$$period > /dev/null 2>&1; \
+		log=$(RING_DELAY_DIR)/$$label/run.log; \
+		grep -q '^check-exit ' $$log || { echo "FAIL  the run on $$rtl did not finish, log $$log"; exit 1; }; \
+		if grep -q '^BENCH PASS' $$log; then echo "FAIL  ring_reset_update passed on $$rtl"; exit 1; fi; \
+		grep -q 'ERROR model: block .* word ' $$log || { \
+			echo "FAIL  ring_reset_update failed on $$rtl, but on no block's word, log $$log"; exit 1; }; \
+		echo "PASS  ring_reset_update fails on $$rtl, $$(grep -c 'ERROR model: block' $$log) wrong words, the first: $$(grep -m1 -o 'block [0-9]* (configuration in force) word [0-9]*' $$log)"; \
+	done
+
+.PHONY: ring-delay-run
+ring-delay-run:
+	@rm -rf $(RING_DELAY_DIR)/$(RING_DELAY_LABEL) && mkdir -p $(RING_DELAY_DIR)/$(RING_DELAY_LABEL)
+	@$(call ring_delay_core,$(RING_DELAY_RTL),$(RING_DELAY_DIR)/$(RING_DELAY_LABEL))
+	@{ timeout $(CHECKS_TIMEOUT) $(call ring_delay_sim,$(RING_DELAY_LABEL),$(RING_DELAY_RTL),$(RING_DELAY_BENCH),$(RING_DELAY_PERIOD)) 2>&1; \
+		echo "check-exit $$?"; } > $(RING_DELAY_DIR)/$(RING_DELAY_LABEL)/run.log

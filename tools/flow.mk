@@ -122,6 +122,27 @@ xe_top_clear_MACROS ?= $(xe_top_MACROS)
 xe_top_clear_SDC ?= constraints/xe_top/func.sdc
 xe_top_clear_SDC_FILES ?= $(xe_top_spare_SDC_FILES)
 
+# Release 1.6: release 1.5's function with the ring reset taken at ring_clk edges and the SRAM reads
+# timed in one cycle, from the copies in build/fix, around release 1.4's spare tile; and its 160 MHz
+# grade, release 1.3's function with the same change, from the copies in build/fix-160, around release
+# 1.3's tile. Synthesis reads each level's own func.sdc, as the 160 MHz grade's does.
+xe_top_fix_FILES ?= $(addprefix build/fix/,$(xe_top_FILES))
+xe_top_fix_TOP ?= $(xe_top_TOP)
+xe_top_fix_BLACKBOXES ?= $(xe_top_BLACKBOXES)
+xe_top_fix_GOAL ?= $(xe_top_GOAL)
+xe_top_fix_MACROS ?= $(xe_top_MACROS)
+xe_top_fix_FLOW ?= flow/xe_top
+xe_top_fix_DESIGN ?= xe_top
+xe_top_fix_SDC_FILES ?= $(wildcard constraints/xe_top_fix/*.sdc) $(wildcard constraints/xe_top/*.sdc)
+xe_top_fix_160_FILES ?= $(addprefix build/fix-160/,$(xe_top_FILES))
+xe_top_fix_160_TOP ?= $(xe_top_TOP)
+xe_top_fix_160_BLACKBOXES ?= $(xe_top_BLACKBOXES)
+xe_top_fix_160_GOAL ?= $(xe_top_GOAL)
+xe_top_fix_160_MACROS ?= $(xe_top_MACROS)
+xe_top_fix_160_FLOW ?= flow/xe_top
+xe_top_fix_160_DESIGN ?= xe_top
+xe_top_fix_160_SDC_FILES ?= $(wildcard constraints/xe_top_fix_160/*.sdc) $(wildcard constraints/xe_top/*.sdc)
+
 # LIBRARIES
 STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib

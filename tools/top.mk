@@ -13,6 +13,22 @@ top_config_xe_top_spare := flow/spare/xe_top.mk
 top_config_inputs_xe_top_spare := $(TOP_ROOT)/flow/xe_top/config.mk
 top_sdc_inputs_xe_top_spare := $(TOP_ROOT)/constraints/xe_top/shift.sdc
 top_place_inputs_xe_top_spare := $(TOP_ROOT)/flow/spare/xe_top_place.tcl $(TOP_ROOT)/flow/spare/spares.tcl
+# Release 1.6 lays out its top anew: at 137.5 MHz as the spare base, around the spare tile, and at
+# 160 MHz as the grade, around the grade's tile.
+top_tile_level_xe_top_fix := xe_tile_spare
+top_config_xe_top_fix := flow/fix/xe_top.mk
+top_config_inputs_xe_top_fix := $(TOP_ROOT)/flow/xe_top/config.mk $(TOP_ROOT)/flow/spare/xe_top.mk
+top_sdc_inputs_xe_top_fix := $(TOP_ROOT)/constraints/xe_top/shift.sdc
+top_place_inputs_xe_top_fix := $(top_place_inputs_xe_top_spare)
+top_tile_level_xe_top_fix_160 := xe_tile_160
+top_config_xe_top_fix_160 := flow/fix/xe_top_160.mk
+top_config_inputs_xe_top_fix_160 := $(TOP_ROOT)/flow/xe_top/config.mk
+top_sdc_inputs_xe_top_fix_160 := $(TOP_ROOT)/constraints/xe_top/shift.sdc
+# laypnr's repairs weigh area against period. At the grade's one-cycle SRAM reads the ECO stopped
+# 0.29 ns short with most of the rows free (PNR_AREA_PER_PERIOD, 1 % of the period against 1.7 % of
+# area by default), so the grade's top lets them spend more area on every stage.
+top_tool_env_xe_top_fix_160 := PNR_AREA_PER_PERIOD=20
+TOP_TOOL_ENV := $(top_tool_env_$(TOP_LEVEL))
 TOP_TILE_LEVEL := $(or $(top_tile_level_$(TOP_LEVEL)),$(error TOP_LEVEL $(TOP_LEVEL) is not a level of the top))
 TOP_BUILD   := $(TOP_ROOT)/build/$(TOP_LEVEL)
 TOP_CONFIG  := $(TOP_ROOT)/$(or $(top_config_$(TOP_LEVEL)),flow/xe_top/config.mk)
@@ -68,7 +84,7 @@ top-synth: build/synth/$(TOP_LEVEL)/netlist.v
 # The flow runs from the repository, since the constraints source their neighbours by relative path.
 # The netlist and the SDC are laid into the flow's results when their content changes and named
 # with -o, so the flow's own synthesis never runs and never dates the later stages.
-TOP_ORFS = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = cd $(TOP_ROOT) && $(TOP_TOOL_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
     DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(TOP_VARIANT) \
     OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
@@ -100,7 +116,7 @@ TOP_LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
 # $(1) stage
 define top_stamp
 	@mkdir -p $(TOP_STAMPS)
-	@{ $(SHA) /dev/null $(top_inputs_$(1)); printf '%s\n' $(TOP_TILE) "$(TOP_LAYOUT_VERSION)"; } > $(TOP_STAMPS)/$(1).sha.new
+	@{ $(SHA) /dev/null $(top_inputs_$(1)); printf '%s\n' $(TOP_TILE) "$(TOP_LAYOUT_VERSION)" $(TOP_TOOL_ENV); } > $(TOP_STAMPS)/$(1).sha.new
 	@if cmp -s $(TOP_STAMPS)/$(1).sha.new $(TOP_STAMPS)/$(1).sha; then rm $(TOP_STAMPS)/$(1).sha.new; else \
 	    echo "top $(1): inputs changed, the layout restarts at $(1)"; \
 	    $(TOP_ORFS) $(top_clean_$(1)) > /dev/null && mv $(TOP_STAMPS)/$(1).sha.new $(TOP_STAMPS)/$(1).sha; fi
@@ -176,6 +192,7 @@ TOP_ECO_REPORTS      = $(TOP_BUILD)/reports/ihp-sg13g2/xe_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SIGNOFF      = $(TOP_ROOT)/build/signoff/$(TOP_LEVEL).$(TOP_VARIANT)
 # The spare base keeps more setup in hand, for the detours of later metal-only fixes.
 top_eco_setup_margin_xe_top_spare := 0.4
+top_eco_setup_margin_xe_top_fix := 0.4
 TOP_ECO_SETUP_MARGIN ?= $(or $(top_eco_setup_margin_$(TOP_LEVEL)),0.1)
 TOP_ECO_HOLD_MARGIN  ?= 0.05
 TOP_ECO_STAMP        = $(TOP_STAMPS)/eco.sha
@@ -186,7 +203,7 @@ top-eco: top-final
 	@mkdir -p $(TOP_STAMPS)
 	@{ $(SHA) $(TOP_RESULTS)/6_final.odb $(TOP_SDC_FILES) \
 	    $(TOP_ROOT)/flow/xe_top/eco_timing.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS); \
-	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN); } > $(TOP_ECO_STAMP).new
+	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_TOOL_ENV); } > $(TOP_ECO_STAMP).new
 	@if cmp -s $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	    rm $(TOP_ECO_STAMP).new; echo "top eco: up to date"; else \
 	    rm -f $(TOP_ECO_STAMP) && $(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-eco-run \
@@ -208,7 +225,7 @@ top-eco-run:
 	    ECO_SLOW_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	    ECO_FAST_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" $(TOP_TOOL_ENV) \
 	    laypnr -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/flow/xe_top/eco_timing.tcl \
 	    > $(TOP_BUILD)/eco-$(TOP_VARIANT).log 2>&1 || { tail -20 $(TOP_BUILD)/eco-$(TOP_VARIANT).log; exit 1; }
 	grep -h 'FLW-095\|^worst slack\|^tns\|DRT-0199\|ANT-000' $(TOP_BUILD)/eco-$(TOP_VARIANT).log | tail -14
