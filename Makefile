@@ -502,6 +502,124 @@ $(CLEAR_FAULT_DIR)/%.patch: tests/cases/bench/%.patch
 signoff-top-clear: top-clear clear-sources synth-top-clear clear-faults
 	signoff run signoff/xe_top_clear.toml --out build/signoff/xe_top_clear -j 8 $(SIGNOFF_RECORD)
 
+# RELEASE 1.6: THE RING RESET AT RING_CLK EDGES AND SRAM READS TIMED IN ONE CYCLE
+# Release 1.5's and release 1.3's patched RTL and benches stay as they are. Release 1.6's change is
+# one patch to the RTL (fix/rtl.patch), which applies to both, and one to each bench (fix/tb.patch
+# onto release 1.5's, fix/tb_160.patch onto release 1.3's), applied to copies in build/fix (137.5 MHz,
+# level xe_top_fix) and build/fix-160 (160 MHz, level xe_top_fix_160). Both tops are laid out anew,
+# around release 1.4's spare tile and release 1.3's tile, which release 1.6 keeps unchanged.
+FIX_DIR := build/fix
+FIX160_DIR := build/fix-160
+FIX_PATCHES := fix/rtl.patch fix/tb.patch
+FIX160_PATCHES := fix/rtl.patch fix/tb_160.patch
+
+$(FIX_DIR)/sources.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(CLEAR_PATCHES) $(FIX_PATCHES))
+
+$(FIX_DIR)/sources.done: $(FIX_DIR)/sources.sha $(CLEAR_DIR)/sources.done
+	rm -rf $(FIX_DIR)/rtl $(FIX_DIR)/tb
+	mkdir -p $(FIX_DIR)
+	cp -r $(CLEAR_DIR)/rtl $(CLEAR_DIR)/tb $(FIX_DIR)/
+	for patch in $(FIX_PATCHES); do \
+		patch -s -d $(FIX_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(FIX160_DIR)/sources.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(FIX160_PATCHES))
+
+$(FIX160_DIR)/sources.done: $(FIX160_DIR)/sources.sha $(ECO_DIR)/sources.done
+	rm -rf $(FIX160_DIR)/rtl $(FIX160_DIR)/tb
+	mkdir -p $(FIX160_DIR)
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(FIX160_DIR)/
+	for patch in $(FIX160_PATCHES); do \
+		patch -s -d $(FIX160_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: fix-sources synth-top-fix synth-top-fix-160
+fix-sources: $(FIX_DIR)/sources.done $(FIX160_DIR)/sources.done
+build/synth/xe_top_fix/inputs.sha: $(FIX_DIR)/sources.done
+build/synth/xe_top_fix_160/inputs.sha: $(FIX160_DIR)/sources.done
+synth-top-fix: build/synth/xe_top_fix/netlist.v
+synth-top-fix-160: build/synth/xe_top_fix_160/netlist.v
+
+# Each top runs the top's flow of tools/top.mk with its own level.
+.PHONY: place-top-fix cts-top-fix grt-top-fix final-top-fix eco-top-fix signoff-top-fix
+place-top-fix cts-top-fix grt-top-fix final-top-fix eco-top-fix signoff-top-fix: %-top-fix:
+	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
+		TOP_LEVEL=xe_top_fix
+
+.PHONY: place-top-fix-160 cts-top-fix-160 grt-top-fix-160 final-top-fix-160 eco-top-fix-160 signoff-top-fix-160
+place-top-fix-160 cts-top-fix-160 grt-top-fix-160 final-top-fix-160 eco-top-fix-160 signoff-top-fix-160: %-top-fix-160:
+	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
+		TOP_LEVEL=xe_top_fix_160
+
+# Release 1.6's bench faults: the earlier releases' faults moved onto its patched copies, and its
+# own, among them the versions of earlier faults whose lines its patch changed.
+FIX_BENCH_FAULTS := overflow_kept apply_at_decision apply_old_length pending_one_edge_late six_slots \
+	header_busy_ignored saved_lane0_late_clock
+FIX_CLEAR_FAULTS := stall_not_sticky stall_without_set flag_left_out
+FIX160_BENCH_FAULTS := $(FIX_BENCH_FAULTS) stall_not_sticky stall_without_set
+FIX_OWN_FAULTS := ring_cleared_by_rst_n read_gate_early read_gate_late ring_open_late tile_ring_reset_raw \
+	header_timing_past
+FIX_FAULT_DIR := build/faults-fix
+FIX160_FAULT_DIR := build/faults-fix-160
+fix_fault_files = $(addprefix $(1)/,$(addsuffix .patch,$(2)))
+
+define fault_move
+	@mkdir -p $(dir $@)
+	sed 's#^\(---\|+++\) \([ab]\)/\(build/eco/\|build/clear/\)\{0,1\}rtl/#\1 \2/$(1)/rtl/#' $< > $@
+	@grep -q '^+++ b/$(1)/rtl/' $@ || { echo "FAIL  $< names no file of the RTL"; rm -f $@; exit 1; }
+endef
+
+$(call fix_fault_files,$(FIX_FAULT_DIR),$(FIX_BENCH_FAULTS)): $(FIX_FAULT_DIR)/%.patch: tests/cases/bench/%.patch
+	$(call fault_move,$(FIX_DIR))
+$(call fix_fault_files,$(FIX_FAULT_DIR),$(FIX_CLEAR_FAULTS)): $(FIX_FAULT_DIR)/%.patch: tests/cases/clear/%.patch
+	$(call fault_move,$(FIX_DIR))
+$(call fix_fault_files,$(FIX_FAULT_DIR),$(FIX_OWN_FAULTS)): $(FIX_FAULT_DIR)/%.patch: tests/cases/fix/%.patch
+	$(call fault_move,$(FIX_DIR))
+$(call fix_fault_files,$(FIX160_FAULT_DIR),$(FIX160_BENCH_FAULTS)): $(FIX160_FAULT_DIR)/%.patch: tests/cases/bench/%.patch
+	$(call fault_move,$(FIX160_DIR))
+$(call fix_fault_files,$(FIX160_FAULT_DIR),$(FIX_OWN_FAULTS)): $(FIX160_FAULT_DIR)/%.patch: tests/cases/fix/%.patch
+	$(call fault_move,$(FIX160_DIR))
+
+.PHONY: fix-faults
+fix-faults: $(call fix_fault_files,$(FIX_FAULT_DIR),$(FIX_BENCH_FAULTS) $(FIX_CLEAR_FAULTS) $(FIX_OWN_FAULTS)) \
+	$(call fix_fault_files,$(FIX160_FAULT_DIR),$(FIX160_BENCH_FAULTS) $(FIX_OWN_FAULTS))
+
+# Sign-off reads the patched copies and the moved faults.
+signoff-top-fix signoff-top-fix-160: fix-sources fix-faults
+
+# SRAM READ CYCLES
+# The read registers take the macros' output one cycle after the macros' clock edge, so no exception
+# may start at an SRAM clock pin (scripts/sram_read_cycles.tcl). The check reads each release 1.6
+# level's functional constraints on its synthesized netlist; on release 1.5's and release 1.3's
+# levels, whose constraints carry the two-cycle path, it must fail.
+SRAM_CYCLES_DIR := build/checks/sram_read_cycles
+SRAM_CYCLES_LIBS = $(STDCELL_SLOW) $(call macro_slow,$(xe_top_MACROS))
+sram_cycles = LIBERTY="$(SRAM_CYCLES_LIBS) build/$(2)/views/xe_tile_slow.lib" NETLIST=build/synth/$(1)/netlist.v \
+	SDC=$(or $(3),constraints/$(1)/func.sdc) OUT=$(SRAM_CYCLES_DIR) LEVEL=$(1) \
+	sta -no_init -exit scripts/sram_read_cycles.tcl > $(SRAM_CYCLES_DIR)/$(1).log 2>&1
+
+.PHONY: check-sram-read-cycles check-sram-read-cycles-bad
+check-sram-read-cycles: build/synth/xe_top_fix/netlist.v build/synth/xe_top_fix_160/netlist.v
+	@mkdir -p $(SRAM_CYCLES_DIR)
+	@failed=0; for pair in xe_top_fix:xe_tile_spare xe_top_fix_160:xe_tile_160; do \
+		level=$${pair%%:*}; tile=$${pair#*:}; \
+		$(call sram_cycles,$$level,$$tile) || failed=1; \
+		grep -E '^(PASS|FAIL)' $(SRAM_CYCLES_DIR)/$$level.log || { echo "FAIL  $$level: no verdict"; failed=1; }; \
+	done; exit $$failed
+
+check-sram-read-cycles-bad: build/synth/xe_top_clear/netlist.v build/synth/xe_top_160/netlist.v
+	@mkdir -p $(SRAM_CYCLES_DIR)
+	@for pair in xe_top_clear:xe_tile_spare:constraints/xe_top_spare/func.sdc xe_top_160:xe_tile_160:constraints/xe_top_160/func.sdc; do \
+		level=$${pair%%:*}; rest=$${pair#*:}; tile=$${rest%%:*}; sdc=$${rest#*:}; \
+		if $(call sram_cycles,$$level,$$tile,$$sdc); then \
+			cat $(SRAM_CYCLES_DIR)/$$level.log; echo "FAIL  SRAM read cycle check passed on $$level"; exit 1; fi; \
+		grep -q '^FAIL  .*exceptions start at SRAM clock pins' $(SRAM_CYCLES_DIR)/$$level.log || { \
+			cat $(SRAM_CYCLES_DIR)/$$level.log; echo "FAIL  SRAM read cycle check failed on $$level for another reason"; exit 1; }; \
+		echo "PASS  SRAM read cycle check fails on $$level's two-cycle exception"; \
+	done
+
 # MASKS OF RELEASE 1.5
 # Release 1.5 is a metal-only change of release 1.4's routed top, so its GDS may differ from 1.4's
 # on Metal1 to Metal5 and Via1 to Via4 alone. The scripts need Python with the klayout module

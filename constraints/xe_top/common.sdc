@@ -50,14 +50,19 @@ set_output_delay {*}$ring_edge -max [expr {0.5 * $ring_period}] [get_ports {scan
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[4]}]
 
 # SRAM READS
-# The macro's output settles about 5.1 ns after its clock at the slow corner, so each wrapper captures
-# read data on the second edge after the read. Its assertion keeps reads at least two cycles apart,
-# and a write never changes the macro's output, so the path from the macro's clock pin to the capture
-# registers has two cycles for setup, and hold stays at the launch edge. Only the SRAM macros have
-# a pin named A_CLK.
-set sram_clock_pins [get_pins -hierarchical */A_CLK]
-set_multicycle_path 2 -setup -from $sram_clock_pins
-set_multicycle_path 1 -hold -from $sram_clock_pins
+# Each wrapper's read register takes the macro's output at the edge after the macro's read, so the
+# path from the macro's clock pin to it is a one-cycle path. Release 1.6's levels set
+# sram_read_cycles to 1 and time it so. Releases 1.1 to 1.5 were laid out and signed off with a
+# two-cycle path here, which their circuit does not have (release notes, known limits), and their
+# levels keep it so that they rebuild as released. Only the SRAM macros have a pin named A_CLK.
+if {![info exists sram_read_cycles]} {
+    set sram_read_cycles 2
+}
+if {$sram_read_cycles == 2} {
+    set sram_clock_pins [get_pins -hierarchical */A_CLK]
+    set_multicycle_path 2 -setup -from $sram_clock_pins
+    set_multicycle_path 1 -hold -from $sram_clock_pins
+}
 
 # RESETS
 # Both resets assert without a clock. The bound keeps an assertion within half a clk period of the

@@ -59,12 +59,63 @@ foreach net [$block getNets] {
     dict set leaves $net [list $x $y]
 }
 
+# Where the level times the path from each SRAM's clock pin to its read register in one cycle
+# (SRAM_CLOCK_LEAF = read_gate), the pin joins instead the nearest leaf that clocks its own wrapper's
+# read gate and has room, so that the macro's clock runs ahead of the read register's by the gate
+# and its buffer. The nearest leaf of the register tree stays the choice where no such leaf has room.
+set read_gate_leaves [expr {[info exists ::env(SRAM_CLOCK_LEAF)] && $::env(SRAM_CLOCK_LEAF) eq "read_gate"}]
+
+proc ::read_gate_leaf {pin} {
+    set name [[$pin getInst] getName]
+    set prefix [string range $name 0 [string last . $name]]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [$inst getName]
+        if {![string equal -length [string length $prefix] $prefix $inst_name]
+            || ![string match {u_read_gate.u_cell*} [string range $inst_name [string length $prefix] end]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [::leaf_root $net] ne {clk 0}} {
+            continue
+        }
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || $sinks >= 8} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 foreach entry $::sram_clock_pins {
     lassign $entry pin old_net
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e30
-    dict for {net place} $leaves {
+    if {$read_gate_leaves} {
+        lassign [::read_gate_leaf $pin] best best_distance
+        if {$best ne ""} {
+            utl::info FLW 935 [format "clock tree: %s/A_CLK joins its read gate's leaf %s" \
+                [[$pin getInst] getName] [$best getName]]
+        }
+    }
+    dict for {net place} [expr {$best eq "" ? $leaves : {}}] {
         set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
         if {$distance < $best_distance} {
             set best $net
