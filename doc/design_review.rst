@@ -29,6 +29,8 @@ RTL patch and the fix's script, against the fix's first layout and a partial sig
 Its cases are rows 53 to 65. An apply on a bubble, a refused update while one is pending,
 ``rst_n`` alone with an update pending, ``ring_rst_n`` alone and hold at the fast corner held up.
 Rows 66 to 68 are findings on release 1.4's records, raised when release 1.4 was read as it landed.
+Rows 69 to 71 are faults found in the delivered releases 1.3 and 1.5, which release 1.6 mends (plan,
+section Release 1.6: ring reset and SRAM reads); row 19 is corrected by row 70.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A fault is a deliberate change to a copy
 of the RTL (``tests/cases/bench/NAME.patch``) that the named run must catch, in sign-off's faults
@@ -201,14 +203,14 @@ check.
      - Sign-off's slack and clocks checks: ``dump_tready`` to the gate of ``out_data`` +2.365 ns at
        the slow corner, to the skid gates +1.630 ns at worst
    * - 19
-     - A read register whose gate took its enable one cycle early would capture at the first edge
-       after the macro's read. The SRAM model gives its data at once, so the bench passes, and the
-       two-cycle constraint hides the 1.64 ns path.
+     - A read register whose gate took its enable one cycle off would capture at another edge. The
+       SRAM model gives its data at once, so the bench passes.
      - medium
-     - Each SRAM wrapper asserts that its read register loads exactly at the second edge after
-       the macro's read, which is the condition of the two-cycle path.
-     - Assertion ``read_capture_second_edge``; faults ``read_gate_early`` and ``read_gate_late``,
-       caught by the ``workload`` run
+     - Each SRAM wrapper asserts that its read register loads at the edge after the macro's read
+       and at no other. That edge is one cycle after the macro's clock edge; releases 1.1 to 1.5
+       took it for the second and timed the path in two cycles (row 70).
+     - Assertion ``read_capture_next_edge`` (``read_capture_second_edge`` up to release 1.5);
+       faults ``read_gate_early`` and ``read_gate_late``, caught by the ``workload`` run
    * - 20
      - The plan balanced the gated branches to a 0.2 ns skew bound that it never set, against the
        0.6 ns limit of its clocking table.
@@ -567,3 +569,41 @@ check.
        the spare flops' clock pins, while the leaves of the tree that reach them count with the
        clock; the fixed top takes 65.98 mW.
      - ``make power-groups``; ``clear-01``
+   * - 69
+     - ``ring_rst_n`` falling 2 to 3 ns before an accepting ``ring_update`` edge: the top's ring
+       segment clears at once, ``accept`` falls, and the fall reaches tile k through k unregistered
+       pass-throughs. With 2 ns a pass-through, tiles 2 and 3 still load their shadows and toggle
+       their requests at that edge while the top does not, and the next accepted update toggles them
+       back, so baselines 18 to 35 keep the old pair map with no flag. A tile whose reset arrives
+       first loads zeros while the top accepts.
+     - high
+     - The top samples its ring reset synchronizer into one register on ``ring_clk``; the top's ring
+       segment and the tiles' ring reset pins take that register, so the reset reaches every segment
+       just after an edge and each update edge is decided alike everywhere, as if the reset had not
+       come. ``ring_out`` drops at once through the synchronizer's output. The ring opens two edges
+       after that register releases, so E6 stays the first edge that acts.
+     - ``ring_release`` (seed 7, case ``ring_reset_update``); own check ``make check-ring-delay``
+       with 2 ns tile pass-throughs, and ``check-ring-delay-bad`` on release 1.5's and 1.3's RTL;
+       faults ``tile_ring_reset_raw`` and ``ring_open_late``
+   * - 70
+     - The read register takes the macro's output one cycle after the macro's clock edge, but the
+       top's constraints set a two-cycle setup path from every ``A_CLK`` pin, so sign-off and the
+       ECO timed it against 14.54 ns (12.50 ns at 160 MHz). Timed in one cycle, release 1.5's top
+       misses by 0.162 ns and release 1.3's by 1.098 ns.
+     - high
+     - Release 1.6's levels set ``sram_read_cycles`` to 1 and carry no exception from the SRAM clock
+       pins. Each read register is placed by the timing-driven placer beside its macro, and each
+       SRAM clock pin joins the leaf of its wrapper's read gate, so the macro is clocked ahead of its
+       read register.
+     - Own check ``make check-sram-read-cycles``, and ``check-sram-read-cycles-bad`` on release
+       1.5's and 1.3's constraints; sign-off's slack at both grades
+   * - 71
+     - The assertion ``header_timing`` looks back three edges, past a reset that a 300 ps ``rst_n``
+       pulse between two ``clk`` edges keeps low at only two: after a pulse three cycles after the
+       last TLAST of an aligned block it fires in each FIFO at the third edge, though the design
+       behaves as specified.
+     - low
+     - The check takes the header read from ``header_age[2]``, which the reset clears. It is the only
+       assertion of the RTL that looks back over more than two edges.
+     - ``resets`` (seed 3, case ``reset_pulse`` with pulses one to six cycles after the last TLAST);
+       fault ``header_timing_past``

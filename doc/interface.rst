@@ -594,8 +594,10 @@ are given in `Apply`_.
 Resets
 ------
 
-Each reset is asserted low, takes effect at once, and is released through two-flop synchronizers.
-Edges after a release are named as follows:
+Each reset is asserted low and is released through two-flop synchronizers. ``rst_n`` takes effect
+at once. ``ring_rst_n`` takes ``ring_out`` to 0 at once and takes effect on the ring at the first
+rising ``ring_clk`` edge after it falls (from release 1.6, see below). Edges after a release are
+named as follows:
 
 * C1 is the first rising ``clk`` edge after ``rst_n`` rises, and F1 the first rising ``ring_clk``
   edge after ``rst_n`` rises.
@@ -620,14 +622,22 @@ antenna. An update is refused, with status bit 3, at each open edge while ``rst_
 F3, and can be accepted from F4. The configuration stays at its reset value until the host has
 shifted in a full configuration and issued an update (see `Apply`_).
 
-**ring_rst_n alone.** While ``ring_rst_n`` is low and up to E5, ``ring_shift`` and ``ring_update``
-are ignored, with no status load and no flag. All 329 ring bits and status bit 3 clear, so
-``ring_out`` is 0. The shadows, a pending update (which still applies and is acknowledged), the active
-configuration, status bits 2:0, 4 and 5 and all traffic on ``clk`` are unaffected (from release 1.5 the
-pending update's apply clears bits 2:0 and 5, as any apply does). E6 is the first edge
-at which ``ring_shift`` shifts and ``ring_update`` acts. With ``ring_shift`` and ``ring_in`` held high
+**ring_rst_n alone.** ``ring_out`` is 0 from the fall of ``ring_rst_n``. The ring takes the reset at
+the first rising ``ring_clk`` edge after the fall, at that edge in every segment alike. An update at
+that edge is accepted or refused as if the reset had not come, and an accepted one stays pending and
+applies. Right after that edge all 329 ring bits and status bit 3 clear, so whatever else the edge
+shifted or loaded into the ring is lost. From the second edge after the fall, while ``ring_rst_n`` is
+low and up to E5, ``ring_shift`` and ``ring_update`` are ignored, with no status load and no flag. A
+fall within setup time of an edge takes effect at that edge or at the next. Where ``ring_rst_n``
+rises before its first edge, that edge is E1; where ``ring_clk`` stops during the reset, it is the
+first edge when the clock comes back. The shadows, a pending update (which still applies and is
+acknowledged), the active configuration, status bits 2:0, 4 and 5 and all traffic on ``clk`` are
+unaffected (from release 1.5 the pending update's apply clears bits 2:0 and 5, as any apply does). E6
+is the first edge at which ``ring_shift`` shifts and ``ring_update`` acts. With ``ring_shift`` and ``ring_in`` held high
 from E1, ``ring_out`` is 0 up to E334 and 1 after it. The ring reset leaves the L field at 0, so an
-update without a full shift first is refused.
+update without a full shift first is refused. Releases 1.1 to 1.5 clear the ring at once, and an
+update edge that comes a few nanoseconds after the fall can be taken by some segments and not by
+others (release notes, known limits of release 1.5).
 
 **Both resets.** The effects add. The shadows then hold unknown values, but nothing is pending, so the
 reset configuration stays until an update is accepted and applied.
@@ -669,6 +679,9 @@ Requests on one resource
      - No effect, ``dump_tvalid`` is low until a block is ready.
    * - ``ring_shift`` or ``ring_update`` in the first cycle after ``ring_rst_n`` rises
      - Ignored up to E5, acted on from E6.
+   * - ``ring_update`` at the first ``ring_clk`` edge after ``ring_rst_n`` falls (release 1.6)
+     - Decided as if the reset had not come, alike in every segment. An accepted update stays pending
+       and applies; the ring's bits and status bit 3 clear right after the edge.
    * - ``ring_update`` in the first cycle after ``rst_n`` rises
      - Refused with status bit 3 up to F3, accepted from F4.
 
@@ -748,7 +761,9 @@ parameter override (``BASELINES_PER_TILE`` = 9).
      - in
      - 1 each
      - asynchronous
-     - The top's reset inputs, released through the tile's own synchronizers
+     - The top's ``rst_n`` and ring reset, released through the tile's own synchronizers. From release
+       1.6 ``ring_rst_n`` comes from the top's ring reset register, which changes just after a
+       ``ring_clk`` edge, and in test mode from the pin
    * - ``dump_shift``
      - south
      - in

@@ -393,8 +393,8 @@ registers and drives them through its own small subtree. The tree is asked for t
   earlier edge.
 * Keep the ten SRAM clock pins on free leaves of the register tree, as in release 1.0. A gate in
   front of a macro would save nothing, because the kit's Liberty gives the SRAM clock pin no
-  internal power in a cycle without ``A_MEN``, and it would put a gate delay into the two-cycle
-  read path and the hold of the request registers at the macro pins.
+  internal power in a cycle without ``A_MEN``, and it would put a gate delay into the read path
+  and the hold of the request registers at the macro pins.
 * Leave the leaf fanout at 8 and the bound on buffer distance unchanged. The gated registers take
   their clock from fewer and quieter leaves, so the saving comes from the leaves that no longer
   toggle every cycle, not from a different tree.
@@ -453,14 +453,20 @@ SRAM read timing
 ~~~~~~~~~~~~~~~~
 
 The kit's slow-corner clock-to-output is 5.13 ns for the 256x32 and 5.15 ns for the 256x64, at the
-smallest load. With 5% OCV that is 5.41 ns, which leaves 7.27 - 0.22 - 5.41 = 1.64 ns in one cycle
-for the wire, the setup and the skew to the capture register. That is too little, so the read data
-is captured two cycles after the read, which leaves 14.54 - 0.22 - 5.41 = 8.91 ns. This holds
-because no SRAM is read in two consecutive cycles and a write leaves the output unchanged (the read
-enable is low), so the output is stable for both cycles. The constraints carry a two-cycle setup
-path and a one-cycle hold path from each SRAM clock pin to its capture register, and an assertion
-in each SRAM wrapper checks the schedule in every testbench run. Write data and controls are
+smallest load. With 5% OCV that is 5.41 ns. Each wrapper registers the request at one edge, the
+macro reads at the next (it samples ``A_MEN`` and ``A_REN`` high), and the read register takes the
+macro's output at the edge after that, one cycle after the macro's clock edge. That leaves
+7.27 - 0.22 - 5.41 = 1.64 ns at 137.5 MHz, and 6.25 - 0.22 - 5.41 = 0.62 ns at 160 MHz, for the
+wire, the read register's setup and the skew from the macro's clock pin to the read register's.
+The assertion ``read_capture_next_edge`` in each wrapper checks in every bench run that the read
+register loads at the edge after the macro's read and at no other. Write data and controls are
 registered next to the macro pins.
+
+From release 1.6 the constraints time these paths in one cycle, and the layout meets them at both
+grades (section Release 1.6: ring reset and SRAM reads). Releases 1.1 to 1.5 carried a two-cycle
+setup path from each SRAM clock pin, which this schedule does not have, so their layouts were
+signed off without these paths being timed against one cycle (release notes, known limits of
+release 1.5).
 
 
 Power
@@ -1010,9 +1016,10 @@ they are:
    * - Scan ports in func (50% each side)
      - 3.415 ns
      - 2.905 ns
-   * - SRAM read, two cycles less the uncertainty and the slow clock-to-output with OCV (5.41 ns)
-     - 14.54 - 0.22 - 5.41 = 8.91 ns
-     - 12.50 - 0.22 - 5.41 = 6.87 ns
+   * - SRAM read, one cycle less the uncertainty and the slow clock-to-output with OCV (5.41 ns);
+       release 1.3's constraints allowed two cycles (section SRAM read timing)
+     - 7.27 - 0.22 - 5.41 = 1.64 ns
+     - 6.25 - 0.22 - 5.41 = 0.62 ns
    * - SRAM inputs, and clock gate enables, whose gates see the clock 0.3 to 0.7 ns before their
        registers: one period less the uncertainty
      - 7.05 ns
