@@ -6,9 +6,9 @@ hardened tile ``xe_tile`` and ten SRAMs of the kit. What its ports do is specifi
 specification, and how it was laid out in the plan. These notes list what the chip's integration
 needs to place, connect, time and test it.
 
-This is release 1.2. It adds status bit 5 (``stall``), which reads 1 once a block's last set has
-waited for a dump slot, and was made as an ECO on release 1.1's routed top: nine cells added, one
-removed, and 48 nets routed again. The tile, every port and pin, the outline, the supply grid, the
+These notes describe releases 1.2 to 1.6. Release 1.2 adds status bit 5 (``stall``), which reads 1
+once a block's last set has waited for a dump slot, and was made as an ECO on release 1.1's routed
+top: nine cells added, one removed, and 48 nets routed again. The tile, every port and pin, the outline, the supply grid, the
 clocks and the port budgets are those of release 1.1, and so is the block's footprint for the
 chip's floorplan.
 
@@ -332,9 +332,16 @@ The host programs the block through the ring on ``ring_clk``. In normal operatio
    describes. The status loads into ring bits 223:216 at every edge at which ``ring_update`` is
    high, and the next shift returns it. Bit 4 (pending) reads 1 at such edges until the update has
    been applied, and an update sent meanwhile is refused. Bit 3 (refused) is sticky until
-   ``ring_rst_n``. Bit 5 (stall) is sticky until ``rst_n`` and tells the host that the dump
-   stream's backpressure has held a block back, before a low ``ant_tready`` shows it at the
-   inputs.
+   ``ring_rst_n``. Bit 5 (stall) tells the host that the dump stream's backpressure has held a
+   block back, before a low ``ant_tready`` shows it at the inputs. Up to release 1.4 bits 0, 1, 2
+   and 5 are sticky until ``rst_n``; from release 1.5 they also clear when an accepted update
+   applies, so that they report what happened under the configuration in force.
+#. Change the sources' L only after the update that sets it has been accepted. Bit 3 in the status
+   loaded at an update edge reads 1 if that update or an earlier one was refused, so clear it with
+   ``ring_rst_n`` before the shift where the answer is needed. An update stays pending until a
+   block of its L or a bubble applies it, or ``rst_n`` drops it: while sources send another L
+   than the pending one, no block of the pending L may start, every later update is refused, and
+   only ``rst_n`` recovers.
 
 After ``ring_rst_n`` the ring holds zeros, so an update without a full shift first is refused.
 After ``rst_n`` alone the ring keeps its contents but the active configuration is back at its reset
@@ -490,9 +497,10 @@ Release 1.5 (level ``xe_top_clear``) is release 1.4's top with a fix made in the
 layers alone, so it drops into release 1.4's place with only the masks listed below changed. The
 tile is release 1.4's with its views unchanged. Status bits 0, 1, 2 and 5 now also clear when an
 accepted update applies (interface specification, sections Status and Apply); nothing else that
-the chip sees changes. The host should read the status with a refused update (which sets bit 3
-until ``ring_rst_n``) where it wants a read that clears nothing, since every accepted update
-clears the four flags when it applies.
+the chip sees changes. The host should read the status with a refused update where it wants a read
+that clears nothing, since every accepted update clears the four flags when it applies. That read
+sets bit 3 until ``ring_rst_n``, so a host that needs bit 3 to tell whether a later update was
+accepted clears it with ``ring_rst_n`` first and then shifts the whole configuration in again.
 
 ``make handoff`` writes release 1.5's views in ``build/handoff-1.5``, with release 1.4's files
 and names and two more: ``xe_top/xe_top_spares.tsv`` marks the six spares that the fix used as

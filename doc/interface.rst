@@ -37,7 +37,8 @@ edge of ``ring_clk``.
      - 1
      -
      -
-     - Ring clock, 25 MHz, asynchronous to ``clk``
+     - Ring clock, up to 25 MHz, asynchronous to ``clk``. It may stop while ``ring_shift`` and
+       ``ring_update`` are low.
    * - ``rst_n``
      - in
      - 1
@@ -366,7 +367,8 @@ Status
 
 Status loads into R[223:216] at every edge from E6 on at which ``ring_update`` is high, accepted or
 refused. Bits 2:0 and 5 are clk-domain flags, brought to ``ring_clk`` through two-flop synchronizers, so a
-flag set within three ``ring_clk`` periods before the edge may or may not show. Bit 3 includes a
+flag set or cleared before the third ``ring_clk`` edge ahead of an update edge shows at that edge, and
+one set or cleared later may or may not show. Bit 3 includes a
 refusal at that edge, and bit 4 is its value just before the edge. Bit 4 therefore reads 0 at the
 accepting edge itself and 1 at every later update edge until the acknowledge has returned.
 
@@ -438,9 +440,9 @@ set for the last set of the block before the applying block, which ran on the ol
 
 A clear reaches the status through the same synchronizers as a set, one for each bit. At an update
 edge a flag shows the value that its synchronizer sampled two ``ring_clk`` edges earlier, so a set or
-a clear within three ``ring_clk`` periods before the update edge may or may not show, and each of
-the four bits may or may not show it on its own, so a read in that window can show some of the
-cleared bits still set. At the first update edge after the accepting edge at which bit 4 reads 0
+a clear before the third ``ring_clk`` edge ahead of the update edge shows at that edge, one after it
+may or may not show, and each of the four bits may or may not show it on its own, so a read in that
+window can show some of the cleared bits still set. At the first update edge after the accepting edge at which bit 4 reads 0
 again, every bit shows the clear, and only events after the apply can have set it since. Releases 1.1 to 1.4 clear the four bits by
 ``rst_n`` only.
 
@@ -461,6 +463,7 @@ then until it applies:
 * While no block is being issued and all FIFOs hold no word and no packet in progress, the update
   applies at once on a bubble.
 
+An update stays pending until a block of its L or a bubble applies it, or ``rst_n`` drops it.
 Each accepted update applies once. The applying block and all later blocks use the new L,
 indices and pair maps for all their sets, and all earlier blocks use the old ones. Inside the
 design, the top's active L changes when the reader decides to start the applying block, the top's
@@ -473,8 +476,10 @@ packets is taken, with the reader idle.
 * An update is ready from the sixth ``clk`` edge after its accepting edge, or the seventh where the
   request's synchronizer resolves late.
 * The reader reads the eight headers in cycle 4 and tests them, with the update's readiness, in
-  cycle 7. It decides to start the block, or to skip heads, in cycle 8. With the reader busy, the
-  headers are read and the decision taken later, never earlier.
+  cycle 7. It decides to start the block, or to skip heads by rules 1 and 3, in cycle 8. Where the
+  eight indices differ, it first runs its index search over the heads, and decides a skip by rule 2
+  (an older index, or no index newest) in cycle 25, so status bit 0 sets at the edge that ends
+  cycle 25. With the reader busy, the headers are read and the decision taken later, never earlier.
 * An applying block changes the active L at the edge that ends cycle 8. Its first set enters the
   Walsh stage at the edge that ends cycle 17, which loads the new indices, and is on ``bus_in`` of
   ``u_tile0`` with the apply bit in cycle 19.
@@ -495,7 +500,8 @@ ended (TLAST taken) 12 or more clk cycles after the accepting edge. Packets of a
 or less than 12 clk cycles after it, may be skipped with status bit 1.
 
 Status bit 4 falls, and the next update can be accepted, once the acknowledge has returned. With the
-inputs idle (no packet stored or in progress and no block being issued), that is at most 40 clk cycles plus three ``ring_clk`` periods after the accepting edge.
+inputs idle (no packet stored or in progress and no block being issued), that is at most 40 clk
+cycles after the accepting edge and then three ``ring_clk`` edges.
 In traffic at the nominal clock frequencies it is before the first word of the applying block is
 presented.
 
@@ -582,7 +588,7 @@ The latencies below are bounds for any implementation. The RTL's own figures fol
    * - Accepting edge of an update
      - Update ready for the reader within 12 clk cycles
    * - Accepting edge of an update, with the inputs idle
-     - Status bit 4 low within 40 clk cycles plus three ``ring_clk`` periods
+     - Status bit 4 low within 40 clk cycles and then three ``ring_clk`` edges
 
 For the lone block of the first row, the RTL presents the first word L + 65 cycles after the cycle
 in which the last TLAST is taken, and ``dump_tlast`` is taken L + 136 cycles after it, with the 72
@@ -594,8 +600,8 @@ are given in `Apply`_.
 Resets
 ------
 
-Each reset is asserted low and is released through two-flop synchronizers. ``rst_n`` takes effect
-at once. ``ring_rst_n`` takes ``ring_out`` to 0 at once and takes effect on the ring at the first
+Each reset is asserted low and is released through two-flop synchronizers. Either reset may be
+asserted for any time, also between two clock edges. ``rst_n`` takes effect at once. ``ring_rst_n`` takes ``ring_out`` to 0 at once and takes effect on the ring at the first
 rising ``ring_clk`` edge after it falls (from release 1.6, see below). Edges after a release are
 named as follows:
 
