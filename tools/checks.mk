@@ -47,7 +47,8 @@ FOUR_STATE_RTL := $(xe_top_FILES)
 FOUR_STATE_NETLISTS := build/synth/xe_tile/netlist.v build/synth/xe_top/netlist.v
 CHECK_PERIOD_NS ?= $(call level_period,xe_top)
 four_state = poppy sim --top four_state_tb --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-	-nospecify +define+FUNCTIONAL +define+CLK_PERIOD_NS=$(CHECK_PERIOD_NS) $(CELL_MODELS) $(SRAM_MODELS) $(1) $(FOUR_STATE_TB)
+	-nospecify +define+FUNCTIONAL +define+CLK_PERIOD_NS=$(CHECK_PERIOD_NS) $(FOUR_STATE_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) \
+	$(1) $(FOUR_STATE_TB)
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -552,7 +553,8 @@ define fix_settings
 CHECKS_DIR=$(CHECKS_DIR)/$(3) CHECK_PERIOD_NS=$(call level_period,$(1)) BENCH_PERIOD_NS=$(call level_period,$(1)) \
 	CHECK_TILE_SIGNOFF=build/signoff/$(2) CHECK_TOP_SIGNOFF=build/signoff/$(1) \
 	CHECK_TILE_NETLIST=build/signoff/$(2)/layout/final.v CHECK_TOP_NETLIST=build/signoff/$(1)/layout/final.v \
-	CHECK_TILE_VIEWS=build/$(2)/views FLAT_SDC=constraints/$(1)/func.sdc CLOCK_TILE_SDC=constraints/$(2)/func.sdc
+	CHECK_TILE_VIEWS=build/$(2)/views FLAT_SDC=constraints/$(1)/func.sdc CLOCK_TILE_SDC=constraints/$(2)/func.sdc \
+	FOUR_STATE_DEFINES=+define+RING_RESET_AT_EDGE
 endef
 CHECK_FIX_SETTINGS = $(call fix_settings,xe_top_fix,xe_tile_spare,1.6)
 CHECK_FIX160_SETTINGS = $(call fix_settings,xe_top_fix_160,xe_tile_160,1.6-160)
@@ -561,7 +563,8 @@ fix_bench = $(addprefix $(1)/tb/,$(notdir $(BENCH_TB)))
 
 .PHONY: checks-fix checks-fix-160 $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) \
 	$(addprefix check-,$(addsuffix -fix-160,$(CHECK_FIX_ITEMS)))
-checks-fix: $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) check-ring-delay check-ring-delay-bad
+checks-fix: $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) check-ring-delay check-ring-delay-bad \
+	check-four-state-bad-fix
 checks-fix-160: $(addprefix check-,$(addsuffix -fix-160,$(CHECK_FIX_ITEMS)))
 
 check-four-state-rtl-fix:
@@ -652,3 +655,24 @@ ring-delay-run:
 	@$(call ring_delay_core,$(RING_DELAY_RTL),$(RING_DELAY_DIR)/$(RING_DELAY_LABEL))
 	@{ timeout $(CHECKS_TIMEOUT) $(call ring_delay_sim,$(RING_DELAY_LABEL),$(RING_DELAY_RTL),$(RING_DELAY_BENCH),$(RING_DELAY_PERIOD)) 2>&1; \
 		echo "check-exit $$?"; } > $(RING_DELAY_DIR)/$(RING_DELAY_LABEL)/run.log
+
+# The four-state check under release 1.6's ring reset, on a copy of release 1.6's RTL whose tile
+# ring segment has lost its reset: the tiles' ring outputs, exempt only up to the first ring_clk
+# edge, must then fail.
+FOUR_STATE_FIX_BAD_DIR := $(CHECKS_DIR)/four_state/bad_fix
+
+.PHONY: check-four-state-bad-fix
+check-four-state-bad-fix: build/fix/sources.done
+	$(call require,$(FOUR_STATE_BAD_PATCH))
+	@rm -rf $(FOUR_STATE_FIX_BAD_DIR) && mkdir -p $(FOUR_STATE_FIX_BAD_DIR)
+	@cp -r build/fix/rtl $(FOUR_STATE_FIX_BAD_DIR)/rtl
+	patch -d $(FOUR_STATE_FIX_BAD_DIR) -p1 --no-backup-if-mismatch < $(FOUR_STATE_BAD_PATCH)
+	@if $(MAKE) --no-print-directory check-four-state-rtl $(CHECK_FIX_SETTINGS) CHECKS_DIR=$(FOUR_STATE_FIX_BAD_DIR) \
+		FOUR_STATE_RTL="$(addprefix $(FOUR_STATE_FIX_BAD_DIR)/rtl/,$(notdir $(xe_top_FILES)))" \
+		> $(FOUR_STATE_FIX_BAD_DIR)/make.log 2>&1; then \
+		cat $(FOUR_STATE_FIX_BAD_DIR)/make.log; echo "FAIL  four-state check passed on $(FOUR_STATE_BAD_PATCH) under release 1.6's ring reset"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(FOUR_STATE_FIX_BAD_DIR)/make.log | head -8
+	@grep -q '^FAIL  u_tile[0-3].ring_out unknown' $(FOUR_STATE_FIX_BAD_DIR)/make.log || { \
+		echo "FAIL  four-state check failed on $(FOUR_STATE_BAD_PATCH), but not on a tile's ring output"; exit 1; }
+	@echo "PASS  four-state check fails on $(FOUR_STATE_BAD_PATCH) under release 1.6's ring reset"

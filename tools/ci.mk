@@ -16,8 +16,8 @@ CI_STEPS := tools function place-tile place-top placed-checks equivalence \
 CI_SETTINGS := NUM_CORES=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS) TOP_TILE=standin
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-tile ci-function-top ci-function-top-stall ci-function-top-160 \
-	ci-function-spare ci-function-clear \
-	check-targets check-targets-160 check-targets-spare check-targets-clear \
+	ci-function-spare ci-function-clear ci-function-fix \
+	check-targets check-targets-160 check-targets-spare check-targets-clear check-targets-fix check-targets-fix-160 \
 	check-bad-inputs
 
 ci:
@@ -86,9 +86,9 @@ CI_STALL_CHECKS := lock,design,bench
 # The patched copies are prerequisites within one make, never made again by a make of each run: three
 # makes that rewrote the copies at once while other runs read them failed CI once.
 ci-function:
-	$(MAKE) --no-print-directory eco-sources grade-faults clear-sources
+	$(MAKE) --no-print-directory eco-sources grade-faults clear-sources fix-sources fix-faults
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function-tile ci-function-top ci-function-top-stall \
-		ci-function-top-160 ci-function-spare ci-function-clear
+		ci-function-top-160 ci-function-spare ci-function-clear ci-function-fix
 
 ci-function-tile:
 	signoff run signoff/xe_tile.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS)
@@ -113,6 +113,14 @@ ci-function-spare: eco-sources
 # copies.
 ci-function-clear: clear-sources
 	signoff run signoff/xe_top_clear.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_clear -j $(CI_THREADS)
+
+# Release 1.6 runs its own benches, release 1.5's and release 1.3's with the fix's cases, on its
+# patched copies at both grades, and the ring reset run with delayed tile pass-throughs and its bad
+# inputs.
+ci-function-fix: fix-sources
+	signoff run signoff/xe_top_fix.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_fix -j $(CI_THREADS)
+	signoff run signoff/xe_top_fix_160.toml --only $(CI_STALL_CHECKS) --out $(CI_DIR)/top_fix_160 -j $(CI_THREADS)
+	$(MAKE) --no-print-directory check-ring-delay check-ring-delay-bad CHECKS_THREADS=$(CI_THREADS)
 
 # PLACEMENT
 # The tile runs through global placement, scan stitching and legal placement. The top is placed
@@ -220,6 +228,19 @@ TARGETS_CLEAR_DEF := build/xe_top_spare/results/ihp-sg13g2/xe_top/clear/6_final.
 check-targets-clear:
 	$(call need,$(TARGETS_CLEAR_DEF),make top-clear)
 	$(call target_checks,xe_top,$(TARGETS_CLEAR_DEF),flow/xe_top/config.mk,$(SPARE_LEF_TOP),$(SPARE_LIB_TOP))
+
+# Release 1.6's routed tops with their tiles' views. Their tiles are release 1.4's and release 1.3's,
+# whose targets check-targets-spare and check-targets-160 hold.
+TARGETS_FIX_DEF := build/xe_top_fix/results/ihp-sg13g2/xe_top/eco/6_final.def
+TARGETS_FIX160_DEF := build/xe_top_fix_160/results/ihp-sg13g2/xe_top/eco/6_final.def
+
+check-targets-fix:
+	$(call need,$(TARGETS_FIX_DEF),make eco-top-fix)
+	$(call target_checks,xe_top,$(TARGETS_FIX_DEF),flow/xe_top/config.mk,$(SPARE_LEF_TOP),$(SPARE_LIB_TOP))
+
+check-targets-fix-160:
+	$(call need,$(TARGETS_FIX160_DEF),make eco-top-fix-160)
+	$(call target_checks,xe_top,$(TARGETS_FIX160_DEF),flow/xe_top/config.mk,$(GRADE_LEF_TOP),$(GRADE_LIB_TOP))
 
 # BAD INPUTS
 # Each damaged input must make its check fail with the expected line.

@@ -10,10 +10,12 @@ HANDOFF_CORNERS := slow typ fast
 # Release 1.2 is release 1.1's tile with the stall variant of the top, and only that top is
 # delivered, since both releases name it xe_top. Release 1.3 is the 160 MHz grade, release 1.4
 # the spare base and release 1.5 the metal-only fix of the spare top with release 1.4's tile, whose
-# hand-offs lie beside release 1.2's. make handoff builds all four, in order, so that release 1.5's
-# tile is compared with release 1.4's hand-off; HANDOFF_RELEASE=1.1 (or 1.2 to 1.5) builds one,
-# release 1.1's from the top after its timing ECO, in a folder of its own.
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3 1.4 1.5)
+# hand-offs lie beside release 1.2's. Release 1.6 is the new top around release 1.4's tile, and
+# 1.6-160 its 160 MHz grade around release 1.3's tile. make handoff builds all six, in order, so that
+# each release that keeps an earlier release's tile is compared with that release's hand-off;
+# HANDOFF_RELEASE=1.1 (or 1.2 to 1.6, 1.6-160) builds one, release 1.1's from the top after its
+# timing ECO, in a folder of its own.
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3 1.4 1.5 1.6 1.6-160)
 HANDOFF_RELEASE ?= 1.2
 HANDOFF_TILE_LEVEL ?= xe_tile
 HANDOFF_TOP_LEVEL ?= xe_top
@@ -57,9 +59,28 @@ HANDOFF_MASKS ?= build/records/masks_1.5.txt
 # Release 1.4's hand-off where the build holds it (make handoff builds it first); make signoff builds
 # release 1.5 alone, and its manifest then says that the tile was not compared.
 HANDOFF_TILE_REFERENCE ?= $(wildcard build/handoff-1.4)
-HANDOFF_TILE_COMPARED := 1
+HANDOFF_TILE_COMPARED := 1.4
+else ifeq ($(HANDOFF_RELEASE),1.6)
+HANDOFF_DIR ?= build/handoff-1.6
+HANDOFF_TILE_LEVEL := xe_tile_spare
+HANDOFF_TOP_LEVEL := xe_top_fix
+HANDOFF_TOP_RESULTS ?= build/xe_top_fix/results/ihp-sg13g2/xe_top/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_fix
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top_fix/netlist.v
+HANDOFF_TOP_SPARES ?= $(or $(SPARE_LIST_FIX),build/checks/spare/xe_top_fix.spares.tsv)
+HANDOFF_TILE_REFERENCE ?= $(wildcard build/handoff-1.4)
+HANDOFF_TILE_COMPARED := 1.4
+else ifeq ($(HANDOFF_RELEASE),1.6-160)
+HANDOFF_DIR ?= build/handoff-1.6-160
+HANDOFF_TILE_LEVEL := xe_tile_160
+HANDOFF_TOP_LEVEL := xe_top_fix_160
+HANDOFF_TOP_RESULTS ?= build/xe_top_fix_160/results/ihp-sg13g2/xe_top/eco
+HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_fix_160
+HANDOFF_TOP_SYNTH ?= build/synth/xe_top_fix_160/netlist.v
+HANDOFF_TILE_REFERENCE ?= $(wildcard build/handoff-1.3)
+HANDOFF_TILE_COMPARED := 1.3
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1 to 1.5 have a hand-off)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1 to 1.6 and 1.6-160 have a hand-off)
 endif
 # A level's name is not always a folder of constraints: the fix of release 1.5 has no build or
 # constraints of its own and is laid out and constrained as the spare top.
@@ -181,7 +202,7 @@ handoff:
 	$(if $(filter 1.4,$(HANDOFF_RELEASES)),$(MAKE) --no-print-directory handoff-tile-bad || status=1;) exit $$status
 
 # One release's hand-off, and further down its top's model check, for the steps of make signoff
-HANDOFF_ALL := 1.1 1.2 1.3 1.4 1.5
+HANDOFF_ALL := 1.1 1.2 1.3 1.4 1.5 1.6 1.6-160
 .PHONY: $(addprefix handoff-,$(HANDOFF_ALL))
 $(addprefix handoff-,$(HANDOFF_ALL)): handoff-%:
 	@$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$*
@@ -263,7 +284,7 @@ handoff-release:
 		echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 		echo "The constraints have no set_driving_cell, as the Liberty views were written."; \
 		$(if $(HANDOFF_TILE_REFERENCE),cat $(HANDOFF_NEW)/logs/tile_reference_note.txt;,$(if $(HANDOFF_TILE_COMPARED),\
-			echo "The tile's files were not compared with release 1.4's hand-off: this build does not hold it.";)) \
+			echo "The tile's files were not compared with release $(HANDOFF_TILE_COMPARED)'s hand-off: this build does not hold it.";)) \
 		echo; \
 		printf '%-30s %10s  %-64s  %s\n' File Bytes SHA-256 Source; \
 		for pair in $(HANDOFF_COPIES) $(HANDOFF_WRITTEN); do \

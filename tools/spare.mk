@@ -128,6 +128,20 @@ spare-report-clear:
 	$(call spare_run,$(SPARE_DIR)/xe_top_clear.log,SPARE_DISTANCE_JUDGED=0 $(call spare_session,$(SPARE_CLEAR_FINAL),$(SPARE_TOP_GRT),\
 		$(SPARE_LIST_CLEAR),$(SPARE_MAX_DISTANCE_TOP),$(SPARE_LAYERS_TOP),$(SPARE_CLUSTERS_TOP)))
 
+# Release 1.6's top at 137.5 MHz is a new layout of the spare base's flow, so its spare report
+# holds it to the base's bound, from its own ECO's final layout and its base run's global route.
+SPARE_FIX_RESULTS ?= build/xe_top_fix/results/ihp-sg13g2/xe_top
+SPARE_FIX_FINAL ?= $(SPARE_FIX_RESULTS)/eco/6_final.odb
+SPARE_FIX_GRT ?= $(SPARE_FIX_RESULTS)/base/5_1_grt.odb
+SPARE_LIST_FIX ?= $(SPARE_DIR)/xe_top_fix.spares.tsv
+
+.PHONY: spare-report-fix
+spare-report-fix:
+	$(call spare_require,$(SPARE_FIX_FINAL) $(SPARE_FIX_GRT) scripts/spare_report.tcl)
+	@echo "layout: $(SPARE_FIX_FINAL), global route: $(SPARE_FIX_GRT)"
+	$(call spare_run,$(SPARE_DIR)/xe_top_fix.log,$(call spare_session,$(SPARE_FIX_FINAL),$(SPARE_FIX_GRT),\
+		$(SPARE_LIST_FIX),$(SPARE_MAX_DISTANCE_TOP),$(SPARE_LAYERS_TOP),$(SPARE_CLUSTERS_TOP)))
+
 # POWER BY GROUP
 # The top's power on the workload by group with its spare cells apart, for releases 1.4 and 1.5
 # side by side, from each release's whole sign-off runs of the top and of its tile.
@@ -136,6 +150,8 @@ power_groups_top_1.4 ?= build/signoff/xe_top_spare
 power_groups_tile_1.4 ?= build/signoff/xe_tile_spare
 power_groups_top_1.5 ?= build/signoff/xe_top_clear
 power_groups_tile_1.5 ?= build/signoff/xe_tile_spare
+power_groups_top_1.6 ?= build/signoff/xe_top_fix
+power_groups_tile_1.6 ?= build/signoff/xe_tile_spare
 POWER_GROUPS_OUT ?= build/records/power_groups.rst
 
 # The same table while the blocks stream, from the stream runs of the same layouts (make
@@ -152,9 +168,12 @@ power-groups-stream:
 			power_groups_tile_$(release)=$(power_groups_tile_$(release)).stream)
 
 # make signoff builds release 1.5 alone, without release 1.4's whole top run.
-.PHONY: power-groups power-groups-1.5
+.PHONY: power-groups power-groups-1.5 power-groups-1.6
 power-groups-1.5:
 	@$(MAKE) --no-print-directory power-groups POWER_GROUPS_RELEASES=1.5 POWER_GROUPS_OUT=build/records/power_groups-1.5.rst
+
+power-groups-1.6:
+	@$(MAKE) --no-print-directory power-groups POWER_GROUPS_RELEASES=1.6 POWER_GROUPS_OUT=build/records/power_groups-1.6.rst
 
 power-groups:
 	$(call spare_require,$(foreach release,$(POWER_GROUPS_RELEASES),$(power_groups_top_$(release))/report.json \
