@@ -212,15 +212,15 @@ doc/pin_order_xe_top.rst: scripts/pin_order.tcl
 		DEF=$(TOP_FINAL_DEF) LEVEL=xe_top OUT=$@ openroad -no_init -exit scripts/pin_order.tcl
 
 # SIGN-OFF OF EVERY LEVEL
-# make signoff builds the newest release from a clean checkout and signs it off: release 1.4's
-# spare tile and top to GDS, then release 1.5's metal-only fix of that top, the sign-off command on
-# the spare tile and on the fixed top, one whole run at a time, then the project's own checks and
-# floorplan targets of the fixed top, the spare report with the used spares, the mask comparison,
-# the paths through the used spares, the strict antenna deck on the fix's nets, the power by group,
-# and the hand-off with the top's model check. Each earlier release has a target of its own: make
-# signoff-1.2 builds release 1.1's tile and top and release 1.2's ECO on that top, make signoff-1.3
-# the 160 MHz grade, and make signoff-1.4 the spare base with its dry runs. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# make signoff builds the newest release from a clean checkout and signs it off: release 1.6's two
+# tops, at 137.5 MHz around release 1.4's spare tile and at 160 MHz around release 1.3's tile, each
+# with its tile, to GDS, the sign-off command on both tiles and both tops, one whole run at a time,
+# then the project's own checks and floorplan targets of both tops, the check of the SRAM read
+# cycles and its bad inputs, the spare reports, the power by group and both hand-offs with the top's
+# model check. Each earlier release has a target of its own: make signoff-1.2 builds release 1.1's
+# tile and top and release 1.2's ECO on that top, make signoff-1.3 the 160 MHz grade, make
+# signoff-1.4 the spare base with its dry runs, and make signoff-1.5 release 1.5's metal-only fix of
+# the spare top. Every step runs even when an earlier one fails, and the target fails if any did.
 # Release 1.2's ECO stamps its inputs by their full paths, so make signoff-1.2 belongs in a fresh
 # clone: in a build that a clone at another path made, it would redo the ECO on that build's top.
 SIGNOFF_STEPS_1.2 := signoff-tile signoff-top signoff-top-stall checks checks-stall check-targets handoff-1.2 \
@@ -231,10 +231,13 @@ SIGNOFF_STEPS_1.4 := signoff-tile-spare signoff-top-spare checks-spare check-tar
 	eco-dry-top-register eco-dry-paths-bad
 SIGNOFF_STEPS_1.5 := signoff-tile-spare signoff-top-clear checks-clear check-targets-clear spare-report-tile spare-report-clear masks-1.5 \
 	masks-bad clear-paths antenna-strict-clear power-groups-1.5 handoff-1.5 check-model-top-1.5
-SIGNOFF_RELEASES := 1.2 1.3 1.4 1.5
+SIGNOFF_STEPS_1.6 := signoff-tile-spare signoff-top-fix signoff-tile-160 signoff-top-fix-160 checks-fix checks-fix-160 \
+	check-targets-fix check-targets-fix-160 check-sram-read-cycles check-sram-read-cycles-bad spare-report-tile \
+	spare-report-fix power-groups-1.6 handoff-1.6 check-model-top-1.6 handoff-1.6-160 check-model-top-1.6-160
+SIGNOFF_RELEASES := 1.2 1.3 1.4 1.5 1.6
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_RELEASES))
-signoff: signoff-1.5
+signoff: signoff-1.6
 
 $(addprefix signoff-,$(SIGNOFF_RELEASES)): signoff-%:
 	@status=0; \
@@ -249,7 +252,8 @@ $(addprefix signoff-,$(SIGNOFF_RELEASES)): signoff-%:
 # four-state runs take the period from the design file.
 level_period = $(shell python3 -c 'import json, sys; \
 	print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' designs/$(1).json)
-PERIOD_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160 xe_tile_spare xe_top_spare xe_top_clear
+PERIOD_LEVELS := xe_tile xe_top xe_top_stall xe_tile_160 xe_top_160 xe_tile_spare xe_top_spare xe_top_clear \
+	xe_top_fix xe_top_fix_160
 BENCH_PERIOD_NS ?= $(call level_period,xe_top)
 
 .PHONY: check-periods check-periods-bad

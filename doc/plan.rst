@@ -1577,3 +1577,105 @@ so sign-off synthesizes the reference again from the faulty copy and its equival
 fixed layout, which lets the set win, must fail. The fix wiring the stall flag's gate from the
 wrong net (the apply term's inverted copy) is run again from release 1.4's top in the faulty copy,
 and equivalence must fail on ``flag_stall``.
+
+Release 1.6: ring reset and SRAM reads
+--------------------------------------
+
+Three faults hold in the delivered releases 1.3 and 1.5, which share the top's RTL and common
+constraints (review table, rows 69 to 71). Release 1.6 mends them at both grades: the level
+``xe_top_fix`` is release 1.5's function at 137.5 MHz around release 1.4's spare tile, and
+``xe_top_fix_160`` release 1.3's function at 160 MHz around release 1.3's tile. Both tops are laid
+out anew from their own netlists with the flows of release 1.4's spare top and release 1.3's top;
+the tiles, their views, every port, pin, pin order, outline, supply grid, clock and port budget are
+those releases'. Releases 1.1 to 1.5 rebuild as released.
+
+RTL change
+~~~~~~~~~~
+
+Release 1.5's and release 1.3's patched RTL and benches stay as they are. Release 1.6's change is
+``fix/rtl.patch``, which applies to both, and ``fix/tb.patch`` and ``fix/tb_160.patch``, applied by
+make to copies in ``build/fix`` and ``build/fix-160``.
+
+* Ring reset. The ring reset reached the top's ring segment at once and cleared it, so ``accept``
+  fell and reached tile k through k unregistered pass-throughs, while the requests and shadows that
+  it loads are outside that reset. The top now samples the output of its ring reset synchronizer
+  into one register on ``ring_clk``, ``ring_rst_edge_q``, with no reset of its own. That register
+  resets the top's ring segment and drives the four tiles' ``ring_rst_n`` pins (the pin itself in
+  test mode), so the ring reset reaches every segment just after a ``ring_clk`` edge, and the update
+  decision and all that it loads see it only from the edge after the fall. An update at the first
+  edge after the fall is decided as if the reset had not come, alike in every segment (interface
+  specification, section Resets). ``ring_out`` is masked with the synchronizer's output in
+  functional mode, so it still drops at once. The tiles release their segments through their own
+  synchronizers two edges after the register, so the top's ring opens two edges after the register
+  releases instead of three after the synchronizer, and E6 stays the first edge that acts. A fall
+  within the register's setup time of an edge counts from that edge or from the next; the register
+  has a whole ``ring_clk`` period to settle before anything samples its output.
+* Header check. ``header_timing`` looked three edges back past a reset that a pulse between two
+  ``clk`` edges keeps low at only two; it now takes the header read from ``header_age[2]``, which the
+  reset clears. No other assertion of the RTL looks back over more than two edges.
+* SRAM wrappers. The comments and the assertion, now ``read_capture_next_edge``, state the capture
+  at the edge after the macro's read, which is what the RTL always did.
+
+Synthesis reads each level's own ``func.sdc``, as the 160 MHz grade's does, so it builds without
+the shared constraints (review table, row 66): 10,747 cells at 137.5 MHz against 10,517 for release
+1.5's reference, and 10,751 at 160 MHz against 10,760 for release 1.3.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The levels set ``sram_read_cycles`` to 1 before they read ``common.sdc``, which then sets no
+exception from the SRAM clock pins (section SRAM read timing). Timed in one cycle, release 1.5's
+top misses by 0.162 ns on the dump buffer's read and release 1.3's by 1.098 ns: the read registers
+sat next to their readers, 0.7 to 0.8 ns of wire from the macros' outputs, and the macros were
+clocked 0.3 to 0.4 ns after their read registers (``fix-01``). Two changes meet the paths:
+
+* The constraints alone make the paths critical, so the timing-driven placement puts each read
+  register beside its macro's output pins, and the reader's paths from the read registers take the
+  wire instead, with a whole cycle.
+* Each SRAM clock pin joins the leaf of the register tree that clocks its own wrapper's read gate
+  (``SRAM_CLOCK_LEAF = read_gate`` in the levels' flow configurations, ``flow/fix``), where that leaf
+  has room, instead of the nearest leaf, so that the macro is clocked with the gate ahead of its
+  read register. On the worst read path of the signed-off layouts the macro's clock comes 0.03 ns
+  before its read register's at 137.5 MHz and 0.11 ns after it at 160 MHz, and the read register
+  takes the output after 0.08 ns and 0.004 ns of wire, where release 1.3's top lost 0.29 ns of skew,
+  0.89 ns of wire and buffer and 0.24 ns more setup to the slow edge (``fix-01``). The request registers ahead of the
+  macro keep most of a cycle.
+
+At 160 MHz the first layout then met the SRAM paths, but the timing ECO stopped 0.29 ns short on the
+empty FIFOs' term into the Walsh index gate with most of the rows free, since the layout tool's
+repairs priced 1% of the period at 1.7% of area. The grade's top lets every repair stage spend more
+area per period (``tools/top.mk``), and met. The 137.5 MHz top keeps release 1.4's setup margin of
+0.4 ns at its ECO.
+
+Tests and checks
+~~~~~~~~~~~~~~~~
+
+* ``ring_reset_update`` follows the ``ring_release`` run (seed 7): configuration A applied, B shifted
+  in, ``ring_update`` held for the next edge U and ``ring_rst_n`` falling 2.0 to 3.0 ns before U, or
+  2.5 ns after it, for one or two periods; then C from E6 and one aligned block of C's L, or first a
+  block of B's L. It fails on release 1.5's and release 1.3's RTL on the block on B, since U was
+  refused there, and passes on release 1.6's. A zero-delay run cannot show the split update itself,
+  so the own check ``make check-ring-delay`` runs the same case on a model of the tile whose
+  ``ring_update`` pass-through takes 2 ns, the share of the ring period that the tile's constraints
+  allow (``fix/xe_tile_delay.sv``): it passes on release 1.6's copies at both periods and, in
+  ``check-ring-delay-bad``, must fail on release 1.5's and release 1.3's RTL with wrong words from
+  baseline 18 on.
+* ``reset_pulse`` follows the ``resets`` run (seed 3): L = 256, one aligned block, ``rst_n`` low for
+  300 ps between two ``clk`` edges one to six cycles after the last TLAST, then the configuration
+  again and the next block. It fails on release 1.5's and release 1.3's RTL on ``header_timing``.
+* ``make check-sram-read-cycles`` reads each level's functional constraints on its synthesized
+  netlist, writes them out as the timer holds them and fails where any exception starts at an SRAM
+  clock pin; ``check-sram-read-cycles-bad`` must fail on release 1.5's and release 1.3's
+  constraints. Sign-off's slack check times the paths.
+* Sign-off allows twelve runs, so the two cases go on in existing runs after a restart of both
+  resets. The bench faults are releases 1.1, 1.2 and 1.5's, moved onto the copies, with release
+  1.6's versions of those whose lines changed, and four of release 1.6: the ring opening one edge
+  late, the tiles taking the ring reset raw from the pin, and the header check looking back past the
+  reset, besides release 1.6's versions of the read gate and ``ring_cleared_by_rst_n`` faults.
+
+Goals
+~~~~~
+
+The power goals stay those of the function and clock: 66.0 mW at 137.5 MHz and 76.8 mW at 160 MHz
+on the sustained workload at the typical corner. The spare report holds the 137.5 MHz top to
+release 1.4's bounds.

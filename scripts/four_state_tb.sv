@@ -18,6 +18,7 @@ module four_state_tb;
     // that the sample never races the registers behind the edge.
     logic clk = 1'b0;
     logic ring_clk = 1'b0;
+    bit ring_edge_seen = 1'b0;               // the first ring_clk edge since checking began
 
     initial begin
         forever begin
@@ -35,10 +36,24 @@ module four_state_tb;
             #(RING_PERIOD_NS / 2.0);
             sample();
             ring_clk = 1'b1;
+            if (checking) ring_edge_seen = 1'b1;
             #(RING_PERIOD_NS / 2.0);
             ring_clk = 1'b0;
         end
     end
+
+    // From release 1.6 (RING_RESET_AT_EDGE) the ring takes ring_rst_n at the first ring_clk edge
+    // after its fall, while ring_out drops at once (interface specification, section Resets). The
+    // tiles' ring outputs are then checked from that edge on, every other output from the first edge.
+`ifdef RING_RESET_AT_EDGE
+    localparam bit RING_AT_EDGE = 1'b1;
+`else
+    localparam bit RING_AT_EDGE = 1'b0;
+`endif
+
+    function automatic bit tile_ring_output(int index);
+        return index >= 4 && (index - 4) % 4 == 1;
+    endfunction
 
     // DUT
     // Every register starts unknown, and every input is known from time zero.
@@ -142,6 +157,7 @@ module four_state_tb;
         if (!checking) return;
         edges++;
         foreach (values[index]) begin
+            if (RING_AT_EDGE && !ring_edge_seen && tile_ring_output(index)) continue;
             if ($isunknown(values[index])) begin
                 if (unknown[index] == 0) begin
                     first_unknown[index] = edges;
