@@ -217,11 +217,15 @@ alone:
    * - ``ring_rst_n``
      - All 329 ring bits and status bit 3, so ``ring_out`` reads 0. Shadows, a pending update, the
        active configuration and all traffic on ``clk`` are unaffected. The ring shifts and accepts
-       updates from the sixth ``ring_clk`` edge after release.
+       updates from the sixth ``ring_clk`` edge after release. From release 1.6 ``ring_out`` reads 0
+       at once and the ring clears at the first ``ring_clk`` edge after the fall, where an update is
+       still decided, alike in every segment; earlier releases clear the ring at once.
 
 The edges are named and specified in the interface specification, section Resets. Both resets
 reach their synchronizers within half a ``clk`` period (3.635 ns) of the pin, and their release is
-timed there. In shift mode ``test_mode`` passes both resets straight to the registers.
+timed there. From release 1.6 the tiles take the ring reset from a register of the top on
+``ring_clk``, within the same bound. In shift mode ``test_mode`` passes both resets straight to the
+registers.
 
 Port budgets
 ------------
@@ -537,6 +541,45 @@ is otherwise the same file.
      - 65.98 mW
      - 65.98 mW
 
+
+Release 1.6: ring reset and SRAM reads
+--------------------------------------
+
+Release 1.6 is two new top layouts: ``xe_top_fix``, release 1.5's function at 137.5 MHz around
+release 1.4's tile (with its spare cells), and ``xe_top_fix_160``, release 1.3's function at 160 MHz
+around release 1.3's tile. Each drops into its release's place: the tiles and their views, the
+module names, outline, pins, pin order, supply pins, clocks and port budgets are unchanged. What
+the chip sees change is the ring reset (section Resets above); the SRAM reads and the header check
+change inside the block only. ``make handoff`` writes release 1.6's views in ``build/handoff-1.6``
+and those of its 160 MHz grade in ``build/handoff-1.6-160``, with the files and names of releases 1.5
+and 1.3; the tile's files are compared with release 1.4's and release 1.3's hand-offs where the
+build holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``xe_top_fix`` (137.5 MHz)
+     - ``xe_top_fix_160`` (160 MHz)
+   * - Outline, pins, pin order, supply pins, port budgets, clocks
+     - release 1.4's
+     - release 1.3's
+   * - SRAM read paths, one cycle, worst slack at the slow corner
+     - +0.577 ns (fix-01)
+     - +0.254 ns (fix-01)
+   * - Worst setup slack, slow corner, func
+     - +0.382 ns
+     - +0.175 ns
+   * - Worst hold slack, fast corner
+     - +0.088 ns
+     - +0.086 ns
+   * - Power on the workload, typical corner
+     - 65.99 mW (goal 66.0)
+     - 71.90 mW (goal 76.8)
+   * - Spare cells
+     - 24 clusters, 480 cells; a register lies at most 214.1 um from a cluster (bound 200 um)
+     - none
 
 Open items
 ----------

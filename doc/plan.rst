@@ -1617,8 +1617,8 @@ make to copies in ``build/fix`` and ``build/fix-160``.
   at the edge after the macro's read, which is what the RTL always did.
 
 Synthesis reads each level's own ``func.sdc``, as the 160 MHz grade's does, so it builds without
-the shared constraints (review table, row 66): 10,747 cells at 137.5 MHz against 10,517 for release
-1.5's reference, and 10,751 at 160 MHz against 10,760 for release 1.3.
+the shared constraints (review table, row 66): 10,718 cells at 137.5 MHz against 10,517 for release
+1.5's reference, and 10,771 at 160 MHz against 10,760 for release 1.3.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~

@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of the delivered releases 1.3 and 1.5 (review table, rows 69 to 71)
+at both grades, as the levels ``xe_top_fix`` (release 1.5's function at 137.5 MHz, around release
+1.4's spare tile) and ``xe_top_fix_160`` (release 1.3's function at 160 MHz, around release 1.3's
+tile). Both tops are laid out anew; the tiles and their views, every port, pin, pin order, outline,
+supply grid, clock and port budget are those releases'. Releases 1.0 to 1.5 are delivered and
+rebuilt as before, with the faults below as known limits. Unless another run is named, the figures
+come from the whole sign-off runs of ``fix-01``.
+
+What changed:
+
+* Ring reset: the top samples its ring reset synchronizer into one register, which resets the
+  top's ring segment and drives the tiles' ring reset pins, so every segment takes ``ring_rst_n``
+  at the first ``ring_clk`` edge after its fall, and an update at that edge is decided alike
+  everywhere, as if the reset had not come (interface specification, section Resets). ``ring_out``
+  still drops at once, and E6 stays the first edge that acts.
+* SRAM reads: the read registers take the macros' output one cycle after the macros' clock edge,
+  and release 1.6's constraints time these paths so, where earlier releases set a two-cycle path.
+  The layout places the read registers beside the macros and clocks each macro from its read gate's
+  leaf (plan, section Release 1.6: ring reset and SRAM reads).
+* Header check: ``header_timing`` no longer fires after a ``rst_n`` pulse between two ``clk``
+  edges.
+* RTL and bench: ``fix/rtl.patch`` over release 1.5's and release 1.3's patched copies, and
+  ``fix/tb.patch`` and ``fix/tb_160.patch`` with the cases ``ring_reset_update`` (after
+  ``ring_release``) and ``reset_pulse`` (after ``resets``), applied by make in ``build/fix`` and
+  ``build/fix-160``.
+* Checks: ``make check-ring-delay`` (the ring case with 2 ns tile pass-throughs) and ``make
+  check-sram-read-cycles`` (no exception from the SRAM clock pins), each with its bad inputs, and
+  the top's own checks on both tops (``make checks-fix``, ``checks-fix-160``).
+* ``make signoff`` builds and signs off release 1.6; ``make signoff-1.5`` to ``make signoff-1.2``
+  the earlier releases.
+
+Figures
+~~~~~~~
+
+Both tops and both tiles gave SIGNOFF PASS in a fresh clone (``make-signoff-22``), the two tops
+with ``RECORD=1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Item
+     - Target
+     - ``xe_top_fix`` (137.5 MHz)
+     - ``xe_top_fix_160`` (160 MHz)
+   * - Top setup, func, slow corner; hold, fast corner
+     - slack >= 0
+     - +0.382 ns; +0.088 ns
+     - +0.175 ns; +0.086 ns
+   * - SRAM read paths in one cycle, slow corner
+     - slack >= 0
+     - +0.577 ns (fix-01)
+     - +0.254 ns (fix-01)
+   * - Power on the workload, typical corner
+     - 66.0 mW; 76.8 mW
+     - 65.99 mW
+     - 71.90 mW
+   * - Cells synthesized
+     - about 76,000 with the tiles
+     - 10,718
+     - 10,771
+   * - Bench faults caught at the top
+     - every one
+     - 16 of 16
+     - 15 of 15
+
+Known limits of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An update at the first ``ring_clk`` edge after ``ring_rst_n`` falls is decided as if the reset
+  had not come, and a fall within setup time of an edge counts from that edge or from the next.
+  Every segment treats the edge alike; the host that wants a reset to cancel an update keeps
+  ``ring_update`` low for an edge after it lowers ``ring_rst_n``.
+* The spare report of the 137.5 MHz top misses two of release 1.4's bounds: five read registers
+  between the SRAM rows lie up to 214.1 um from a complete cluster (bound 200 um), since no cluster
+  fits in the channel beside them, and cluster 10, next to FIFO 5's read registers, has 1.4 free
+  horizontal tracks around it (bound 2.0). ``make signoff`` reports the spare report's step as
+  failed for it (``fix-01``).
+* The 137.5 MHz top meets its 66.0 mW power goal by 0.006 mW (65.994 mW).
+* The own flat-timing check fails at the tiles' ``ring_rst_n`` pins at both grades: the flat run
+  times the path from the ring reset register against the next ``ring_clk`` edge (38.3 ns of
+  slack), while the tile's view bounds the pin by its half-period delay limit (2.26 ns at 137.5 MHz,
+  1.81 ns at 160 MHz), a difference of 36 ns against the 0.1 ns limit. Both sides pass; the view is
+  the more pessimistic. Every other port agrees. The check's comparison was not changed for it.
+* The top's model check of the 160 MHz hand-off differs by 0.245 ns (slow), 0.153 ns (typical) and
+  0.102 ns (fast) at ``ring_rst_n``, against the 0.100 ns limit, the view reading slack of 2.46 ns
+  where flat timing reads 2.22 ns. Not looked into further.
+* In ``make-signoff-22`` the steps of ``checks-fix`` and ``checks-fix-160`` after the flat-timing
+  check (clock insertion, reach, break cases, outline, ring delay and the four-state bad input) did
+  not run there; they passed in the dev build (``fix-01``) except clock insertion, which ran in
+  neither.
+* The synthesized tops take their own constraints without the shared ones, as release 1.3's do, so
+  the 137.5 MHz top's netlist has 201 cells more than release 1.5's reference (10,718 against 10,517).
+* The split update of row 69 is shown only with a simulated 2 ns pass-through in each tile, not on
+  a netlist with delays.
+* Release 1.5's and release 1.3's other known limits hold, and so do their benches' (release 1.1's
+  locked bench does not reach the saved lane's case).
+
+Known limits of releases 1.1 to 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A ``ring_rst_n`` fall 2 to 3 ns before an accepting ``ring_update`` edge can leave tiles on the
+  old pair map with no flag, and a tile whose reset arrives first can load zeros while the top
+  accepts (review table, row 69).
+* Their constraints time the SRAM read paths in two cycles, which the circuit does not have. Timed
+  in one cycle, release 1.4's top (the base of release 1.5) misses by 0.162 ns and release 1.3's by
+  1.098 ns at the slow corner; a read register that misses takes wrong samples, headers or dump
+  words with no flag (row 70).
+* The assertion ``header_timing`` fires after a ``rst_n`` pulse between two ``clk`` edges a few
+  cycles after a block's last TLAST; the design itself behaves as specified (row 71).
+
 Release 1.5
 -----------
 
@@ -587,8 +701,9 @@ What changed:
   lie further apart than the tree builder's buffer reach, 73 copies of 34 gates, so that no gated
   subtree has to span an SRAM's pin row. Without them the tree came out 0.75 ns later than
   release 1.0's and the tile clock pins over the architecture's share (``xe_top-clock-01``).
-* An assertion in each SRAM wrapper that the read register loads exactly at the second edge after
-  the macro's read, and one in each FIFO for the saved lane. Two planted faults, the read register
+* An assertion in each SRAM wrapper of the edge at which the read register loads, the edge after
+  the macro's read (not the second, as release 1.1 took it; see release 1.6), and one in each FIFO
+  for the saved lane. Two planted faults, the read register
   one edge early and one edge late, are caught by the workload run.
 * A power goal of 66.0 mW on the workload in the top's sign-off configuration.
 * ``make signoff`` compares both levels with ``runs/signoff.csv``. ``RECORD=1`` renews the

@@ -280,4 +280,13 @@ make-signoff-21       1.3      build and  n/a       n/a       n/a         n/a   
                                sign-off                                                                   signoff-1.3: SIGNOFF PASS at both
                                                                                                           grade levels, records compared,
                                                                                                           every step passed; 32 min
+fix-01                1.6      layout     +0.382    0.000     +0.088      n/a          n/a    n/a         d0821ba to 5622c76, dev build: faults in
+                                                                                                          the released tops, first and second
+                                                                                                          layouts, slack runs, checks, spare misses
+make-signoff-22       1.6      build and  +0.382    0.000     +0.086      n/a          0      343,631     d5962d5 to 5622c76, fresh clone: SIGNOFF
+                                                                                                          PASS at both tiles and both tops, tops
+                                                                                                          recorded; flat-timing, spare and 160 model
+                                                                                                          checks failed
+ci-15                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         5622c76, fresh clone, empty HOME: 10 of
+                                                                                                          10 in 1,286 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
