@@ -684,8 +684,9 @@ Requests on one resource
    * - ``dump_tready`` in the first cycle after ``rst_n`` rises
      - No effect, ``dump_tvalid`` is low until a block is ready.
    * - ``ring_shift`` or ``ring_update`` in the first cycle after ``ring_rst_n`` rises
-     - Ignored up to E5, acted on from E6.
-   * - ``ring_update`` at the first ``ring_clk`` edge after ``ring_rst_n`` falls (release 1.6)
+     - Ignored from the second edge after the fall up to E5, acted on from E6.
+   * - ``ring_update`` at the first ``ring_clk`` edge after ``ring_rst_n`` falls, also where
+       ``ring_rst_n`` has risen before that edge, which is then E1 (release 1.6)
      - Decided as if the reset had not come, alike in every segment. An accepted update stays pending
        and applies; the ring's bits and status bit 3 clear right after the edge.
    * - ``ring_update`` in the first cycle after ``rst_n`` rises
