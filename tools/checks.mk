@@ -553,7 +553,7 @@ define fix_settings
 CHECKS_DIR=$(CHECKS_DIR)/$(3) CHECK_PERIOD_NS=$(call level_period,$(1)) BENCH_PERIOD_NS=$(call level_period,$(1)) \
 	CHECK_TILE_SIGNOFF=build/signoff/$(2) CHECK_TOP_SIGNOFF=build/signoff/$(1) \
 	CHECK_TILE_NETLIST=build/signoff/$(2)/layout/final.v CHECK_TOP_NETLIST=build/signoff/$(1)/layout/final.v \
-	CHECK_TILE_VIEWS=build/$(2)/views FLAT_SDC=constraints/$(1)/func.sdc CLOCK_TILE_SDC=constraints/$(2)/func.sdc \
+	CHECK_TILE_VIEWS=build/$(2)/views-1.6 FLAT_SDC=constraints/$(1)/func.sdc CLOCK_TILE_SDC=constraints/$(2)/func.sdc \
 	FOUR_STATE_DEFINES=+define+RING_RESET_AT_EDGE
 endef
 CHECK_FIX_SETTINGS = $(call fix_settings,xe_top_fix,xe_tile_spare,1.6)
@@ -564,8 +564,25 @@ fix_bench = $(addprefix $(1)/tb/,$(notdir $(BENCH_TB)))
 .PHONY: checks-fix checks-fix-160 $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) \
 	$(addprefix check-,$(addsuffix -fix-160,$(CHECK_FIX_ITEMS)))
 checks-fix: $(addprefix check-,$(addsuffix -fix,$(CHECK_FIX_ITEMS))) check-ring-delay check-ring-delay-bad \
-	check-four-state-bad-fix
+	check-four-state-bad-fix check-flat-timing-bad-fix
 checks-fix-160: $(addprefix check-,$(addsuffix -fix-160,$(CHECK_FIX_ITEMS)))
+
+# The 137.5 MHz top at the slow corner with release 1.4's tile views, which still take ring_rst_n as
+# a raw reset under the half-period bound and add the tile's latency back to its check arc: the
+# comparison must fail at the tiles' ring_rst_n pins.
+FLAT_BAD_FIX_DIR := $(CHECKS_DIR)/1.6/flat_bad
+.PHONY: check-flat-timing-bad-fix
+check-flat-timing-bad-fix:
+	$(call require,build/xe_tile_spare/views/xe_tile_slow.lib)
+	@rm -rf $(FLAT_BAD_FIX_DIR) && mkdir -p $(FLAT_BAD_FIX_DIR)
+	@if $(MAKE) --no-print-directory check-flat-timing $(CHECK_FIX_SETTINGS) TIMING_CORNERS=slow \
+		CHECK_TILE_VIEWS=build/xe_tile_spare/views FLAT_DIR=$(FLAT_BAD_FIX_DIR) > $(FLAT_BAD_FIX_DIR)/make.log 2>&1; then \
+		cat $(FLAT_BAD_FIX_DIR)/make.log; echo "FAIL  flat timing check passed with release 1.4's tile views"; exit 1; \
+	fi
+	@grep -E '^ *(FAIL|over the limit|one side)' $(FLAT_BAD_FIX_DIR)/make.log | head -8
+	@grep -E '^ *(over the limit|one side only): u_tile[0-3]/ring_rst_n ' $(FLAT_BAD_FIX_DIR)/make.log > /dev/null || \
+		{ echo "FAIL  flat timing check failed with release 1.4's tile views, but not at the tiles' ring_rst_n"; exit 1; }
+	@echo "PASS  flat timing check fails at the tiles' ring_rst_n with release 1.4's tile views"
 
 check-four-state-rtl-fix:
 	@$(MAKE) --no-print-directory check-four-state-rtl $(CHECK_FIX_SETTINGS) FOUR_STATE_RTL="$(xe_top_fix_FILES)"

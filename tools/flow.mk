@@ -312,3 +312,30 @@ build/%/views.done: build/%/final.done $$(call level_flow,$$*)/views.tcl
 	if [ -d build/$*/views ]; then mv -T --exchange build/$*/views.new build/$*/views && rm -rf build/$*/views.new; \
 		else mv build/$*/views.new build/$*/views; fi
 	touch $@
+
+# RELEASE 1.6'S TILE VIEWS
+# Release 1.6's tops drive the tiles' ring_rst_n from a ring_clk register, so the tile's views for
+# that release are written again from the same routed tile, wires and constraints with
+# constraints/fix/tile_ring_reset.sdc read after them; only rst_n keeps the reset bound and
+# its latency correction. Abstract, GDS and parasitics are the tile's views' own, copied.
+VIEW_16_EXTRA_SDC := constraints/fix/tile_ring_reset.sdc
+define view_corner_16
+	LEF="$(TECH_LEF) $(CELL_LEF) $(call macro_lef,$($(1)_MACROS))" DEF=$(call orfs_results,$(1))/6_final.def \
+		VIEW_SDC=build/$(1)/views/xe_tile.sdc VIEW_EXTRA_SDC=$(VIEW_16_EXTRA_SDC) VIEW_RESET_PORTS=rst_n \
+		$(if $(filter slow,$(2)),VIEW_SDC_OUT=build/$(1)/views-1.6.new/xe_tile.sdc) VIEW_DIR=build/$(1)/views-1.6.new \
+		CORNER=$(2) LIBERTY="$(view_liberty_$(2))" SPEF=build/$(1)/views-1.6.new/xe_tile_$(2).spef \
+		$(layout_run) $(call level_flow,$(1))/views.tcl > build/$(1)/views-1.6.new/$(2).log 2>&1 \
+		|| { tail -20 build/$(1)/views-1.6.new/$(2).log; exit 1; }
+
+endef
+
+build/%/views-1.6.done: build/%/views.done $$(call level_flow,$$*)/views.tcl $(VIEW_16_EXTRA_SDC)
+	@rm -rf build/$*/views-1.6.new && mkdir -p build/$*/views-1.6.new
+	cp build/$*/views/xe_tile.lef build/$*/views/xe_tile.gds $(foreach c,slow typ fast,build/$*/views/xe_tile_$(c).spef) \
+		build/$*/views-1.6.new/
+	$(foreach corner,slow typ fast,$(call view_corner_16,$*,$(corner)))
+	grep -q 'set_input_delay .* \[get_ports {ring_rst_n}\]' build/$*/views-1.6.new/xe_tile.sdc || \
+		{ echo "FAIL  release 1.6's tile constraints give ring_rst_n no input delay"; exit 1; }
+	if [ -d build/$*/views-1.6 ]; then mv -T --exchange build/$*/views-1.6.new build/$*/views-1.6 && rm -rf build/$*/views-1.6.new; \
+		else mv build/$*/views-1.6.new build/$*/views-1.6; fi
+	touch $@

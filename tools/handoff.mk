@@ -18,6 +18,10 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),1.2 1.3 1.4 1.5 1.6 1.6-160)
 HANDOFF_RELEASE ?= 1.2
 HANDOFF_TILE_LEVEL ?= xe_tile
+# Release 1.6 delivers the tile's layout files of the release whose tile it keeps, with timing views
+# and functional constraints of its own, since its tops drive the tiles' ring_rst_n from a ring_clk
+# register (tools/flow.mk, views-1.6). Those files are left out of the tile comparison.
+HANDOFF_TILE_16_OWN := xe_tile_slow.lib xe_tile_typ.lib xe_tile_fast.lib xe_tile_func.sdc
 HANDOFF_TOP_LEVEL ?= xe_top
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR ?= build/handoff-1.1
@@ -70,6 +74,8 @@ HANDOFF_TOP_SYNTH ?= build/synth/xe_top_fix/netlist.v
 HANDOFF_TOP_SPARES ?= $(or $(SPARE_LIST_FIX),build/checks/spare/xe_top_fix.spares.tsv)
 HANDOFF_TILE_REFERENCE ?= $(wildcard build/handoff-1.4)
 HANDOFF_TILE_COMPARED := 1.4
+HANDOFF_TILE_VIEWS ?= build/$(HANDOFF_TILE_LEVEL)/views-1.6
+HANDOFF_TILE_OWN := $(HANDOFF_TILE_16_OWN)
 else ifeq ($(HANDOFF_RELEASE),1.6-160)
 HANDOFF_DIR ?= build/handoff-1.6-160
 HANDOFF_TILE_LEVEL := xe_tile_160
@@ -79,6 +85,8 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/xe_top_fix_160
 HANDOFF_TOP_SYNTH ?= build/synth/xe_top_fix_160/netlist.v
 HANDOFF_TILE_REFERENCE ?= $(wildcard build/handoff-1.3)
 HANDOFF_TILE_COMPARED := 1.3
+HANDOFF_TILE_VIEWS ?= build/$(HANDOFF_TILE_LEVEL)/views-1.6
+HANDOFF_TILE_OWN := $(HANDOFF_TILE_16_OWN)
 else
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), and only 1.1 to 1.6 and 1.6-160 have a hand-off)
 endif
@@ -262,7 +270,7 @@ handoff-release:
 			echo "xe_tile/$${file##*/} $$(sha256sum < $$file | cut -d' ' -f1)"; done | sort > $(HANDOFF_NEW)/logs/tile_reference_folder.txt; \
 		diff $(HANDOFF_NEW)/logs/tile_reference_manifest.txt $(HANDOFF_NEW)/logs/tile_reference_folder.txt | head -10 | grep . && { \
 			echo "FAIL  handoff: the tile's files in $$reference are not those of its manifest"; exit 1; }; \
-		tile_sums() { for file in $$1/xe_tile/*; do case $$file in \
+		tile_sums() { for file in $$1/xe_tile/*; do case " $(HANDOFF_TILE_OWN) " in *" $${file##*/} "*) continue;; esac; case $$file in \
 			*.spef) sum=$$(grep -v '^\*DATE' $$file | sha256sum | cut -d' ' -f1);; \
 			*) sum=$$(sha256sum < $$file | cut -d' ' -f1);; esac; \
 			echo "xe_tile/$${file##*/} $$sum"; done | sort; }; \
@@ -270,7 +278,7 @@ handoff-release:
 		tile_sums $(HANDOFF_NEW) > $(HANDOFF_NEW)/logs/tile_files.txt; \
 		diff $(HANDOFF_NEW)/logs/tile_reference.txt $(HANDOFF_NEW)/logs/tile_files.txt | head -10 | grep . && { \
 			echo "FAIL  handoff: the tile's files differ from those in $$reference"; exit 1; }; \
-		echo "The tile's $$(wc -l < $(HANDOFF_NEW)/logs/tile_files.txt) files are those of $$reference/manifest.txt, by their SHA-256 (each SPEF without its *DATE line)." \
+		echo "The tile's $$(wc -l < $(HANDOFF_NEW)/logs/tile_files.txt) files are those of $$reference/manifest.txt, by their SHA-256 (each SPEF without its *DATE line)$(if $(HANDOFF_TILE_OWN),; this release's own: $(HANDOFF_TILE_OWN))." \
 			> $(HANDOFF_NEW)/logs/tile_reference_note.txt; \
 		cat $(HANDOFF_NEW)/logs/tile_reference_note.txt; \
 	fi

@@ -28,6 +28,10 @@ top_sdc_inputs_xe_top_fix_160 := $(TOP_ROOT)/constraints/xe_top/shift.sdc
 # 0.29 ns short with most of the rows free (PNR_AREA_PER_PERIOD, 1 % of the period against 1.7 % of
 # area by default), so the grade's top lets them spend more area on every stage.
 top_tool_env_xe_top_fix_160 := PNR_AREA_PER_PERIOD=20
+# Release 1.6's tops drive the tiles' ring_rst_n from a ring_clk register, and read the tile views
+# written for that (views-1.6, tools/flow.mk).
+top_tile_views_xe_top_fix := views-1.6
+top_tile_views_xe_top_fix_160 := views-1.6
 TOP_TOOL_ENV := $(top_tool_env_$(TOP_LEVEL))
 TOP_TILE_LEVEL := $(or $(top_tile_level_$(TOP_LEVEL)),$(error TOP_LEVEL $(TOP_LEVEL) is not a level of the top))
 TOP_BUILD   := $(TOP_ROOT)/build/$(TOP_LEVEL)
@@ -46,7 +50,7 @@ SRAM_MASTERS     = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bi
 # The hardened tile's abstract, GDS and Liberty from make views-tile, or with TOP_TILE=standin a
 # stand-in of the tile floorplan's size, which has no layout and estimated timing.
 TOP_TILE       ?= hardened
-TILE_VIEWS_DIR := $(TOP_ROOT)/build/$(TOP_TILE_LEVEL)/views
+TILE_VIEWS_DIR := $(TOP_ROOT)/build/$(TOP_TILE_LEVEL)/$(or $(top_tile_views_$(TOP_LEVEL)),views)
 ifeq ($(TOP_TILE),standin)
 TOP_TILE_LEF      ?= $(TOP_BUILD)/placeholder/xe_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_BUILD)/placeholder/xe_tile_slow.lib
@@ -194,6 +198,11 @@ TOP_ECO_SIGNOFF      = $(TOP_ROOT)/build/signoff/$(TOP_LEVEL).$(TOP_VARIANT)
 top_eco_setup_margin_xe_top_spare := 0.4
 top_eco_setup_margin_xe_top_fix := 0.4
 TOP_ECO_SETUP_MARGIN ?= $(or $(top_eco_setup_margin_$(TOP_LEVEL)),0.1)
+# Release 1.6's 160 MHz top: the ECO restored the port buffer of ant_tlast[2] after its repairs had
+# left that port's path to g_fifo[2]'s s_tready at +0.108 ns, and the buffer's 0.18 ns took the
+# routed top to -0.043 ns at the slow corner. That level repairs again after the port buffers.
+top_eco_after_buffers_xe_top_fix_160 := 1
+TOP_ECO_AFTER_BUFFERS ?= $(top_eco_after_buffers_$(TOP_LEVEL))
 TOP_ECO_HOLD_MARGIN  ?= 0.05
 TOP_ECO_STAMP        = $(TOP_STAMPS)/eco.sha
 STDCELL_LIB_DIR      = $(PLATFORM_DIR_IHP)/lib
@@ -203,7 +212,7 @@ top-eco: top-final
 	@mkdir -p $(TOP_STAMPS)
 	@{ $(SHA) $(TOP_RESULTS)/6_final.odb $(TOP_SDC_FILES) \
 	    $(TOP_ROOT)/flow/xe_top/eco_timing.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS); \
-	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_TOOL_ENV); } > $(TOP_ECO_STAMP).new
+	    printf '%s\n' $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_TOOL_ENV) $(TOP_ECO_AFTER_BUFFERS); } > $(TOP_ECO_STAMP).new
 	@if cmp -s $(TOP_ECO_STAMP).new $(TOP_ECO_STAMP) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	    rm $(TOP_ECO_STAMP).new; echo "top eco: up to date"; else \
 	    rm -f $(TOP_ECO_STAMP) && $(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/top.mk top-eco-run \
@@ -225,6 +234,7 @@ top-eco-run:
 	    ECO_SLOW_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	    ECO_FAST_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    $(if $(TOP_ECO_AFTER_BUFFERS),ECO_REPAIR_AFTER_PORT_BUFFERS=1) \
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" $(TOP_TOOL_ENV) \
 	    laypnr -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/flow/xe_top/eco_timing.tcl \
 	    > $(TOP_BUILD)/eco-$(TOP_VARIANT).log 2>&1 || { tail -20 $(TOP_BUILD)/eco-$(TOP_VARIANT).log; exit 1; }
