@@ -546,14 +546,19 @@ build/synth/xe_top_fix_160/inputs.sha: $(FIX160_DIR)/sources.done
 synth-top-fix: build/synth/xe_top_fix/netlist.v
 synth-top-fix-160: build/synth/xe_top_fix_160/netlist.v
 
-# Each top runs the top's flow of tools/top.mk with its own level.
+# Each top runs the top's flow of tools/top.mk with its own level, on its tile's views for release
+# 1.6 (views-1.6), which time the tiles' ring_rst_n as a ring_clk input.
+.PHONY: views-tile-spare-1.6 views-tile-160-1.6
+views-tile-spare-1.6: build/xe_tile_spare/views-1.6.done
+views-tile-160-1.6: build/xe_tile_160/views-1.6.done
 .PHONY: place-top-fix cts-top-fix grt-top-fix final-top-fix eco-top-fix signoff-top-fix
-place-top-fix cts-top-fix grt-top-fix final-top-fix eco-top-fix signoff-top-fix: %-top-fix:
+place-top-fix cts-top-fix grt-top-fix final-top-fix eco-top-fix signoff-top-fix: %-top-fix: build/xe_tile_spare/views-1.6.done
 	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
 		TOP_LEVEL=xe_top_fix
 
 .PHONY: place-top-fix-160 cts-top-fix-160 grt-top-fix-160 final-top-fix-160 eco-top-fix-160 signoff-top-fix-160
-place-top-fix-160 cts-top-fix-160 grt-top-fix-160 final-top-fix-160 eco-top-fix-160 signoff-top-fix-160: %-top-fix-160:
+place-top-fix-160 cts-top-fix-160 grt-top-fix-160 final-top-fix-160 eco-top-fix-160 signoff-top-fix-160: %-top-fix-160: \
+	build/xe_tile_160/views-1.6.done
 	$(MAKE) --no-print-directory $(if $(filter eco,$*),top-eco,$(if $(filter signoff,$*),signoff-top,top-$*)) \
 		TOP_LEVEL=xe_top_fix_160
 
@@ -609,7 +614,7 @@ image-top-fix image-top-fix-160: image-top-%:
 # levels, whose constraints carry the two-cycle path, it must fail.
 SRAM_CYCLES_DIR := build/checks/sram_read_cycles
 SRAM_CYCLES_LIBS = $(STDCELL_SLOW) $(call macro_slow,$(xe_top_MACROS))
-sram_cycles = LIBERTY="$(SRAM_CYCLES_LIBS) build/$(2)/views/xe_tile_slow.lib" NETLIST=build/synth/$(1)/netlist.v \
+sram_cycles = LIBERTY="$(SRAM_CYCLES_LIBS) build/$(2)/$(or $(4),views)/xe_tile_slow.lib" NETLIST=build/synth/$(1)/netlist.v \
 	SDC=$(or $(3),constraints/$(1)/func.sdc) OUT=$(SRAM_CYCLES_DIR) LEVEL=$(1) \
 	sta -no_init -exit scripts/sram_read_cycles.tcl > $(SRAM_CYCLES_DIR)/$(1).log 2>&1
 
@@ -618,7 +623,7 @@ check-sram-read-cycles: build/synth/xe_top_fix/netlist.v build/synth/xe_top_fix_
 	@mkdir -p $(SRAM_CYCLES_DIR)
 	@failed=0; for pair in xe_top_fix:xe_tile_spare xe_top_fix_160:xe_tile_160; do \
 		level=$${pair%%:*}; tile=$${pair#*:}; \
-		$(call sram_cycles,$$level,$$tile) || failed=1; \
+		$(call sram_cycles,$$level,$$tile,,views-1.6) || failed=1; \
 		grep -E '^(PASS|FAIL)' $(SRAM_CYCLES_DIR)/$$level.log || { echo "FAIL  $$level: no verdict"; failed=1; }; \
 	done; exit $$failed
 

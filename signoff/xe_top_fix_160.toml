@@ -10,12 +10,13 @@ patience = 4
 [vars]
 variant = "eco"
 
-# The grade tile's views from make views-tile-160
+# The grade tile's views for release 1.6 from make views-tile-160-1.6: its abstract, GDS and
+# parasitics, with Liberty that takes ring_rst_n as a ring_clk input
 [[macro]]
 name = "xe_tile"
-lef = "build/xe_tile_160/views/xe_tile.lef"
-gds = "build/xe_tile_160/views/xe_tile.gds"
-lib = { slow = "build/xe_tile_160/views/xe_tile_slow.lib", typical = "build/xe_tile_160/views/xe_tile_typ.lib", fast = "build/xe_tile_160/views/xe_tile_fast.lib" }
+lef = "build/xe_tile_160/views-1.6/xe_tile.lef"
+gds = "build/xe_tile_160/views-1.6/xe_tile.gds"
+lib = { slow = "build/xe_tile_160/views-1.6/xe_tile_slow.lib", typical = "build/xe_tile_160/views-1.6/xe_tile_typ.lib", fast = "build/xe_tile_160/views-1.6/xe_tile_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -73,7 +73,19 @@ set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports 
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Each tile synchronizes both resets itself, so its reset pins take them raw, under the same bound.
-set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -to [get_pins {u_tile*/rst_n u_tile*/ring_rst_n}]
+# Release 1.6's levels set tile_ring_reset to clocked: there the tiles' ring_rst_n pins take the
+# top's ring reset register, which changes only just after a ring_clk edge, so the path from that
+# register to the tiles' ring reset synchronizers is an ordinary ring_clk path, timed for recovery
+# and removal in one ring period like any other. Releases 1.1 to 1.5 drive those pins from the
+# top's pin and keep the bound.
+if {![info exists tile_ring_reset]} {
+    set tile_ring_reset raw
+}
+if {$tile_ring_reset eq "clocked"} {
+    set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -to [get_pins {u_tile*/rst_n}]
+} else {
+    set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -to [get_pins {u_tile*/rst_n u_tile*/ring_rst_n}]
+}
 
 # CLOCK CROSSINGS
 # Every signal between clk and ring_clk passes a two-flop synchronizer, or is a word that is read

@@ -11,4 +11,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 # The SRAM read registers take the macros' output one cycle after the macros' clock edge.
 set sram_read_cycles 1
+# The tiles' ring reset pins take the top's ring reset register.
+set tile_ring_reset clocked
 source constraints/xe_top/common.sdc

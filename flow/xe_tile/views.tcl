@@ -10,11 +10,25 @@ read_def $::env(DEF)
 # The constraints are the routed tile's, without the input driving cells: a view that counts the
 # driver of the clock port into every arc reads hold too well at the top.
 read_sdc $::env(VIEW_SDC)
+
+# A release that drives a pin otherwise than the tile's own constraints assume reads its changes
+# after them (VIEW_EXTRA_SDC), on the routed tree and its wires, and the constraints of its views are
+# written out from this session (VIEW_SDC_OUT).
+if {[info exists ::env(VIEW_EXTRA_SDC)]} {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_EXTRA_SDC)
+}
+if {[info exists ::env(VIEW_SDC_OUT)]} {
+    write_sdc -digits 4 $::env(VIEW_SDC_OUT)
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # The wires are sign-off's own extraction of this corner, the one that flat timing reads.
-read_spef $::env(SPEF)
+if {![info exists ::env(VIEW_EXTRA_SDC)]} {
+    read_spef $::env(SPEF)
+}
 
 set view $::env(VIEW_DIR)/xe_tile_$::env(CORNER)
 report_checks -path_delay min_max -group_path_count 3 -digits 3 > $view.rpt
@@ -25,8 +39,12 @@ write_timing_model -library_name xe_tile_$::env(CORNER) $view.lib.model
 # latency out at their synchronizers. The model's check arcs subtract the tile's own latency to
 # them all the same, which reads up to half a nanosecond too well at the top. That latency is
 # added back to the pin's check arcs of each clock, as the earliest arrival among the registers
-# that the pin reaches on that clock.
+# that the pin reaches on that clock. VIEW_RESET_PORTS names the ports under that bound, where a
+# release's constraints take one of them out of it.
 set reset_ports {rst_n ring_rst_n}
+if {[info exists ::env(VIEW_RESET_PORTS)]} {
+    set reset_ports $::env(VIEW_RESET_PORTS)
+}
 set latency {}
 foreach port $reset_ports {
     foreach path_end [find_timing_paths -path_delay max -from [get_ports $port] \

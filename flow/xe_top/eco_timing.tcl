@@ -115,6 +115,17 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 952 "eco: $restored port buffers restored"
 
+# A restored buffer adds its delay to a path that the repairs above have already judged. Where a
+# level sets ECO_REPAIR_AFTER_PORT_BUFFERS, setup and hold are repaired once more after it, with the
+# port buffers held, so that the repair cannot fold them into gates again.
+if {[info exists ::env(ECO_REPAIR_AFTER_PORT_BUFFERS)] && $restored > 0} {
+    set port_buffers [get_cells port_buffer*]
+    set_dont_touch $port_buffers
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    unset_dont_touch $port_buffers
+}
+
 detailed_placement
 check_placement -verbose
 
