@@ -607,3 +607,15 @@ check.
        assertion of the RTL that looks back over more than two edges.
      - ``resets`` (seed 3, case ``reset_pulse`` with pulses one to six cycles after the last TLAST);
        fault ``header_timing_past``
+   * - 72
+     - Release 1.6's tiles take ``ring_rst_n`` from the top's ring reset register on ``ring_clk``,
+       but the shared constraints still bounded the tiles' reset pins by half a ``clk`` period and the
+       tiles' views took the pin as a raw reset with the tile's clock latency added to its arc, so
+       the flat run and the run on views timed different paths at that pin (38.3 against 2.26 ns of
+       slack), and the views read that path 0.43 ns too pessimistically.
+     - medium
+     - Release 1.6's levels set ``tile_ring_reset`` to ``clocked``, so the path is a ``ring_clk``
+       path to the tiles' synchronizers, and their tops read the tiles' ``views-1.6``, written from
+       the same layouts with ``ring_rst_n`` a ``ring_clk`` input with recovery and removal arcs.
+     - Own checks ``make checks-fix`` and ``checks-fix-160`` (flat timing at three corners), and
+       ``make check-flat-timing-bad-fix`` on release 1.4's views; ``fix-02``

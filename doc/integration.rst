@@ -224,7 +224,9 @@ alone:
 The edges are named and specified in the interface specification, section Resets. Both resets
 reach their synchronizers within half a ``clk`` period (3.635 ns) of the pin, and their release is
 timed there. From release 1.6 the tiles take the ring reset from a register of the top on
-``ring_clk``, within the same bound. In shift mode ``test_mode`` passes both resets straight to the
+``ring_clk``, and that path is timed as a ``ring_clk`` path to the tiles' synchronizers, for recovery
+and removal; release 1.6's tile views take ``ring_rst_n`` as a ``ring_clk`` input with half the ring
+period at the pin, like ``ring_in``. In shift mode ``test_mode`` passes both resets straight to the
 registers.
 
 Port budgets
@@ -547,13 +549,14 @@ Release 1.6: ring reset and SRAM reads
 
 Release 1.6 is two new top layouts: ``xe_top_fix``, release 1.5's function at 137.5 MHz around
 release 1.4's tile (with its spare cells), and ``xe_top_fix_160``, release 1.3's function at 160 MHz
-around release 1.3's tile. Each drops into its release's place: the tiles and their views, the
-module names, outline, pins, pin order, supply pins, clocks and port budgets are unchanged. What
-the chip sees change is the ring reset (section Resets above); the SRAM reads and the header check
-change inside the block only. ``make handoff`` writes release 1.6's views in ``build/handoff-1.6``
-and those of its 160 MHz grade in ``build/handoff-1.6-160``, with the files and names of releases 1.5
-and 1.3; the tile's files are compared with release 1.4's and release 1.3's hand-offs where the
-build holds them.
+around release 1.3's tile. Each drops into its release's place: the tiles' layouts, the module
+names, outline, pins, pin order, supply pins, clocks and port budgets are unchanged. What the chip
+sees change is the ring reset (section Resets above); the SRAM reads and the header check change
+inside the block only. ``make handoff`` writes release 1.6's views in ``build/handoff-1.6`` and
+those of its 160 MHz grade in ``build/handoff-1.6-160``, with the files and names of releases 1.5
+and 1.3. The tile's abstract, GDS, netlist and parasitics are compared with release 1.4's and
+release 1.3's hand-offs where the build holds them; its Liberty views and functional constraints
+are release 1.6's own, since they take ``ring_rst_n`` as a ``ring_clk`` input.
 
 .. list-table::
    :header-rows: 1
@@ -566,23 +569,28 @@ build holds them.
      - release 1.4's
      - release 1.3's
    * - SRAM read paths, one cycle, worst slack at the slow corner
-     - +0.577 ns (fix-01)
-     - +0.254 ns (fix-01)
+     - +0.930 ns (fix-02)
+     - +0.200 ns (fix-02)
    * - Worst setup slack, slow corner, func
-     - +0.382 ns
-     - +0.175 ns
+     - +0.427 ns
+     - +0.012 ns
    * - Worst hold slack, fast corner
      - +0.088 ns
-     - +0.086 ns
+     - +0.088 ns
    * - Power on the workload, typical corner
-     - 65.99 mW (goal 66.0)
-     - 71.90 mW (goal 76.8)
+     - 65.89 mW (goal 66.0)
+     - 72.27 mW (goal 76.8)
    * - Spare cells
-     - 24 clusters, 480 cells; a register lies at most 214.1 um from a cluster (bound 200 um)
+     - 24 clusters, 480 cells; a register lies at most 172.6 um from a cluster (bound 200 um)
      - none
 
 Open items
 ----------
+
+Release 1.6: its four levels give SIGNOFF PASS from a clean checkout, with every own check of both
+tops, the spare reports, the hand-offs and the top model checks (``make-signoff-23``). The tile
+comparison with release 1.4's and release 1.3's hand-offs did not run there, since that build held
+neither; the tiles' DEFs equal those releases' by checksum (``fix-02``). The records of its tops were written by that run and not yet compared by a second one.
 
 Release 1.5: its levels give SIGNOFF PASS from a clean checkout with every own check and the
 hand-off (``make-signoff-15``) and its release run passes (``release-07``), and its tile files equal

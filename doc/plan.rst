@@ -1586,8 +1586,9 @@ constraints (review table, rows 69 to 71). Release 1.6 mends them at both grades
 ``xe_top_fix`` is release 1.5's function at 137.5 MHz around release 1.4's spare tile, and
 ``xe_top_fix_160`` release 1.3's function at 160 MHz around release 1.3's tile. Both tops are laid
 out anew from their own netlists with the flows of release 1.4's spare top and release 1.3's top;
-the tiles, their views, every port, pin, pin order, outline, supply grid, clock and port budget are
-those releases'. Releases 1.1 to 1.5 rebuild as released.
+the tiles' layouts, every port, pin, pin order, outline, supply grid, clock and port budget are
+those releases'. The tiles' timing views are written again from the same layouts for release 1.6's
+ring reset (section Ring reset timing at the tiles). Releases 1.1 to 1.5 rebuild as released.
 
 RTL change
 ~~~~~~~~~~
@@ -1644,12 +1645,39 @@ clocked 0.3 to 0.4 ns after their read registers (``fix-01``). Two changes meet 
 At 160 MHz the first layout then met the SRAM paths, but the timing ECO stopped 0.29 ns short on the
 empty FIFOs' term into the Walsh index gate with most of the rows free, since the layout tool's
 repairs priced 1% of the period at 1.7% of area. The grade's top lets every repair stage spend more
-area per period (``tools/top.mk``), and met. The 137.5 MHz top keeps release 1.4's setup margin of
-0.4 ns at its ECO.
+area per period (``tools/top.mk``), and met. Its ECO restores a port buffer where a repair has
+folded one into a gate, and that buffer adds its delay to a path that the repairs have already
+judged, so at that level the ECO repairs setup and hold once more after the port buffers, with them
+held. The 137.5 MHz top keeps release 1.4's setup margin of 0.4 ns at its ECO.
+
+Ring reset timing at the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode each tile's ``ring_rst_n`` pin takes ``ring_rst_edge_q`` through the test-mode
+multiplexer, so the path to the tile's ring reset synchronizer is an ordinary ``ring_clk`` path,
+launched at one edge and captured for recovery and removal at the next. Both levels set
+``tile_ring_reset`` to ``clocked`` before they read ``common.sdc``, which then bounds only the tiles'
+``rst_n`` pins by half a ``clk`` period and leaves ``ring_rst_n`` to the ``ring_clk`` timing; the
+shift mode, where the pins take the top's pin, keeps the bound at both.
+
+The tile's own constraints, layout and sign-off take ``ring_rst_n`` as a raw reset under the half
+``clk`` period bound, which is the stricter at the synchronizer, and stay as released. The views
+that release 1.6's tops read (``views-1.6``) are written from the same routed tile, parasitics and
+constraints with ``constraints/fix/tile_ring_reset.sdc`` read after them: ``ring_rst_n`` is a
+``ring_clk`` input with half the ring period on each side, as ``ring_in``, its path exceptions are
+dropped, and the views carry its recovery and removal arcs without the clock latency correction
+that the raw resets' arcs take (``flow/xe_tile/views.tcl``). Abstract, GDS and parasitics are the
+tile's views' own; the hand-off delivers this Liberty and these constraints for the tile, and its
+layout files equal those of the release whose tile it keeps. With them the flat run and the run on
+views time the same path at that pin and agree within the limit at every corner at both grades
+(review table, row 72).
 
 Tests and checks
 ~~~~~~~~~~~~~~~~
 
+* ``make check-flat-timing-bad-fix`` (in ``checks-fix``) runs the flat-timing check of the 137.5 MHz
+  top with release 1.4's tile views, which take ``ring_rst_n`` as a raw reset; it must fail at the
+  tiles' ``ring_rst_n`` pins.
 * ``ring_reset_update`` follows the ``ring_release`` run (seed 7): configuration A applied, B shifted
   in, ``ring_update`` held for the next edge U and ``ring_rst_n`` falling 2.0 to 3.0 ns before U, or
   2.5 ns after it, for one or two periods; then C from E6 and one aligned block of C's L, or first a

@@ -7,10 +7,11 @@ Release 1.6
 Release 1.6 mends three faults of the delivered releases 1.3 and 1.5 (review table, rows 69 to 71)
 at both grades, as the levels ``xe_top_fix`` (release 1.5's function at 137.5 MHz, around release
 1.4's spare tile) and ``xe_top_fix_160`` (release 1.3's function at 160 MHz, around release 1.3's
-tile). Both tops are laid out anew; the tiles and their views, every port, pin, pin order, outline,
-supply grid, clock and port budget are those releases'. Releases 1.0 to 1.5 are delivered and
-rebuilt as before, with the faults below as known limits. Unless another run is named, the figures
-come from the whole sign-off runs of ``fix-01``.
+tile). Both tops are laid out anew; the tiles' layouts, every port, pin, pin order, outline,
+supply grid, clock and port budget are those releases', and the tiles' timing views are written
+again from the same layouts for the new ring reset. Releases 1.0 to 1.5 are delivered and rebuilt
+as before, with the faults below as known limits. Unless another run is named, the figures come
+from the whole sign-off runs of ``make-signoff-23``.
 
 What changed:
 
@@ -23,6 +24,10 @@ What changed:
   and release 1.6's constraints time these paths so, where earlier releases set a two-cycle path.
   The layout places the read registers beside the macros and clocks each macro from its read gate's
   leaf (plan, section Release 1.6: ring reset and SRAM reads).
+* Ring reset timing at the tiles: the path from the ring reset register to the tiles'
+  synchronizers is timed as a ``ring_clk`` path, and the tiles' release 1.6 views (``views-1.6``)
+  take ``ring_rst_n`` as a ``ring_clk`` input with recovery and removal arcs; the hand-off's tile
+  Liberty and functional constraints are these (plan, section Ring reset timing at the tiles).
 * Header check: ``header_timing`` no longer fires after a ``rst_n`` pulse between two ``clk``
   edges.
 * RTL and bench: ``fix/rtl.patch`` over release 1.5's and release 1.3's patched copies, and
@@ -31,15 +36,16 @@ What changed:
   ``build/fix-160``.
 * Checks: ``make check-ring-delay`` (the ring case with 2 ns tile pass-throughs) and ``make
   check-sram-read-cycles`` (no exception from the SRAM clock pins), each with its bad inputs, and
-  the top's own checks on both tops (``make checks-fix``, ``checks-fix-160``).
+  the top's own checks on both tops (``make checks-fix``, ``checks-fix-160``), with ``make
+  check-flat-timing-bad-fix``, which must fail at the tiles' ``ring_rst_n`` on release 1.4's views.
 * ``make signoff`` builds and signs off release 1.6; ``make signoff-1.5`` to ``make signoff-1.2``
   the earlier releases.
 
 Figures
 ~~~~~~~
 
-Both tops and both tiles gave SIGNOFF PASS in a fresh clone (``make-signoff-22``), the two tops
-with ``RECORD=1``:
+``make signoff`` from a fresh clone gave SIGNOFF PASS at both tiles and both tops, the two tops
+with ``RECORD=1``, and every own check, report and hand-off step passed (``make-signoff-23``):
 
 .. list-table::
    :header-rows: 1
@@ -51,16 +57,28 @@ with ``RECORD=1``:
      - ``xe_top_fix_160`` (160 MHz)
    * - Top setup, func, slow corner; hold, fast corner
      - slack >= 0
-     - +0.382 ns; +0.088 ns
-     - +0.175 ns; +0.086 ns
+     - +0.427 ns; +0.088 ns
+     - +0.012 ns; +0.088 ns
    * - SRAM read paths in one cycle, slow corner
      - slack >= 0
-     - +0.577 ns (fix-01)
-     - +0.254 ns (fix-01)
+     - +0.930 ns (fix-02)
+     - +0.200 ns (fix-02)
    * - Power on the workload, typical corner
      - 66.0 mW; 76.8 mW
-     - 65.99 mW
-     - 71.90 mW
+     - 65.89 mW
+     - 72.27 mW
+   * - Views against flat timing, worst port, three corners
+     - within 0.100 ns
+     - tile in the top 0.032 ns, top 0.007 ns
+     - tile in the top 0.027 ns, top 0.007 ns
+   * - Clock insertion, slow: any flop; in a tile. Skew, slow
+     - 4.6 ns; 2.7 ns. 0.6 ns
+     - 4.016 ns; 1.305 ns. 0.226 ns
+     - 3.641 ns; 1.149 ns. 0.257 ns
+   * - Largest distance from a register to a spare cluster; least routing room
+     - 200 um; 2.0 free tracks
+     - 172.6 um; 2.5
+     - no spares
    * - Cells synthesized
      - about 76,000 with the tiles
      - 10,718
@@ -77,24 +95,9 @@ Known limits of release 1.6
   had not come, and a fall within setup time of an edge counts from that edge or from the next.
   Every segment treats the edge alike; the host that wants a reset to cancel an update keeps
   ``ring_update`` low for an edge after it lowers ``ring_rst_n``.
-* The spare report of the 137.5 MHz top misses two of release 1.4's bounds: five read registers
-  between the SRAM rows lie up to 214.1 um from a complete cluster (bound 200 um), since no cluster
-  fits in the channel beside them, and cluster 10, next to FIFO 5's read registers, has 1.4 free
-  horizontal tracks around it (bound 2.0). ``make signoff`` reports the spare report's step as
-  failed for it (``fix-01``).
-* The 137.5 MHz top meets its 66.0 mW power goal by 0.006 mW (65.994 mW).
-* The own flat-timing check fails at the tiles' ``ring_rst_n`` pins at both grades: the flat run
-  times the path from the ring reset register against the next ``ring_clk`` edge (38.3 ns of
-  slack), while the tile's view bounds the pin by its half-period delay limit (2.26 ns at 137.5 MHz,
-  1.81 ns at 160 MHz), a difference of 36 ns against the 0.1 ns limit. Both sides pass; the view is
-  the more pessimistic. Every other port agrees. The check's comparison was not changed for it.
-* The top's model check of the 160 MHz hand-off differs by 0.245 ns (slow), 0.153 ns (typical) and
-  0.102 ns (fast) at ``ring_rst_n``, against the 0.100 ns limit, the view reading slack of 2.46 ns
-  where flat timing reads 2.22 ns. Not looked into further.
-* In ``make-signoff-22`` the steps of ``checks-fix`` and ``checks-fix-160`` after the flat-timing
-  check (clock insertion, reach, break cases, outline, ring delay and the four-state bad input) did
-  not run there; they passed in the dev build (``fix-01``) except clock insertion, which ran in
-  neither.
+* The 137.5 MHz top meets its 66.0 mW power goal by 0.11 mW (65.89 mW).
+* The 160 MHz top meets setup by 0.012 ns at the slow corner, on ``ant_tlast[2]`` to FIFO 2's
+  ``s_tready``, whose trunk holds a 0.64 ns hold delay cell from the layout flow.
 * The synthesized tops take their own constraints without the shared ones, as release 1.3's do, so
   the 137.5 MHz top's netlist has 201 cells more than release 1.5's reference (10,718 against 10,517).
 * The split update of row 69 is shown only with a simulated 2 ns pass-through in each tile, not on

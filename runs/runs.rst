@@ -289,4 +289,12 @@ make-signoff-22       1.6      build and  +0.382    0.000     +0.086      n/a   
                                                                                                           checks failed
 ci-15                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         5622c76, fresh clone, empty HOME: 10 of
                                                                                                           10 in 1,286 s
+fix-02                1.6      layout     +0.427    0.000     +0.088      n/a          n/a    n/a         ea3d0ad to 75f69f4, dev build: tiles'
+                                                                                                          ring_rst_n timed as ring_clk path, new
+                                                                                                          layouts, every own check passed
+make-signoff-23       1.6      build and  +0.012    0.000     +0.088      n/a          0      342,239     75f69f4, fresh clone: SIGNOFF PASS at
+                               sign-off                                                                   four levels, tops recorded, every step
+                                                                                                          passed; 77 min
+ci-16                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         a011e70, fresh clone, empty HOME: 10 of
+                                                                                                          10 in 840 s
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================

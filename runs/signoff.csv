@@ -94,34 +94,34 @@ xe_top_clear,timed_endpoints,16814
 xe_top_clear,wire_length_um,2.01948e+06
 xe_top_fix,bench_cycles,8064
 xe_top_fix,bench_sets_per_cycle,1
-xe_top_fix,cell_area_um2,343631
+xe_top_fix,cell_area_um2,345324
 xe_top_fix,core_area_um2,4.01756e+06
 xe_top_fix,die_area_um2,4.19386e+06
 xe_top_fix,excepted_endpoints,2402
-xe_top_fix,exceptions,11
-xe_top_fix,hold_slack_ns,0.088323
+xe_top_fix,exceptions,12
+xe_top_fix,hold_slack_ns,0.088047
 xe_top_fix,max_delays_ns,70.905
 xe_top_fix,period_ns,7.27
-xe_top_fix,power_mw,65.9937
-xe_top_fix,setup_slack_ns,0.382101
+xe_top_fix,power_mw,65.888
+xe_top_fix,setup_slack_ns,0.427171
 xe_top_fix,synth_cells,10718
-xe_top_fix,timed_endpoints,16803
-xe_top_fix,wire_length_um,2.12139e+06
+xe_top_fix,timed_endpoints,16817
+xe_top_fix,wire_length_um,2.00817e+06
 xe_top_fix_160,bench_cycles,8669
 xe_top_fix_160,bench_sets_per_cycle,1
-xe_top_fix_160,cell_area_um2,335149
+xe_top_fix_160,cell_area_um2,342239
 xe_top_fix_160,core_area_um2,4.01756e+06
 xe_top_fix_160,die_area_um2,4.19386e+06
-xe_top_fix_160,excepted_endpoints,2404
-xe_top_fix_160,exceptions,11
-xe_top_fix_160,hold_slack_ns,0.086451
+xe_top_fix_160,excepted_endpoints,2398
+xe_top_fix_160,exceptions,12
+xe_top_fix_160,hold_slack_ns,0.088244
 xe_top_fix_160,max_delays_ns,69.375
 xe_top_fix_160,period_ns,6.25
-xe_top_fix_160,power_mw,71.8996
-xe_top_fix_160,setup_slack_ns,0.174996
+xe_top_fix_160,power_mw,72.2659
+xe_top_fix_160,setup_slack_ns,0.012423
 xe_top_fix_160,synth_cells,10771
-xe_top_fix_160,timed_endpoints,16727
-xe_top_fix_160,wire_length_um,1.97561e+06
+xe_top_fix_160,timed_endpoints,16733
+xe_top_fix_160,wire_length_um,2.09236e+06
 xe_top_spare,bench_cycles,8064
 xe_top_spare,bench_sets_per_cycle,1
 xe_top_spare,cell_area_um2,353939
