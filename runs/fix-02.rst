@@ -106,3 +106,14 @@ With sign-off's extraction (``--only parasitics``) of the four layouts:
       fifo 5        +0.930        +0.701
       fifo 6        +1.060        +0.708
       fifo 7        +1.224        +0.536
+
+Earlier releases' layouts
+-------------------------
+
+The shared files that release 1.6 changed (``common.sdc``, the tile's views script, the top's ECO
+script and make rules) keep their earlier behaviour where a level does not set the new settings.
+After the change, release 1.4's and release 1.3's tops were laid out again in the dev build on the
+tiles' views as the changed script writes them (``make eco-top-spare``, ``make eco-top-160``, the
+ECO stage redone since its script changed) and gave the recorded DEF checksums: release 1.4's top
+base ``23a6ee6582481aa1``, after the ECO ``7712b553998b7ee0``; release 1.3's top ``1a02625cac87f18e``
+and ``a906723122155219``. No sign-off of those levels was run.
