@@ -2,11 +2,11 @@ Fix 02
 ======
 
 Release 1.6's open items, in the dev build on a machine with an empty ``build/``, from 16:45 to
-17:45 UTC on 2026-12-23: the tiles' ``ring_rst_n`` pins timed as the ``ring_clk`` path that they
-now are, new layouts of both tops, and every own check of both tops. Working tree of the commits
-ea3d0ad to 75f69f4; seven or eight threads a layout (the layouts do not depend on the count: the
-tiles' DEFs matched across counts), four a check. The whole sign-off runs are those of
-``make-signoff-23``, in a fresh clone.
+17:45 UTC on 2026-12-23, and the earlier releases' layouts at the end from 19:10 to 19:16: the
+tiles' ``ring_rst_n`` pins timed as the ``ring_clk`` path that they now are, new layouts of both
+tops, and every own check of both tops. Working tree of the commits ea3d0ad to 75f69f4; six to
+eight threads a layout (the layouts do not depend on the count: the tiles' DEFs matched across
+counts), four a check. The whole sign-off runs are those of ``make-signoff-23``, in a fresh clone.
 
 Cause at the tiles' ``ring_rst_n`` pins
 ---------------------------------------
