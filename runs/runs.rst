@@ -297,4 +297,7 @@ make-signoff-23       1.6      build and  +0.012    0.000     +0.088      n/a   
                                                                                                           passed; 77 min
 ci-16                 all      CI         n/a       n/a       n/a         n/a          n/a    n/a         a011e70, fresh clone, empty HOME: 10 of
                                                                                                           10 in 840 s
+make-signoff-24       1.6      build and  +0.012    0.000     +0.088      n/a          0      342,239     73fd316, fresh clone: SIGNOFF PASS at
+                               sign-off                                                                   four levels, records compared, every
+                                                                                                          step passed; 70 min
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
