@@ -591,7 +591,7 @@ Release 1.6: its four levels give SIGNOFF PASS from a clean checkout, with every
 tops, the spare reports, the hand-offs and the top model checks (``make-signoff-23``). The tile
 comparison with release 1.4's and release 1.3's hand-offs did not run there, since that build held
 neither; the tiles' DEFs equal those releases' by checksum (``fix-02``). A second run from a clean checkout compared the records of all four levels and passed every step
-again (``make-signoff-24``).
+again (``make-signoff-24``), and the release runs of both tops pass (``release-08``).
 
 Release 1.5: its levels give SIGNOFF PASS from a clean checkout with every own check and the
 hand-off (``make-signoff-15``) and its release run passes (``release-07``), and its tile files equal

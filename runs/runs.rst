@@ -300,4 +300,6 @@ ci-16                 all      CI         n/a       n/a       n/a         n/a   
 make-signoff-24       1.6      build and  +0.012    0.000     +0.088      n/a          0      342,239     73fd316, fresh clone: SIGNOFF PASS at
                                sign-off                                                                   four levels, records compared, every
                                                                                                           step passed; 70 min
+release-08            1.6      release    +0.427    0.000     +0.088      n/a          0      345,324     73fd316, build of make-signoff-24:
+                               run                                                                        --release SIGNOFF PASS at both tops
 ====================  =======  =========  ========  ========  ==========  ===========  =====  ==========  ====================================
